@@ -37,6 +37,8 @@ export POST_DETAIL_PLACE_TCL = $(NAIAD_SCRIPTS)/place_checks.tcl
 
 # clock tree
 export SRAM_MASTERS = fakeram* fakeregfile*
+# the buffer that drives the clock pins of one SRAM (post_cts.tcl)
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export PRE_CTS_TCL = $(NAIAD_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NAIAD_SCRIPTS)/post_cts.tcl

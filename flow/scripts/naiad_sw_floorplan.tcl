@@ -59,13 +59,19 @@ $mirrored setPlacementStatus $status
 utl::info FLW 902 "[$mirrored getName] moved by $shift nm to the M5 tracks"
 
 # pins
-# The context response enters on the west edge next to the SRAMs of the top
-# that drive it: bits 767:0 from the south tier of the bank, the rest from the
-# north tier. The other west pins face the top's logic between the tiers, and
-# each scan chain has its ports in its own band of the west edge.
+# The context response enters on the west edge level with the SRAMs of the
+# top that drive it: 128 bits from each 256x128 SRAM of the south tier of the
+# bank, from 1.0 um up to the tier's top. With four pairs in the south tier
+# (all 1,024 bits), the 64 bits of the 256x64 SRAM (1087:1024), which stands
+# above the westmost pair, enter level with it, between the tier and the
+# north band, and the other west pins face the top's logic in the north band.
+# With three pairs, the bits of the two turned SRAMs and of the 256x64 enter
+# in the north band and the other west pins lie between the bands. Each scan
+# chain has its ports in its own band of the west edge.
 source $::env(FLOORPLAN_SIZE_FILE)
 set south_top [expr {$::floorplan(south_top) - $::floorplan(sw_y)}]
 set north_bottom [expr {$::floorplan(north_bottom) - $::floorplan(sw_y)}]
+set south_bits [expr {2 * 128 * $::floorplan(south_pairs)}]
 set egress {}
 set context_south {}
 set context_north {}
@@ -76,7 +82,7 @@ foreach bterm [$block getBTerms] {
   if {[string match m_axis_* $name]} {
     lappend egress $name
   } elseif {[regexp {^response_context\[(\d+)\]$} $name -> bit]} {
-    if {$bit < 768} {
+    if {$bit < $south_bits} {
       lappend context_south $name
     } else {
       lappend context_north $name
@@ -88,21 +94,37 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $egress -region right:*
-set_io_pin_constraint -pin_names $context_south -region [format "left:%.2f-%.2f" 1.0 $south_top]
 
 # Each south macro drives 128 bits of the context from read data pins that
 # rise with the bit index along its pin edge. The pins are kept in that order
 # (bit within the macro, then macro) from south to north, so that the wires
 # over the bank run side by side without crossing.
-set context_south [lsort -command {apply {{a b} {
+proc bit_order {a b} {
   regexp {\[(\d+)\]} $a -> first
   regexp {\[(\d+)\]} $b -> second
   set order [expr {$first % 128 - $second % 128}]
   expr {$order != 0 ? $order : $first / 128 - $second / 128}
-}}} $context_south]
+}
+# An ordered group must fit on one layer, and only M4 has no straps to break
+# it. At the placer's two-track spacing the tier's height holds 875 pins, so
+# the band of the 1,024 bits reaches above the tier by the rest.
+set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+set south_band_top [expr {max($south_top, 4.0 + [llength $context_south] * 2 * $m4_pitch)}]
+set_io_pin_constraint -pin_names $context_south -region [format "left:%.2f-%.2f" 1.0 $south_band_top]
+set context_south [lsort -command bit_order $context_south]
 set_io_pin_constraint -pin_names $context_south -group -order
-set_io_pin_constraint -pin_names $west -region [format "left:%.2f-%.2f" $south_top $north_bottom]
-set_io_pin_constraint -pin_names $context_north -region [format "left:%.2f-%.2f" $north_bottom [expr {$die_height - 1.0}]]
+set south_top $south_band_top
+set north_band [format "left:%.2f-%.2f" $north_bottom [expr {$die_height - 1.0}]]
+set middle_band [format "left:%.2f-%.2f" $south_top $north_bottom]
+if {$::floorplan(south_pairs) == 4} {
+  set context_north [lsort -command bit_order $context_north]
+  set_io_pin_constraint -pin_names $context_north -region $middle_band
+  set_io_pin_constraint -pin_names $context_north -group -order
+  set_io_pin_constraint -pin_names $west -region $north_band
+} else {
+  set_io_pin_constraint -pin_names $west -region $middle_band
+  set_io_pin_constraint -pin_names $context_north -region $north_band
+}
 set chains [lsort -integer [dict keys $scan]]
 set band [expr {($die_height - 2.0) / [llength $chains]}]
 foreach chain $chains {
