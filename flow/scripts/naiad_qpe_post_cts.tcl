@@ -10,8 +10,14 @@ set block [ord::get_db_block]
 # buffer on its real path: the strip's registers saw 866 ps of clock slew.
 # They are driven instead by a buffer in the strip, fed by a strong buffer at
 # the partition's west edge, on the side of the die nearer the registers. The
-# pair is tapped from the tree net whose arrival brings the strip's registers
-# nearest the mean arrival of the top's other registers.
+# long net between them is about 200 um of wire with no row to hold a
+# repeater, and its delay is the same at every corner while the tree's cells
+# scale with the corner (76 ps of wire against a tree 47% faster at FF than
+# at SS). It therefore gets a rule of double width and spacing, which halves
+# its resistance, and the pair is tapped from the tree net that brings the
+# strip's registers nearest the mean arrival of the top's other port
+# registers at the slow and the fast corner together (the largest of the two
+# misses is the smaller). Sign-off holds port registers to that mean.
 proc clock_arrival {pin_name} {
   set pin [get_pins $pin_name]
   return [get_property $pin arrival_max_rise]
@@ -66,23 +72,39 @@ proc tree_nets_near {root target exclude count} {
   return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
 }
 
-proc mean_register_arrival {exclude} {
-  # mean clock arrival of the top's registers, but those in exclude
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] isBlock] || [lsearch -exact $exclude [$inst getName]] >= 0} {
+proc port_register_pins {exclude} {
+  # clock pins of the clk_core registers on port paths, but those in exclude
+  set cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  set pins {}
+  foreach name [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
+    if {$name eq "" || [lsearch -exact $exclude $name] >= 0} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq "" || "clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
       continue
     }
-    set total [expr {$total + $arrival}]
-    incr count
+    lappend pins $pin
   }
-  return [expr {$total / $count}]
+  return $pins
+}
+
+proc mean_arrival {pins property} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc strip_miss {sink_pin port_pins} {
+  # the larger of the strip's misses against the port registers' mean, late
+  # arrivals at the slow corner and early ones at the fast corner
+  set pin [get_pins $sink_pin]
+  set slow [expr {[get_property $pin arrival_max_rise] - [mean_arrival $port_pins arrival_max_rise]}]
+  set fast [expr {[get_property $pin arrival_min_rise] - [mean_arrival $port_pins arrival_min_rise]}]
+  return [list [expr {max(abs($slow), abs($fast))}] $slow $fast]
 }
 
 set strip_names {}
@@ -144,6 +166,8 @@ if {[info exists ::env(STRIP_CLOCK_DRIVER)]} {
     $clock connect $leaf_net
   }
   [$west findITerm A] connect $tap_net
+  create_ndr -name strip_clock -width *2 -spacing *2
+  assign_ndr -ndr strip_clock -net strip_clock_long
   foreach net [lsort -unique $old_nets] {
     if {[$block findNet [$net getName]] ne "NULL"} {
       drop_dead_drivers $net
@@ -156,7 +180,11 @@ if {[info exists ::env(STRIP_CLOCK_DRIVER)]} {
   set chain [expr {[clock_arrival $sink_pin] - [clock_arrival strip_clock_west/A]}]
 
   set strip_names [lmap clock $sinks {[$clock getInst] getName}]
-  set mean [mean_register_arrival $strip_names]
+  set port_pins [port_register_pins $strip_names]
+  if {[llength $port_pins] == 0} {
+    utl::error FLW 962 "no clk_core port register outside the east strip"
+  }
+  set mean [mean_arrival $port_pins arrival_max_rise]
   set target [expr {$mean - $chain}]
   # The arrival at the tap's driver leaves out the wire from it to the west
   # buffer, so the nearest candidates are each tried and measured.
@@ -169,7 +197,7 @@ if {[info exists ::env(STRIP_CLOCK_DRIVER)]} {
     [$west findITerm A] disconnect
     [$west findITerm A] connect $net
     estimate_parasitics -placement
-    set miss [expr {abs([clock_arrival $sink_pin] - $mean)}]
+    set miss [lindex [strip_miss $sink_pin $port_pins] 0]
     if {$best eq "" || $miss < $best_miss} {
       set best $net
       set best_miss $miss
@@ -181,6 +209,7 @@ if {[info exists ::env(STRIP_CLOCK_DRIVER)]} {
   $strip setDoNotTouch 1
   $long_net setDoNotTouch 1
   estimate_parasitics -placement
-  utl::info FLW 960 [format "%d east strip registers clocked through strip_clock_west from %s: chain %.1f ps, arrival %.1f ps against a mean of %.1f ps" \
-    [llength $sinks] [$best getName] $chain [clock_arrival $sink_pin] $mean]
+  lassign [strip_miss $sink_pin $port_pins] miss slow fast
+  utl::info FLW 960 [format "%d east strip registers clocked through strip_clock_west from %s: chain %.1f ps, %+.1f ps (slow) and %+.1f ps (fast) from the mean of %d port registers" \
+    [llength $sinks] [$best getName] $chain $slow $fast [llength $port_pins]]
 }
