@@ -586,45 +586,160 @@ everywhere. Bumps sit on a 50 um pitch, VDD_SW and VSS alternating over u_sw (si
 elsewhere. The partition's grid ends below the top's lowest crossing layer, where the top joins it, and every
 always-on area (the east strip too) reaches VDD_AO bumps.
 
-Full-load power is estimated at 24 mW: 22 mW on VDD_SW (18 mW of cells and 4 mW for the two buffer SRAMs) and 2 mW
-on VDD_AO (context SRAMs read once a packet, store, APB and sequencer). Over the 24,300 um2 of u_sw that is about 0.9 W/mm2, or
-31 mA from six bumps. The idle limit of 15% of full-load standard-cell power is about 3 mW, spent on the clock trunk up
-to the gates, the registers that must run and leakage.
+The first plan put full-load power at 24 mW: 22 mW on VDD_SW (18 mW of cells and 4 mW for the two buffer SRAMs)
+and 2 mW on VDD_AO (context SRAMs read once a packet, store, APB and sequencer). The routed design draws 60.4 mW at
+the workload, back-to-back 256-byte payloads, of which 57.5 mW is in the partition. Both figures are the sign-off
+power check's at TT in mode func with the workload's activity (run signoff_second_pass). The VDD_AO rows below are
+the top's figure less the partition's, split by the check's table of instances.
+
+.. list-table:: Power at the workload (mW)
+   :header-rows: 1
+
+   * - rail and part
+     - first plan
+     - measured
+   * - VDD_SW, clock network
+     -
+     - 8.50
+   * - VDD_SW, registers
+     -
+     - 19.43
+   * - VDD_SW, combinational cells
+     -
+     - 19.87
+   * - VDD_SW, standard cells together
+     - 18
+     - 47.79
+   * - VDD_SW, two packet buffer SRAMs
+     - 4
+     - 9.71, estimate
+   * - VDD_SW, total
+     - 22
+     - 57.51
+   * - VDD_AO, standard cells
+     - 2, SRAMs included
+     - 1.29
+   * - VDD_AO, nine context SRAMs
+     -
+     - 1.61, estimate
+   * - VDD_AO, total
+     - 2
+     - 2.89
+   * - block
+     - 24
+     - 60.40
+
+The SRAM rows rest on the fake SRAMs' Liberty and are estimates. It gives each packet buffer SRAM 4.86 mW at the
+workload, against the specification's 2 mW for a smaller SRAM at one access per cycle, and each context SRAM
+0.13 mW of leakage, which is most of their 1.61 mW. The partition's cells draw 47.8 mW against the 18 mW planned.
+The partition holds 2.1 times its planned cells (Budgets and timing), and its clock network alone draws 8.5 mW.
+
+Over the 24,270 um2 of u_sw, 57.5 mW is about 2.4 W/mm2, or 82 mA at 0.7 V, about 14 mA for each of the six VDD_SW
+bumps. The idle limit of 15% of the full-load standard-cell power of both levels (49.08 mW) is 7.4 mW. The unit
+clock gates leave idle power to the clock trunk up to the gates, the registers that must run and leakage, and the
+idle window draws 3.59 mW, 7.3% (run signoff_second_pass).
 
 The limit of 3% static drop at 1.25 times the workload's power is 2.4% (16.8 mV) at the workload's power. The two
 levels' drops add, so it is shared as 1.6% (11.2 mV) at the top and 0.8% (5.6 mV) in the partition. The project's
-own script adds both levels' drops for each rail.
+own script adds both levels' drops for each rail. At the measured power the sums times 1.25 are 2.381% on VSS,
+2.122% on VDD_SW and 1.451% on VDD_AO (run signoff_second_pass). They rest on the SRAM power above, so they are
+estimates too.
 
 Budgets and timing
 ------------------
 
-.. list-table::
+The first plan gave each unit a cell budget. The table sets beside it the count of the synthesized netlists of the
+RTL frozen at 41bf01a, whose totals are those of the sign-off size check (run signoff_second_pass). Each unit's
+count is the number of instances in the level's synthesized netlist whose name begins with the unit's instance path
+(``u_engine[0].``, ``u_poly.`` and so on), which synthesis keeps when it flattens the hierarchy. Clock gates and
+flops are included, the SRAM macros and u_sw are not. The rows "between the units" count the instances without a
+unit prefix. In the partition they sit between the scheduler, the context queue, the engines and the keystream
+store, and at the top most of them feed u_apb.
+
+.. list-table:: Cells by unit
    :header-rows: 1
 
    * - unit
-     - cells, plan
-   * - engines, 4 of 5,500
-     - 22,000
+     - instance
+     - first plan
+     - synthesized
+   * - engines
+     - u_engine[0] to u_engine[3]
+     - 22,000 (4 of 5,500)
+     - 24,461 (6,002, 6,082, 6,137, 6,240)
    * - Poly1305
+     - u_poly
      - 10,000
+     - 24,421
    * - parser, packet control, scheduler
+     - u_parse, u_pkt_ctrl, u_sched
      - 4,000
+     - 7,777 (1,412, 4,417, 1,948)
    * - context queue, two entries of 1,088 bits
+     - u_ctx_queue
      - 2,600
+     - 7,953
    * - keystream store, header substitution, egress
+     - u_ks_store, u_tx
      - 4,000
+     - 22,128 (9,602, 12,526)
    * - packet buffer control
+     - u_buffer
      - 700
-   * - top logic
+     - 262
+   * - partition, between the units
+     -
+     -
+     - 3,236
+   * - partition, planned total
+     - naiad_sw
+     - 43,300
+     - 90,238
+   * - context store
+     - u_ctx_store
+     -
+     - 1,409
+   * - APB slave and registers
+     - u_apb
+     -
+     - 1,219
+   * - packet counters
+     - u_counters
+     -
+     - 804
+   * - clamps
+     - u_iso_*
+     -
+     - 232
+   * - power sequencer
+     - u_pwr_seq
+     -
+     - 124
+   * - reset synchronizers and the domain clock gate
+     - u_*_reset_sync, u_preset_sync, u_sw_clock_gate
+     -
+     - 10
+   * - top, between the units
+     -
+     -
+     - 667
+   * - top, planned total
+     - naiad_qpe
      - 4,500
-   * - total
+     - 4,465
+   * - both levels
+     -
      - about 47,800
+     - 94,703
 
-The first synthesis gave 83,477 cells in the partition and 4,677 in the top, about 88,000 together against the
-specification's 50,000. Poly1305 took about 21,600 cells, and the keystream store, the egress and the context queue
-each took two to four times their budgets (runs/synthesis_trial.rst). NUM_ENGINES stays at 4, the fewest engines that
-hold 25 Gb/s at 256-byte payloads (runs/num_engines.rst). No engine count within 3 to 5 brings the total near 50,000
-cells.
+The synthesized counts are now the planned totals of the levels: 90,238 cells in the partition and 4,465 in the top,
+against which the floorplan is sized (Floorplan) and the locked cell limits of both levels are met. The first
+synthesis (run synthesis_trial) had already given about 88,000 cells together. Against their first budgets the
+keystream store and egress take 5.5 times, the context queue 3.1 times, Poly1305 2.4 times and the parser, packet
+control and scheduler 1.9 times, while the engines take 11% more and the top about what was planned. NUM_ENGINES stays at 4, the fewest engines that hold 25 Gb/s at 256-byte payloads (runs/num_engines.rst),
+which is also the workload at which the specification sets the drop limit. No engine count within 3 to 5 brings the
+design near the specification's estimate of about 50,000 cells, because one engine is about 6,100 cells. The SLVT
+share at synthesis is 10.4% in the partition and 5.7% in the top.
 
 At SS with 34 ps uncertainty and 5% derate, a cycle leaves about 930 ps of logic after an RVT scan flop's
 clock-to-output and setup, 960 ps after an LVT one. The engine's half quarter round (two 32-bit adders, two XORs,
