@@ -1,0 +1,438 @@
+Naiad-QPE integration notes
+===========================
+
+naiad_qpe is delivered to the chip as one hard block of 338.58 x 169.29 um in ASAP7, clocked at 875 MHz. Its crypto
+datapath is the partition naiad_sw (instance u_sw), which stands at the east of the block at full height on the
+switched supply VDD_SW. The chip's power manager turns VDD_SW off with a package load switch after a request and
+acknowledge handshake. The rest of the block, with the context SRAMs, the APB registers, the power sequencer and the
+clamps, is on VDD_AO. What is seen at the ports and registers is specified in the interface specification
+(doc/interface.rst), and the design is described in the plan (doc/plan.rst).
+
+The block is not signed off. Both levels are routed to GDS and every mode meets setup at SS and hold at FF (run
+signoff_second_pass), but the items under Estimates and open items remain. Each figure below names the run that made
+it, as recorded in runs/.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pins
+     - domain
+     - contents
+     - states (upf/naiad_qpe.upf)
+   * - VDD_AO
+     - M8, M9
+     - PD_AO
+     - every cell and SRAM outside u_sw, the east strip included
+     - on, 0.63 to 0.77 V
+   * - VDD_SW
+     - M8, M9, over u_sw only
+     - PD_SW
+     - u_sw
+     - on, 0.63 to 0.77 V, or off
+   * - VSS
+     - M8, M9
+     - both
+     - shared ground, joined in metal
+     - 0 V
+
+The block holds no power switch. VDD_SW enters at supply pins of its own and is switched outside the block. Both
+rails are 0.7 V at the typical corner, so no level shifter is needed. Every output of u_sw passes a clamp, an
+ordinary AND gate on VDD_AO that drives 0 while its enable is high. Nothing in the block tells the sequencer that
+VDD_SW is up, so the power manager must wait for the rail itself (Power-down and power-up).
+
+The block's grid ends on M9. Over the west of the die its M8 and M9 straps (1.6 um wide at a 10 um pitch) carry
+VDD_AO and VSS, and over the partition the same straps carry VDD_SW and VSS. A ring of 1.0 um wires on M8 and M9 in
+the die margin joins the VDD_AO straps of the east strip to the rest. The partition's own grid stops at M7 (straps
+0.544 um wide at 5.4 um), where the top's M8 straps land on it. The scripts are flow/scripts/naiad_qpe_pdn.tcl and
+flow/scripts/naiad_sw_pdn.tcl.
+
+Bumps
+~~~~~
+
+The block was analysed with bumps of 16 um pads on a 50 um lattice, centred in x on the partition and in y on the
+die (flow/scripts/bumps.tcl). VDD_SW and VSS alternate over the partition, VDD_AO and VSS elsewhere. Each bump feeds
+every M9 strap of its net under its pad. The table gives the bump centres from the die's lower left corner, as
+placed in the layout of run signoff_second_pass. Columns 162.18 to 312.18 lie over the partition (x from 159.55 to
+314.80 um).
+
+.. list-table:: Bump nets by centre (um)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 12.18
+     - 62.18
+     - 112.18
+     - 162.18
+     - 212.18
+     - 262.18
+     - 312.18
+   * - 134.65
+     - VDD_AO
+     - VSS
+     - VDD_AO
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+   * - 84.65
+     - VSS
+     - VDD_AO
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+     - VSS
+   * - 34.65
+     - VDD_AO
+     - VSS
+     - VDD_AO
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+
+The chip's bump map must place bumps of these nets at these centres, with no VDD_SW bump outside the partition. The
+drop figures below hold only for this map. For another map the drop must be analysed again, and
+scripts/power_sources.py writes the sign-off sources of both levels from the top's bump placement.
+
+Currents and IR drop
+~~~~~~~~~~~~~~~~~~~~
+
+The currents follow from the sign-off power check at TT in mode func over the workload (back-to-back 256-byte
+payloads), run signoff_second_pass. They rest on the fake SRAMs' power, so they are estimates (Estimates and open
+items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - power at the workload (mW)
+     - current at 0.7 V (mA)
+     - at 1.25 times (mA)
+     - bumps
+   * - VDD_SW
+     - 57.51
+     - 82.2
+     - 102.7
+     - 6
+   * - VDD_AO
+     - 2.89
+     - 4.1
+     - 5.2
+     - 5
+   * - VSS
+     - 60.40, both rails
+     - 86.3
+     - 107.9
+     - 10
+
+The specification limits the static drop to 3% of each rail at 1.25 times the workload's power. The analysis takes
+every bump as an ideal source at 0.7 V, so drop in the bumps, the package and the load switch is not counted. The
+two levels' drops add, and each level is held to its own share at the workload's power (0.8% in the partition, 1.6%
+at the top). scripts/ir_drop_sum.py adds them and scales the sum by 1.25. What remains under 3% is left to the chip.
+
+.. list-table:: Static drop, run signoff_second_pass (% of 0.7 V)
+   :header-rows: 1
+
+   * - rail
+     - partition
+     - top
+     - sum
+     - sum times 1.25
+     - left to the chip at 1.25 times
+   * - VDD_SW
+     - 0.641
+     - 1.056
+     - 1.697
+     - 2.122
+     - 0.878 (6.1 mV)
+   * - VSS
+     - 0.632
+     - 1.273
+     - 1.905
+     - 2.381
+     - 0.619 (4.3 mV)
+   * - VDD_AO
+     -
+     - 1.161
+     - 1.161
+     - 1.451
+     - 1.549 (10.8 mV)
+
+The worst VDD_SW and VSS drops of the top lie in u_sw near (236, 85) um, and the worst VDD_AO drop at the east
+strip's clock buffer strip_clock_east, at (317.57, 69.39) um.
+
+Power-down and power-up
+-----------------------
+
+The handshake is four-phase on clk_core and is specified in the interface specification (Power handshake), and the
+sequencer's states are given in the plan (Power sequence). The power manager opens the load switch only after
+pm_sw_off_ack has risen. To power up it closes the switch, waits until VDD_SW is within its on range and then lowers
+pm_sw_off_req. pm_sw_off_req is sampled by clk_core registers without a synchronizer, so it must be launched on
+clk_core within its port budget (Port timing), and clk_core must run for the handshake to advance. The APB status
+register reads the same request through a pclk synchronizer.
+
+By the sequencer's RTL (rtl/qpe_pwr_seq.sv), pm_sw_off_ack rises at the earliest 9 clk_core cycles after the edge
+that first samples pm_sw_off_req high, and later by as long as the drain takes. The drain waits for m_axis_tready,
+so the acknowledge waits as long as the egress is held back. At power-up the clamps open RST_HOLD cycles after the
+edge that first samples pm_sw_off_req low, and pm_sw_off_ack falls two cycles later, as the partition reset is
+released. RST_HOLD is 16 after reset and at least 8.
+
+.. list-table:: Ports while VDD_SW is off or being switched
+   :header-rows: 1
+
+   * - port
+     - held value
+   * - s_axis_tready
+     - 0 from the end of the packet in progress once pm_sw_off_req is seen, at least until the partition reset is
+       released at power-up. Clamped to 0 while VDD_SW is off.
+   * - s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tvalid
+     - ignored. They drive gates in u_sw, and no word is taken while s_axis_tready is 0.
+   * - m_axis_tvalid, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser
+     - the packets already taken leave during the drain. From the clamp onwards every bit is 0.
+   * - m_axis_tready
+     - needed until the drain ends, ignored afterwards.
+   * - pm_sw_off_ack
+     - 1 from the end of the power-down until the partition reset is released at power-up.
+   * - apb_* and pclk
+     - fully usable, and the contexts are kept. While the partition is clamped or in reset, CLEAR_VALID completes
+       without waiting for it (interface specification, Context commands).
+   * - clk_core
+     - must run. Only the partition's clock is stopped, by the domain clock gate.
+   * - scan_out[11:0]
+     - clamped to 0.
+   * - scan_out[15:12]
+     - the last flops of chains 12 to 15, which nothing samples outside scan test.
+   * - test_mode, scan_en
+     - must be 0.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - clocks
+     - mean arrival at the registers, SS / TT / FF (ps)
+   * - clk_core
+     - 1,142.8 ps (875 MHz)
+     - chip
+     - the top's logic but the APB registers, the SRAMs, and u_sw through the domain clock gate
+     - 523.6 / 365.5 / 275.7
+   * - pclk
+     - 10 ns, at most 100 MHz
+     - chip
+     - APB slave and registers
+     - 238.1 / 167.4 / 128.1
+   * - scan_clk
+     - 10 ns
+     - tester
+     - every scan flop, in scan shift only
+     - 597.8 / 412.6 / 307.4
+
+The mean arrivals are those of the top's sign-off in run signoff_second_pass. The port budgets count from them (Port
+timing). The three clocks are asynchronous to each other, and every clock was signed off with 34 ps of setup and 8
+ps of hold uncertainty, within which the chip's clock jitter must fit. The APB crossing relies on clk_core running
+at least eight times faster than pclk (doc/plan.rst, Model checking), which 875 MHz against at most 100 MHz gives.
+Paths between clk_core and pclk are bounded to one clk_core period (constraints/naiad_qpe.clocks.sdc).
+
+Test clock muxes at the roots of clk_core and pclk select scan_clk while test_mode is 1. They are plain
+multiplexers, so test_mode must change only while the clocks are stopped. The partition has one clock input, driven
+from clk_core through the domain clock gate in the top, which is closed while VDD_SW is down.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized to
+     - minimum length
+     - effect of this reset alone
+   * - rst_core_n
+     - clk_core, in two synchronizers (core, egress clamps)
+     - 4 clk_core cycles, clk_core running
+     - the top's clk_core logic and, through the sequencer, the partition. Packets in flight are lost and a packet
+       being sent is cut short without tlast. Contexts and APB registers are kept.
+   * - presetn
+     - pclk
+     - 4 pclk cycles, pclk running
+     - the APB registers. Packet traffic and contexts are not affected.
+
+Both resets are asserted asynchronously, released through two-stage synchronizers and then applied synchronously.
+The interface specification (Resets) gives the full effect of each. While rst_core_n is asserted s_axis_tready is 0
+and every clamp is enabled, and while presetn is asserted apb_pready is 0.
+
+After rst_core_n the sequencer starts with the partition off. If pm_sw_off_req is 1 it stays off with pm_sw_off_ack
+at 1. If pm_sw_off_req is 0 the partition is started as in a power-up, so VDD_SW must be on by the time rst_core_n
+is released with pm_sw_off_req low. The partition's own reset, sw_rst_n, comes from the sequencer and is held for
+RST_HOLD clk_core cycles (at least 8) with the partition clock running.
+
+Port timing
+-----------
+
+The block was signed off with these budgets in every mode at SS, TT and FF, with extracted parasitics and 5% on-chip
+variation. Each budget is the time taken outside the block. It counts from the mean clock arrival at the block's
+registers (Clocks), with -min 0 for hold. Every input was driven by BUFx2_ASAP7_75t_R and every port loaded with 4
+fF. The budgets are those of signoff/naiad_qpe.limits.toml, applied in constraints/naiad_qpe.streams.sdc,
+naiad_qpe.interfaces.sdc, naiad_qpe.tester.sdc and naiad_qpe.boundary.sdc. Pin positions are those of the layout of
+run signoff_second_pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge, layers, position
+     - clock
+     - modes
+     - input (ps)
+     - output (ps)
+   * - s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tvalid in, s_axis_tready out
+     - west, M4 and M6, y 92.7 to 118.9 um
+     - clk_core
+     - func
+     - 515
+     - 515
+   * - m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser, m_axis_tvalid out, m_axis_tready in
+     - east, M4 and M6, y 10.3 to 43.0 um
+     - clk_core
+     - func
+     - 570
+     - 570
+   * - pm_sw_off_req in, pm_sw_off_ack out
+     - north, M5 and M7
+     - clk_core
+     - func, sw_off
+     - 630
+     - 630
+   * - apb_* in and out
+     - north, M5 and M7
+     - pclk
+     - func, sw_off
+     - 4,000
+     - 4,000
+   * - scan_in, scan_en in, scan_out out
+     - south, M5 and M7
+     - scan_clk
+     - shift
+     - 4,000
+     - 4,000
+   * - clk_core, pclk, rst_core_n, presetn
+     - north, M5 and M7
+     -
+     - all
+     -
+     -
+   * - scan_clk, test_mode
+     - south, M5 and M7
+     -
+     - all
+     -
+     -
+
+The north pins lie between x 133.5 and 158.5 um and the south pins between x 123.5 and 158.5 um, just west of the
+partition. rst_core_n and presetn are asynchronous and have no budget. Inside the block they are bounded to one
+clk_core period from the pin to their synchronizers. In mode sw_off the ingress inputs are not timed, because they
+reach only u_sw. In mode shift the functional inputs are held at 0 and the functional outputs have no budget. The
+top's worst slack over every mode and corner was +93.3 ps for setup and +16.4 ps for hold (run signoff_second_pass).
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops a chain
+     - ports
+   * - 0 to 11
+     - VDD_SW, inside u_sw
+     - 1,411 in chain 0, 1,412 in the others
+     - scan_in[11:0], scan_out[11:0]
+   * - 12 to 15
+     - VDD_AO
+     - 265 in chain 12, 266 in the others
+     - scan_in[15:12], scan_out[15:12]
+
+The chain lengths are those of the project's scan shift check on the final netlists of run signoff_second_pass,
+which shifted a flush pattern and a single one through every chain. The synchronizers are left out of the chains,
+and no chain crosses a supply. The scan flops have only an inverting output, so chains 0 and 12, with an odd number
+of flops, give their data back inverted. Scan is inserted in the layout, so the synthesized netlists have none and
+the final netlists carry the stitched chains.
+
+During scan test the tester holds test_mode at 1, drives scan_clk at up to 100 MHz, scan_en and scan_in, and holds
+clk_core, pclk and every functional input at 0, rst_core_n and presetn among them. VDD_SW must be on. test_mode
+overrides the clamps, because the clamp enable is itself a scan flop, and makes the test clock muxes pass scan_clk
+to every register. scan_en is the test enable of every clock gate. The shift mode leaves scan_en free, so the paths
+through the functional data pins are timed at scan_clk as well (constraints/naiad_qpe.shift.sdc).
+
+Views
+-----
+
+``make handoff`` builds the views into build/handoff/naiad_qpe/, from the routed and extracted layout of both
+levels. A manifest in that folder lists the files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the whole block with the partition merged. The SRAMs are abstract cells with no layout.
+   * - LEF
+     - the abstract: outline, signal pins with their layers and sides, supply pins VDD_AO, VDD_SW and VSS on M8
+       and M9, and obstructions over M1 to M7
+   * - Liberty
+     - a timing model for each mode (func, sw_off, shift) at SS, TT and FF, without port drivers
+   * - Verilog
+     - the final netlists of both levels, with the scan chains
+   * - SPEF
+     - the parasitics of both levels at each corner
+   * - SDC
+     - the constraints of each mode, as signed off
+   * - UPF
+     - both power domains, the clamps and the supply states
+
+The block leaves no routing layer free over it, because M1 to M7 are obstructed and M8 and M9 carry its grid. The
+SRAMs (fakeram_256x128, fakeram_256x64 and fakeregfile_128x64) are the kit's abstract macros, so the chip must
+supply their layouts. The Liberty models are written without a driving cell on any port, so that the chip's own
+drivers set the input slews. For flat timing the top's netlist links the partition's as u_sw, and the partition's
+SPEF is read under that instance path (read_spef -path u_sw in OpenSTA). scripts/check_views.py compares the models
+with flat timing of the routed design. No run record of that comparison existed when these notes were written, so
+the models have not been checked against the layout.
+
+Estimates and open items
+------------------------
+
+These figures are estimates:
+
+* The SRAM timing views are typical only. Sign-off derates them by 10% each way, so every path through a context or
+  packet buffer SRAM, in the layout and in the models, is an estimate.
+* SRAM power comes from the fake SRAMs' Liberty, which gives each packet buffer SRAM 4.86 mW at the workload against
+  the specification's 2 mW. The power, the currents and the IR drop above rest on it.
+
+These items stay open (README, signoff/pending):
+
+* Top port skew: the east strip's registers on the egress port paths arrive 61.7 ps (TT) and 64.8 ps (FF) after
+  the mean, against 57.1 ps (run signoff_second_pass). The port slacks above include it.
+* Partition clock slew and port skew: 167.2 ps at 22 clock pins against 60 ps, and 62.4 ps of port skew, on the
+  layout before the last grid change (run signoff_first_pass). The audit of the final partition layout had not
+  ended, so the partition's report is PARTIAL and the top's check of its levels fails.
+* Size: 90,238 cells in the partition and 4,465 in the top at synthesis, against the specification's about 50,000
+  (doc/plan.rst, Budgets and timing).
+* The partition's north pin band still carries the read data of two context SRAMs of the south tier (doc/plan.rst,
+  Floorplan), and five mutant survivors are not reached by the testbench (runs/mutant_survivors.rst).
+
+Leakage and behaviour with VDD_SW off are not judged by sign-off. The project's four-state power-cycle simulation of
+the final netlists showed no unknown reaching VDD_AO or the ports, the contexts intact and correct packets after two
+power cycles (run signoff_second_pass).

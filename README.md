@@ -109,7 +109,7 @@ finding or a failing test.
 | tools/ | everything that names the synthesis, layout, simulation and equivalence programs; see tools/README.rst |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | designs/ | design descriptions read by sign-off |
-| doc/ | specification (plan.rst, interface.rst), design review, layout pictures |
+| doc/ | specification (plan.rst, interface.rst), integration notes (integration.rst), design review, layout pictures |
 | runs/ | run table (runs.csv), sign-off record (signoff.csv) and run records |
 
 ## Building and testing
