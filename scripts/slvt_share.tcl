@@ -15,10 +15,12 @@ read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 
 # count standard cells by threshold flavour
+# Taps, fillers and decaps have no logic and are left out.
 set counts [dict create LVT 0 RVT 0 SLVT 0]
 foreach cell [get_cells -hierarchical *] {
     set name [get_property $cell ref_name]
     switch -glob -- $name {
+        TAPCELL* - FILLER* - DECAP* { }
         *_ASAP7_75t_SL { dict incr counts SLVT }
         *_ASAP7_75t_L { dict incr counts LVT }
         *_ASAP7_75t_R { dict incr counts RVT }
