@@ -13,7 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # Each step of make signoff, in order. A step runs even when an earlier one
 # has failed, and fails where its inputs are missing.
 SIGNOFF_STEPS = layout run-partition run-top flat-timing clock-trees idle-power ir-drop-sum utilization \
-	reset-x power-cycle scan-shift
+	slvt-share reset-x power-cycle scan-shift
 
 # Stages of both levels to GDS, in order. The first one that the flow does
 # not have stops the layout step.
@@ -30,7 +30,7 @@ FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=naiad_qpe FLAT_TOP_DIR=$(FLAT_T
 	FLAT_SDC_DIR=$(CURDIR)/constraints FLAT_CLOCKS=$(FLAT_CLOCKS)
 FLAT_RUN = timeout $(SIGNOFF_TIMEOUT) $(PNR) -no_init -threads $(SIGNOFF_THREADS) -exit
 
-.PHONY: signoff-layout signoff-run-partition signoff-run-top signoff-flat-timing signoff-clock-trees \
+.PHONY: signoff-slvt-share signoff-layout signoff-run-partition signoff-run-top signoff-flat-timing signoff-clock-trees \
 	signoff-idle-power signoff-ir-drop-sum signoff-utilization signoff-reset-x signoff-power-cycle \
 	signoff-scan-shift flat-preview
 
@@ -123,6 +123,17 @@ signoff-utilization:
 	$(PYTHON) scripts/check_floorplan.py --level naiad_qpe --def $(FINAL_QPE_DEF) \
 		--settings flow/common.mk flow/naiad_qpe/config.mk $(BUILD)/floorplan/naiad_qpe.mk \
 		--sizes $(BUILD)/floorplan/sizes.tcl --lef $(check_lefs) $(FINAL_SW_LEF)
+
+# the SLVT share of both final netlists, at most 35% of the cells
+signoff-slvt-share:
+	@failed=0; for level in naiad_sw naiad_qpe; do \
+		netlist=$(SIGNOFF_OUT)/$$level/layout/final.v; \
+		if [ ! -f $$netlist ]; then echo "slvt_share: FAIL: missing $$netlist"; failed=1; continue; fi; \
+		NETLIST=$$netlist TOP=$$level PLATFORM_DIR=$(PLATFORM_DIR) timeout $(SIGNOFF_TIMEOUT) sta -no_init -exit \
+			scripts/slvt_share.tcl > $(OWN_DIR)/slvt_share.$$level.log 2>&1 || failed=1; \
+		grep "^slvt_share:" $(OWN_DIR)/slvt_share.$$level.log \
+			|| { echo "slvt_share: $$level FAIL: no result, log $(OWN_DIR)/slvt_share.$$level.log"; failed=1; }; \
+	done; test $$failed -eq 0
 
 # the simulation checks on the netlists that sign-off judged
 SIGNOFF_CHECKS = CHECK_DIR=$(OWN_DIR)/checks CHECK_SOURCE=netlist \
