@@ -45,10 +45,11 @@ proc drop_dead_drivers {net} {
   }
 }
 
-proc tree_nets_near {root target exclude count} {
-  # the nets of the tree under root whose buffers' output arrivals lie nearest
-  # target, at most count of them, nearest first; nets driven by the instances
-  # in exclude are passed by
+proc tree_nets_near {root chain_slow chain_fast mean_slow mean_fast exclude count} {
+  # the nets of the tree under root whose buffers' output arrivals, with the
+  # strip's chain added, come nearest the port registers' mean at the slow and
+  # the fast corner together, at most count of them, nearest first; nets
+  # driven by the instances in exclude are passed by
   set ranked {}
   foreach net [[ord::get_db_block] getNets] {
     set driver ""
@@ -63,19 +64,25 @@ proc tree_nets_near {root target exclude count} {
     if {[lsearch -exact $exclude [[$driver getInst] getName]] >= 0 || [tree_source $net] ne $root} {
       continue
     }
-    set arrival [get_property [get_pins "[[$driver getInst] getName]/Y"] arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
+    set pin [get_pins "[[$driver getInst] getName]/Y"]
+    set slow [get_property $pin arrival_max_rise]
+    set fast [get_property $pin arrival_min_rise]
+    if {$slow eq "" || $slow eq "INF" || $fast eq "" || $fast eq "INF"} {
       continue
     }
-    lappend ranked [list [expr {abs($arrival - $target)}] $net]
+    set miss [expr {max(abs($slow + $chain_slow - $mean_slow), abs($fast + $chain_fast - $mean_fast))}]
+    lappend ranked [list $miss $net]
   }
   return [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
 }
 
 proc port_register_pins {exclude} {
-  # clock pins of the clk_core registers on port paths, but those in exclude
-  set cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  # clock pins of the clk_core registers on functional port paths, but those
+  # in exclude; the scan and test ports reach every scan register
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] {^(scan_|test_mode)}]
+  set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^scan_}]
+  set cells [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]]
   set pins {}
   foreach name [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
     if {$name eq "" || [lsearch -exact $exclude $name] >= 0} {
@@ -178,19 +185,22 @@ if {[info exists ::env(STRIP_CLOCK_DRIVER)]} {
   estimate_parasitics -placement
   set sink_pin "[[[lindex $sinks 0] getInst] getName]/CLK"
   set chain [expr {[clock_arrival $sink_pin] - [clock_arrival strip_clock_west/A]}]
+  set sink [get_pins $sink_pin]
+  set west_input [get_pins strip_clock_west/A]
+  set chain_fast [expr {[get_property $sink arrival_min_rise] - [get_property $west_input arrival_min_rise]}]
 
   set strip_names [lmap clock $sinks {[$clock getInst] getName}]
   set port_pins [port_register_pins $strip_names]
   if {[llength $port_pins] == 0} {
     utl::error FLW 962 "no clk_core port register outside the east strip"
   }
-  set mean [mean_arrival $port_pins arrival_max_rise]
-  set target [expr {$mean - $chain}]
+  set mean_slow [mean_arrival $port_pins arrival_max_rise]
+  set mean_fast [mean_arrival $port_pins arrival_min_rise]
   # The arrival at the tap's driver leaves out the wire from it to the west
   # buffer, so the nearest candidates are each tried and measured.
-  set candidates [tree_nets_near $root $target {strip_clock_west strip_clock_east} 30]
+  set candidates [tree_nets_near $root $chain $chain_fast $mean_slow $mean_fast {strip_clock_west strip_clock_east} 30]
   if {[llength $candidates] == 0} {
-    utl::error FLW 959 "no clock tree net under $root to feed the east strip (target $target ps)"
+    utl::error FLW 959 "no clock tree net under $root to feed the east strip"
   }
   set best ""
   foreach net $candidates {

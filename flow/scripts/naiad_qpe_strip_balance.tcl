@@ -44,8 +44,11 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set port_pins {}
-set cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+# the scan and test ports reach every scan register, so they are left out
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_name $port}] {^(scan_|test_mode)}]
+set outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^scan_}]
+set cells [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]]
 foreach name [lsort -unique [lmap cell $cells {get_full_name $cell}]] {
   set pin [get_pins -quiet $name/CLK]
   if {$name eq "" || $name in $strip_names || $pin eq ""} {
