@@ -15,6 +15,7 @@ include tools/ci.mk
 include flow/flow.mk
 include model/model.mk
 include tools/signoff.mk
+include flow/handoff.mk
 
 model-test:
 	$(PYTHON) model/test_qpe_model.py

@@ -1,0 +1,117 @@
+# hand-off views of the top
+# They are written from the final files of both levels alone. The rules only
+# test that those files exist and belong to one ECO run, and never start a
+# layout stage.
+
+HANDOFF_DIR = $(BUILD)/handoff/naiad_qpe
+HANDOFF_WORK = $(BUILD)/handoff/work
+HANDOFF_MODES = func sw_off shift
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_THREADS ?= 4
+HANDOFF_TIMEOUT ?= 1800
+HANDOFF_RUN = timeout $(HANDOFF_TIMEOUT) $(PNR) -no_init -threads $(HANDOFF_THREADS) -exit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+HANDOFF_TOP_ECO = $(BUILD)/naiad_qpe/results/asap7/naiad_qpe/eco
+HANDOFF_SW_ECO = $(BUILD)/naiad_sw/results/asap7/naiad_sw/eco
+HANDOFF_BUMPS = $(BUILD)/naiad_qpe/results/asap7/naiad_qpe/base/bumps.csv
+HANDOFF_SW_VIEWS = $(BUILD)/naiad_sw/views
+HANDOFF_INPUTS = $(HANDOFF_TOP_ECO)/6_final.odb $(HANDOFF_TOP_ECO)/6_final.spef $(HANDOFF_TOP_ECO)/6_final.def \
+	$(HANDOFF_SW_ECO)/6_final.odb $(HANDOFF_SW_ECO)/6_final.spef $(HANDOFF_SW_ECO)/6_final.def \
+	$(BUILD)/naiad_qpe/final/naiad_qpe.gds $(BUILD)/naiad_qpe/final/naiad_qpe.def $(BUILD)/naiad_qpe/final/naiad_qpe.v \
+	$(BUILD)/naiad_sw/final/naiad_sw.def $(BUILD)/naiad_sw/final/naiad_sw.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SW_VIEWS)/naiad_sw_$(corner).lib) $(HANDOFF_BUMPS) \
+	$(call stamp,naiad_qpe,floorplan) $(call stamp,naiad_qpe,eco) $(call stamp,naiad_sw,eco) $(call stamp,naiad_sw,views)
+
+.PHONY: handoff handoff-inputs handoff-files handoff-abstract handoff-models handoff-sdc handoff-manifest \
+	signoff-handoff
+
+handoff-inputs:
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+		test -f $$file || { echo "handoff: FAIL: missing $$file"; missing=1; }; done; \
+	test $$missing -eq 0
+	@cmp -s $(HANDOFF_TOP_ECO)/6_final.def $(BUILD)/naiad_qpe/final/naiad_qpe.def \
+		|| { echo "handoff: FAIL: the top's final DEF is not that of its ECO database"; exit 1; }
+	@cmp -s $(HANDOFF_SW_ECO)/6_final.def $(BUILD)/naiad_sw/final/naiad_sw.def \
+		|| { echo "handoff: FAIL: the partition's final DEF is not that of its ECO database"; exit 1; }
+
+handoff: handoff-inputs
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory handoff-files
+	$(MAKE) --no-print-directory handoff-abstract
+	$(MAKE) --no-print-directory handoff-models
+	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-manifest
+
+# layout, netlists, parasitics and power intent
+# The kit has one set of extraction rules, so every corner takes the flow's
+# final extraction.
+handoff-files:
+	@mkdir -p $(addprefix $(HANDOFF_DIR)/,gds netlist spef upf power) $(HANDOFF_WORK)
+	cp $(BUILD)/naiad_qpe/final/naiad_qpe.gds $(HANDOFF_DIR)/gds/naiad_qpe.gds
+	$(PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/gds/naiad_qpe.gds --output $(HANDOFF_WORK)/empty_cells.tsv
+	cp $(BUILD)/naiad_qpe/final/naiad_qpe.v $(BUILD)/naiad_sw/final/naiad_sw.v $(HANDOFF_DIR)/netlist/
+	HANDOFF_DB=$(HANDOFF_TOP_ECO)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/naiad_qpe.pg.v \
+		$(HANDOFF_RUN) flow/scripts/handoff_netlist.tcl > $(HANDOFF_WORK)/naiad_qpe.pg.log 2>&1 \
+		|| { tail -5 $(HANDOFF_WORK)/naiad_qpe.pg.log; echo "handoff: FAIL: no netlist with supplies of naiad_qpe"; exit 1; }
+	HANDOFF_DB=$(HANDOFF_SW_ECO)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/naiad_sw.pg.v \
+		$(HANDOFF_RUN) flow/scripts/handoff_netlist.tcl > $(HANDOFF_WORK)/naiad_sw.pg.log 2>&1 \
+		|| { tail -5 $(HANDOFF_WORK)/naiad_sw.pg.log; echo "handoff: FAIL: no netlist with supplies of naiad_sw"; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(HANDOFF_TOP_ECO)/6_final.spef $(HANDOFF_DIR)/spef/naiad_qpe_$$corner.spef && \
+		cp $(HANDOFF_SW_ECO)/6_final.spef $(HANDOFF_DIR)/spef/naiad_sw_$$corner.spef || exit 1; \
+	done
+	cp upf/naiad_qpe.upf $(HANDOFF_DIR)/upf/naiad_qpe.upf
+	cp $(HANDOFF_BUMPS) $(HANDOFF_DIR)/power/naiad_qpe_bumps.csv
+
+handoff-abstract:
+	@mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_WORK)
+	HANDOFF_DB=$(HANDOFF_TOP_ECO)/6_final.odb HANDOFF_WORK=$(HANDOFF_WORK) \
+		$(HANDOFF_RUN) flow/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+		|| { tail -5 $(HANDOFF_WORK)/abstract.log; echo "handoff: FAIL: no abstract"; exit 1; }
+	@grep "^handoff_abstract:" $(HANDOFF_WORK)/abstract.log
+	$(PYTHON) scripts/handoff_lef.py --abstract $(HANDOFF_WORK)/naiad_qpe.abstract.lef \
+		--supplies $(HANDOFF_WORK)/naiad_qpe.supplies.tsv --output $(HANDOFF_DIR)/lef/naiad_qpe.lef
+
+# One session for each mode and corner, because with several corners loaded
+# every model takes the slow corner's delays.
+handoff-models:
+	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_WORK)/models
+	@failed=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		log=$(HANDOFF_WORK)/models/$$mode.$$corner.log; \
+		PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DB=$(HANDOFF_TOP_ECO)/6_final.odb \
+			HANDOFF_SPEF=$(HANDOFF_DIR)/spef/naiad_qpe_$$corner.spef \
+			HANDOFF_PARTITION_LIB=$(HANDOFF_SW_VIEWS)/naiad_sw_$$corner.lib \
+			HANDOFF_SDC=$(CURDIR)/constraints/naiad_qpe.$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+			HANDOFF_WORK=$(HANDOFF_WORK)/models HANDOFF_LIB=$(HANDOFF_DIR)/lib/naiad_qpe_$${mode}_$$corner.lib \
+			$(HANDOFF_RUN) flow/scripts/handoff_model.tcl > $$log 2>&1 || failed=1; \
+		grep -E "^handoff_model:|^Error" $$log || { echo "handoff_model: $$mode $$corner FAIL: no result, log $$log"; failed=1; }; \
+	done; done; test $$failed -eq 0
+
+handoff-sdc:
+	@mkdir -p $(HANDOFF_DIR)/sdc
+	@for mode in $(HANDOFF_MODES); do \
+		$(PYTHON) scripts/handoff_sdc.py --constraints constraints --mode $$mode --part boundary \
+			--output $(HANDOFF_DIR)/sdc/naiad_qpe.$$mode.sdc || exit 1; \
+	done
+
+handoff-manifest:
+	@$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --empty-cells $(HANDOFF_WORK)/empty_cells.tsv \
+		--arrivals $(HANDOFF_WORK)/models \
+		--origin "gds/*=naiad_qpe/final/naiad_qpe.gds, top eco stage $$(cat $(call stamp,naiad_qpe,eco))" \
+		--origin "lef/*=flow/scripts/handoff_abstract.tcl and scripts/handoff_lef.py on naiad_qpe eco/6_final.odb, top eco stage $$(cat $(call stamp,naiad_qpe,eco))" \
+		--origin "lib/*=flow/scripts/handoff_model.tcl on naiad_qpe eco/6_final.odb with naiad_sw/views, top eco stage $$(cat $(call stamp,naiad_qpe,eco)), partition views stage $$(cat $(call stamp,naiad_sw,views))" \
+		--origin "netlist/naiad_qpe.v=naiad_qpe/final/naiad_qpe.v, top eco stage $$(cat $(call stamp,naiad_qpe,eco))" \
+		--origin "netlist/naiad_sw.v=naiad_sw/final/naiad_sw.v, partition eco stage $$(cat $(call stamp,naiad_sw,eco))" \
+		--origin "netlist/naiad_qpe.pg.v=flow/scripts/handoff_netlist.tcl on naiad_qpe eco/6_final.odb, top eco stage $$(cat $(call stamp,naiad_qpe,eco))" \
+		--origin "netlist/naiad_sw.pg.v=flow/scripts/handoff_netlist.tcl on naiad_sw eco/6_final.odb, partition eco stage $$(cat $(call stamp,naiad_sw,eco))" \
+		--origin "spef/naiad_qpe_*=naiad_qpe eco/6_final.spef, top eco stage $$(cat $(call stamp,naiad_qpe,eco))" \
+		--origin "spef/naiad_sw_*=naiad_sw eco/6_final.spef, partition eco stage $$(cat $(call stamp,naiad_sw,eco))" \
+		--origin "sdc/*=scripts/handoff_sdc.py on constraints/" \
+		--origin "upf/*=upf/naiad_qpe.upf" \
+		--origin "power/*=naiad_qpe base/bumps.csv, top floorplan stage $$(cat $(call stamp,naiad_qpe,floorplan))" \
+		--origin "README.txt=scripts/handoff_manifest.py"
+
+# step of make signoff
+signoff-handoff: handoff
