@@ -24,7 +24,7 @@ HANDOFF_INPUTS = $(HANDOFF_TOP_ECO)/6_final.odb $(HANDOFF_TOP_ECO)/6_final.spef 
 	$(call stamp,naiad_qpe,floorplan) $(call stamp,naiad_qpe,eco) $(call stamp,naiad_sw,eco) $(call stamp,naiad_sw,views)
 
 .PHONY: handoff handoff-inputs handoff-files handoff-abstract handoff-models handoff-sdc handoff-manifest \
-	signoff-handoff
+	check-views signoff-handoff signoff-views
 
 handoff-inputs:
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
@@ -113,5 +113,55 @@ handoff-manifest:
 		--origin "power/*=naiad_qpe base/bumps.csv, top floorplan stage $$(cat $(call stamp,naiad_qpe,floorplan))" \
 		--origin "README.txt=scripts/handoff_manifest.py"
 
-# step of make signoff
+# check of the views
+# Each model is timed alone, and both final netlists with their parasitics,
+# under the same port constraints, mode and corner. The limit of 10 ps covers
+# what a model leaves out (values between its table points, one clock tree arc
+# a clock, the partition's own view) and stays near the 8 ps of hold
+# uncertainty, which a larger error would use up.
+VIEWS_DIR ?= $(HANDOFF_DIR)
+VIEWS_WORK ?= $(BUILD)/handoff/check
+VIEWS_DEF ?= $(BUILD)/naiad_qpe/final/naiad_qpe.def
+VIEWS_TOLERANCE_PS ?= 10
+VIEWS_FLAT = $(VIEWS_WORK)/flat
+
+check-views:
+	@rm -rf $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_WORK)/timing $(VIEWS_WORK)/sdc
+	@for level in naiad_qpe naiad_sw; do \
+		mkdir -p $(VIEWS_FLAT)/$$level/layout $(VIEWS_FLAT)/$$level/parasitics; \
+		ln -s $(VIEWS_DIR)/netlist/$$level.v $(VIEWS_FLAT)/$$level/layout/final.v; \
+		for corner in $(HANDOFF_CORNERS); do \
+			ln -s $(VIEWS_DIR)/spef/$${level}_$$corner.spef $(VIEWS_FLAT)/$$level/parasitics/$$corner.spef; done; \
+	done
+	$(PYTHON) scripts/check_views.py wrapper --netlist $(VIEWS_DIR)/netlist/naiad_qpe.v \
+		--output $(VIEWS_WORK)/naiad_qpe_boundary.v
+	@failed=0; for mode in $(HANDOFF_MODES); do \
+		$(PYTHON) scripts/handoff_sdc.py --constraints constraints --mode $$mode --part inner \
+			--output $(VIEWS_WORK)/sdc/naiad_qpe.$$mode.inner.sdc || failed=1; \
+		for corner in $(HANDOFF_CORNERS); do \
+			PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_SIDE=model VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+				VIEWS_SDC=$(VIEWS_DIR)/sdc/naiad_qpe.$$mode.sdc VIEWS_LIB=$(VIEWS_DIR)/lib/naiad_qpe_$${mode}_$$corner.lib \
+				VIEWS_LEF=$(VIEWS_DIR)/lef/naiad_qpe.lef VIEWS_WRAPPER=$(VIEWS_WORK)/naiad_qpe_boundary.v \
+				VIEWS_WORK=$(VIEWS_WORK) VIEWS_OUT=$(VIEWS_WORK)/timing/model.$$mode.$$corner.tsv \
+				$(HANDOFF_RUN) scripts/views_timing.tcl > $(VIEWS_WORK)/timing/model.$$mode.$$corner.log 2>&1 || failed=1; \
+			PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP=naiad_qpe FLAT_TOP_DIR=$(VIEWS_FLAT)/naiad_qpe FLAT_BLOCK=naiad_sw \
+				FLAT_BLOCK_DIR=$(VIEWS_FLAT)/naiad_sw FLAT_BLOCK_INSTANCE=u_sw FLAT_WORK=$(VIEWS_WORK) \
+				VIEWS_SIDE=flat VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_DIR)/sdc/naiad_qpe.$$mode.sdc \
+				VIEWS_INNER_SDC=$(VIEWS_WORK)/sdc/naiad_qpe.$$mode.inner.sdc \
+				VIEWS_OUT=$(VIEWS_WORK)/timing/flat.$$mode.$$corner.tsv \
+				$(HANDOFF_RUN) scripts/views_timing.tcl > $(VIEWS_WORK)/timing/flat.$$mode.$$corner.log 2>&1 || failed=1; \
+			grep -hE "^(views_timing|flat):.*FAIL" $(VIEWS_WORK)/timing/*.$$mode.$$corner.log; \
+		done; \
+	done; \
+	$(PYTHON) scripts/check_views.py compare --timing $(VIEWS_WORK)/timing --modes $(HANDOFF_MODES) \
+		--corners $(HANDOFF_CORNERS) --tolerance-ps $(VIEWS_TOLERANCE_PS) --lef $(VIEWS_DIR)/lef/naiad_qpe.lef \
+		--def $(VIEWS_DEF) | tee $(VIEWS_WORK)/check_views.txt; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$failed -ne 0 ]; then echo "views: FAIL: a session stopped, logs in $(VIEWS_WORK)/timing"; exit 1; fi; \
+	exit $$status
+
+# steps of make signoff
 signoff-handoff: handoff
+
+signoff-views: check-views

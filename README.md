@@ -124,7 +124,7 @@ sign-off command `signoff`. Only a run of `signoff` that ends in SIGNOFF PASS si
 | `make synth` | synthesis of both levels |
 | `make -f flow/flow.mk top-eco` | both levels from synthesis to GDS, the partition's views and both timing ECOs |
 | `make signoff` | the above, both sign-off runs and the own scripts (outside CI) |
-| `make handoff` | the top's hand-off views (GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC, UPF) from the final layout of both levels, in build/handoff/naiad_qpe |
+| `make handoff` | the top's hand-off views (GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC, UPF) from the final layout of both levels, in build/handoff/naiad_qpe; `make check-views` times the models against both final netlists and holds the LEF to the final DEF |
 | `make model` | the Murphi models of the context state (outside CI) |
 | `make checks` | the four-state reset and power-cycle simulations and the scan shift simulation |
 | `python3 scripts/power_sources.py ...` | writes both configurations' supply sources from the top's bump placement |
