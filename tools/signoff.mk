@@ -7,6 +7,8 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 OWN_DIR ?= $(BUILD)/signoff/own
 SIGNOFF_THREADS ?= 4
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_TIMEOUT ?= 1800
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -47,7 +49,8 @@ signoff-layout:
 define signoff_run
 	@rm -f $(OWN_DIR)/$(1).verdict
 	@mkdir -p $(OWN_DIR)
-	$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) | tee $(OWN_DIR)/$(1).verdict
+	set -o pipefail; $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
+		| tee $(OWN_DIR)/$(1).verdict
 	@grep -q "^SIGNOFF PASS" $(OWN_DIR)/$(1).verdict || { echo "$(1): not signed off"; exit 1; }
 endef
 
