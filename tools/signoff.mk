@@ -14,7 +14,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Each step of make signoff, in order. A step runs even when an earlier one
 # has failed, and fails where its inputs are missing.
-SIGNOFF_STEPS = layout run-partition run-top flat-timing clock-trees idle-power ir-drop-sum utilization \
+SIGNOFF_STEPS = layout run-partition handoff views run-top flat-timing clock-trees idle-power ir-drop-sum utilization \
 	slvt-share reset-x power-cycle scan-shift
 
 # Stages of both levels to GDS, in order. The first one that the flow does
