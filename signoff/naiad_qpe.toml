@@ -40,6 +40,19 @@ report = "build/signoff/naiad_sw/report.json"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# hand-off views written by make handoff
+[[rebuilt]]
+committed = "views/naiad_qpe.lef"
+built = "$build/handoff/naiad_qpe/lef/naiad_qpe.lef"
+
+[[rebuilt]]
+committed = "views/naiad_qpe_func_SS.lib"
+built = "$build/handoff/naiad_qpe/lib/naiad_qpe_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/naiad_qpe_func_FF.lib"
+built = "$build/handoff/naiad_qpe/lib/naiad_qpe_func_FF.lib"
+
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
