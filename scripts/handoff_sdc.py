@@ -130,8 +130,9 @@ def main():
             f"# (scripts/handoff_sdc.py) from constraints/{name} and the files that it sources,",
             f"# commit {head} ({state}).",
             "# Port budgets count from the clock at the block's clock ports here. Sign-off counted them from the mean",
-            "# clock arrival at the port registers, which lies one clock tree delay of the model (max_clock_tree_path)",
-            "# later, so the chip's clock tree must deliver the block's clocks that much early for the same margins.",
+            "# clock arrival at the registers, which README.txt gives for each mode and corner and which lies between",
+            "# the models' min_clock_tree_path and max_clock_tree_path. The chip's clock tree must deliver the block's",
+            "# clocks that much early for the same margins.",
             f"# The {inner_count} commands on the block's own cells, pins and libraries are left out, because the models",
             "# of this mode were written with them.",
         ]
