@@ -48,3 +48,4 @@ signoff_second_pass,2026-12-26,a0c2754,naiad_qpe,global route,67.8,0.0,10.4,3,,1
 signoff_second_pass,2026-12-26,a0c2754,naiad_qpe,eco,64.7,0.0,7.6,,0,1639,15558,east strip tapped again at the routed arrivals on its own branch; 1249 nets routed again
 signoff_second_pass,2026-12-26,a0c2754,naiad_sw,sign-off,32.6,,9.6,,0,15556,105939,all checks but the constraint audit passed; drop 0.641%
 signoff_second_pass,2026-12-26,a0c2754,naiad_qpe,sign-off,93.3,,16.4,,0,1569,13158,27 passed; port skew of the east strip at TT and FF; levels on the partition's partial report
+handoff_views,2026-12-26,43b0298,naiad_qpe,hand-off,,,,,,,,views of the signoff_second_pass layout; nine models within 4.5 ps of flat timing at every port but the resets (up to +585.6 ps and not judged); LEF equal to the final DEF; 27 files of 733 MB
