@@ -14,8 +14,8 @@ MACRO naiad_qpe
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  141.824 169.221 141.856 169.29 ;
+      LAYER M5 ;
+        RECT  141.408 169.206 141.432 169.29 ;
     END
   END apb_paddr[0]
   PIN apb_paddr[10]
@@ -23,71 +23,71 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.08 169.206 142.104 169.29 ;
+        RECT  140.832 169.206 140.856 169.29 ;
     END
   END apb_paddr[10]
   PIN apb_paddr[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  141.984 169.206 142.008 169.29 ;
+      LAYER M7 ;
+        RECT  140.8 169.221 140.832 169.29 ;
     END
   END apb_paddr[11]
   PIN apb_paddr[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  141.888 169.206 141.912 169.29 ;
+      LAYER M7 ;
+        RECT  141.44 169.221 141.472 169.29 ;
     END
   END apb_paddr[1]
   PIN apb_paddr[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  139.872 169.206 139.896 169.29 ;
+      LAYER M7 ;
+        RECT  142.08 169.221 142.112 169.29 ;
     END
   END apb_paddr[2]
   PIN apb_paddr[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  139.776 169.206 139.8 169.29 ;
+      LAYER M7 ;
+        RECT  141.568 169.221 141.6 169.29 ;
     END
   END apb_paddr[3]
   PIN apb_paddr[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  141.952 169.221 141.984 169.29 ;
+      LAYER M5 ;
+        RECT  141.792 169.206 141.816 169.29 ;
     END
   END apb_paddr[4]
   PIN apb_paddr[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  141.792 169.206 141.816 169.29 ;
+      LAYER M7 ;
+        RECT  141.824 169.221 141.856 169.29 ;
     END
   END apb_paddr[5]
   PIN apb_paddr[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  141.568 169.221 141.6 169.29 ;
+      LAYER M5 ;
+        RECT  141.312 169.206 141.336 169.29 ;
     END
   END apb_paddr[6]
   PIN apb_paddr[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  141.6 169.206 141.624 169.29 ;
+      LAYER M7 ;
+        RECT  141.312 169.221 141.344 169.29 ;
     END
   END apb_paddr[7]
   PIN apb_paddr[8]
@@ -95,15 +95,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.176 169.206 142.2 169.29 ;
+        RECT  141.024 169.206 141.048 169.29 ;
     END
   END apb_paddr[8]
   PIN apb_paddr[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  142.08 169.221 142.112 169.29 ;
+      LAYER M5 ;
+        RECT  140.928 169.206 140.952 169.29 ;
     END
   END apb_paddr[9]
   PIN apb_penable
@@ -111,15 +111,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  141.184 169.221 141.216 169.29 ;
+        RECT  141.952 169.221 141.984 169.29 ;
     END
   END apb_penable
   PIN apb_prdata[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  139.488 169.206 139.512 169.29 ;
+      LAYER M7 ;
+        RECT  141.696 169.221 141.728 169.29 ;
     END
   END apb_prdata[0]
   PIN apb_prdata[10]
@@ -127,7 +127,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.224 169.206 136.248 169.29 ;
+        RECT  132.288 169.206 132.312 169.29 ;
     END
   END apb_prdata[10]
   PIN apb_prdata[11]
@@ -135,7 +135,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.36 169.206 135.384 169.29 ;
+        RECT  132.096 169.206 132.12 169.29 ;
     END
   END apb_prdata[11]
   PIN apb_prdata[12]
@@ -143,15 +143,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.552 169.206 135.576 169.29 ;
+        RECT  132.192 169.206 132.216 169.29 ;
     END
   END apb_prdata[12]
   PIN apb_prdata[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  136.448 169.221 136.48 169.29 ;
+      LAYER M5 ;
+        RECT  132.672 169.206 132.696 169.29 ;
     END
   END apb_prdata[13]
   PIN apb_prdata[14]
@@ -159,15 +159,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  135.424 169.221 135.456 169.29 ;
+        RECT  132.736 169.221 132.768 169.29 ;
     END
   END apb_prdata[14]
   PIN apb_prdata[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  135.936 169.221 135.968 169.29 ;
+      LAYER M5 ;
+        RECT  133.056 169.206 133.08 169.29 ;
     END
   END apb_prdata[15]
   PIN apb_prdata[16]
@@ -175,23 +175,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.016 169.206 134.04 169.29 ;
+        RECT  137.76 169.206 137.784 169.29 ;
     END
   END apb_prdata[16]
   PIN apb_prdata[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  134.112 169.206 134.136 169.29 ;
+      LAYER M7 ;
+        RECT  138.752 169.221 138.784 169.29 ;
     END
   END apb_prdata[17]
   PIN apb_prdata[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  134.016 169.221 134.048 169.29 ;
+      LAYER M5 ;
+        RECT  138.336 169.206 138.36 169.29 ;
     END
   END apb_prdata[18]
   PIN apb_prdata[19]
@@ -199,7 +199,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  134.144 169.221 134.176 169.29 ;
+        RECT  138.24 169.221 138.272 169.29 ;
     END
   END apb_prdata[19]
   PIN apb_prdata[1]
@@ -207,7 +207,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.128 169.206 136.152 169.29 ;
+        RECT  140.064 169.206 140.088 169.29 ;
     END
   END apb_prdata[1]
   PIN apb_prdata[20]
@@ -215,7 +215,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.44 169.206 133.464 169.29 ;
+        RECT  136.416 169.206 136.44 169.29 ;
     END
   END apb_prdata[20]
   PIN apb_prdata[21]
@@ -223,15 +223,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.048 169.206 138.072 169.29 ;
+        RECT  139.488 169.206 139.512 169.29 ;
     END
   END apb_prdata[21]
   PIN apb_prdata[22]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  133.632 169.221 133.664 169.29 ;
+      LAYER M5 ;
+        RECT  139.392 169.206 139.416 169.29 ;
     END
   END apb_prdata[22]
   PIN apb_prdata[23]
@@ -239,23 +239,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.24 169.206 138.264 169.29 ;
+        RECT  141.504 169.206 141.528 169.29 ;
     END
   END apb_prdata[23]
   PIN apb_prdata[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  135.168 169.206 135.192 169.29 ;
+      LAYER M7 ;
+        RECT  145.024 169.221 145.056 169.29 ;
     END
   END apb_prdata[24]
   PIN apb_prdata[25]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  141.024 169.206 141.048 169.29 ;
+      LAYER M7 ;
+        RECT  145.664 169.221 145.696 169.29 ;
     END
   END apb_prdata[25]
   PIN apb_prdata[26]
@@ -263,7 +263,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.408 169.206 141.432 169.29 ;
+        RECT  146.688 169.206 146.712 169.29 ;
     END
   END apb_prdata[26]
   PIN apb_prdata[27]
@@ -271,7 +271,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.312 169.206 141.336 169.29 ;
+        RECT  146.592 169.206 146.616 169.29 ;
     END
   END apb_prdata[27]
   PIN apb_prdata[28]
@@ -279,31 +279,31 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  138.496 169.221 138.528 169.29 ;
+        RECT  146.56 169.221 146.592 169.29 ;
     END
   END apb_prdata[28]
   PIN apb_prdata[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  140.448 169.206 140.472 169.29 ;
+      LAYER M7 ;
+        RECT  146.688 169.221 146.72 169.29 ;
     END
   END apb_prdata[29]
   PIN apb_prdata[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  141.696 169.221 141.728 169.29 ;
+      LAYER M5 ;
+        RECT  141.984 169.206 142.008 169.29 ;
     END
   END apb_prdata[2]
   PIN apb_prdata[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  139.104 169.206 139.128 169.29 ;
+      LAYER M7 ;
+        RECT  146.048 169.221 146.08 169.29 ;
     END
   END apb_prdata[30]
   PIN apb_prdata[31]
@@ -311,7 +311,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.12 169.206 141.144 169.29 ;
+        RECT  145.728 169.206 145.752 169.29 ;
     END
   END apb_prdata[31]
   PIN apb_prdata[3]
@@ -319,23 +319,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  136.064 169.221 136.096 169.29 ;
+        RECT  139.52 169.221 139.552 169.29 ;
     END
   END apb_prdata[3]
   PIN apb_prdata[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  135.744 169.206 135.768 169.29 ;
+      LAYER M7 ;
+        RECT  138.88 169.221 138.912 169.29 ;
     END
   END apb_prdata[4]
   PIN apb_prdata[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  135.552 169.221 135.584 169.29 ;
+      LAYER M5 ;
+        RECT  138.72 169.206 138.744 169.29 ;
     END
   END apb_prdata[5]
   PIN apb_prdata[6]
@@ -343,7 +343,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  142.72 169.221 142.752 169.29 ;
+        RECT  142.464 169.221 142.496 169.29 ;
     END
   END apb_prdata[6]
   PIN apb_prdata[7]
@@ -351,23 +351,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.656 169.206 142.68 169.29 ;
+        RECT  142.464 169.206 142.488 169.29 ;
     END
   END apb_prdata[7]
   PIN apb_prdata[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  133.888 169.221 133.92 169.29 ;
+      LAYER M5 ;
+        RECT  132 169.206 132.024 169.29 ;
     END
   END apb_prdata[8]
   PIN apb_prdata[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  134.88 169.206 134.904 169.29 ;
+      LAYER M7 ;
+        RECT  132.224 169.221 132.256 169.29 ;
     END
   END apb_prdata[9]
   PIN apb_pready
@@ -375,7 +375,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.696 169.206 141.72 169.29 ;
+        RECT  141.12 169.206 141.144 169.29 ;
     END
   END apb_pready
   PIN apb_psel
@@ -383,7 +383,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.216 169.206 141.24 169.29 ;
+        RECT  142.08 169.206 142.104 169.29 ;
     END
   END apb_psel
   PIN apb_pslverr
@@ -391,7 +391,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  141.44 169.221 141.472 169.29 ;
+        RECT  142.208 169.221 142.24 169.29 ;
     END
   END apb_pslverr
   PIN apb_pstrb[0]
@@ -399,15 +399,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.52 169.206 143.544 169.29 ;
+        RECT  142.944 169.206 142.968 169.29 ;
     END
   END apb_pstrb[0]
   PIN apb_pstrb[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  140.16 169.221 140.192 169.29 ;
+      LAYER M5 ;
+        RECT  141.6 169.206 141.624 169.29 ;
     END
   END apb_pstrb[1]
   PIN apb_pstrb[2]
@@ -415,7 +415,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.256 169.206 140.28 169.29 ;
+        RECT  141.696 169.206 141.72 169.29 ;
     END
   END apb_pstrb[2]
   PIN apb_pstrb[3]
@@ -423,7 +423,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.504 169.206 141.528 169.29 ;
+        RECT  142.56 169.206 142.584 169.29 ;
     END
   END apb_pstrb[3]
   PIN apb_pwdata[0]
@@ -431,15 +431,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.536 169.206 145.56 169.29 ;
+        RECT  143.616 169.206 143.64 169.29 ;
     END
   END apb_pwdata[0]
   PIN apb_pwdata[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  137.728 169.221 137.76 169.29 ;
+      LAYER M5 ;
+        RECT  132.96 169.206 132.984 169.29 ;
     END
   END apb_pwdata[10]
   PIN apb_pwdata[11]
@@ -447,47 +447,47 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  137.472 169.221 137.504 169.29 ;
+        RECT  132.608 169.221 132.64 169.29 ;
     END
   END apb_pwdata[11]
   PIN apb_pwdata[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  138.432 169.206 138.456 169.29 ;
+      LAYER M7 ;
+        RECT  134.528 169.221 134.56 169.29 ;
     END
   END apb_pwdata[12]
   PIN apb_pwdata[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  138.24 169.221 138.272 169.29 ;
+      LAYER M5 ;
+        RECT  134.304 169.206 134.328 169.29 ;
     END
   END apb_pwdata[13]
   PIN apb_pwdata[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  138.752 169.221 138.784 169.29 ;
+      LAYER M5 ;
+        RECT  135.936 169.206 135.96 169.29 ;
     END
   END apb_pwdata[14]
   PIN apb_pwdata[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  138.816 169.206 138.84 169.29 ;
+      LAYER M7 ;
+        RECT  134.784 169.221 134.816 169.29 ;
     END
   END apb_pwdata[15]
   PIN apb_pwdata[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  137.088 169.221 137.12 169.29 ;
+      LAYER M5 ;
+        RECT  139.104 169.206 139.128 169.29 ;
     END
   END apb_pwdata[16]
   PIN apb_pwdata[17]
@@ -495,7 +495,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.184 169.206 137.208 169.29 ;
+        RECT  139.296 169.206 139.32 169.29 ;
     END
   END apb_pwdata[17]
   PIN apb_pwdata[18]
@@ -503,7 +503,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.992 169.206 137.016 169.29 ;
+        RECT  138.912 169.206 138.936 169.29 ;
     END
   END apb_pwdata[18]
   PIN apb_pwdata[19]
@@ -511,15 +511,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.088 169.206 137.112 169.29 ;
+        RECT  139.008 169.206 139.032 169.29 ;
     END
   END apb_pwdata[19]
   PIN apb_pwdata[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  145.92 169.206 145.944 169.29 ;
+      LAYER M7 ;
+        RECT  144.64 169.221 144.672 169.29 ;
     END
   END apb_pwdata[1]
   PIN apb_pwdata[20]
@@ -527,15 +527,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.472 169.206 137.496 169.29 ;
+        RECT  139.968 169.206 139.992 169.29 ;
     END
   END apb_pwdata[20]
   PIN apb_pwdata[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  138.368 169.221 138.4 169.29 ;
+      LAYER M5 ;
+        RECT  140.256 169.206 140.28 169.29 ;
     END
   END apb_pwdata[21]
   PIN apb_pwdata[22]
@@ -543,7 +543,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.376 169.206 137.4 169.29 ;
+        RECT  140.448 169.206 140.472 169.29 ;
     END
   END apb_pwdata[22]
   PIN apb_pwdata[23]
@@ -551,31 +551,31 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.528 169.206 138.552 169.29 ;
+        RECT  140.736 169.206 140.76 169.29 ;
     END
   END apb_pwdata[23]
   PIN apb_pwdata[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  144.768 169.221 144.8 169.29 ;
+      LAYER M5 ;
+        RECT  146.112 169.206 146.136 169.29 ;
     END
   END apb_pwdata[24]
   PIN apb_pwdata[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  144.672 169.206 144.696 169.29 ;
+      LAYER M7 ;
+        RECT  145.792 169.221 145.824 169.29 ;
     END
   END apb_pwdata[25]
   PIN apb_pwdata[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  143.36 169.221 143.392 169.29 ;
+      LAYER M5 ;
+        RECT  147.072 169.206 147.096 169.29 ;
     END
   END apb_pwdata[26]
   PIN apb_pwdata[27]
@@ -583,7 +583,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.328 169.206 143.352 169.29 ;
+        RECT  146.88 169.206 146.904 169.29 ;
     END
   END apb_pwdata[27]
   PIN apb_pwdata[28]
@@ -591,7 +591,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  143.232 169.221 143.264 169.29 ;
+        RECT  146.944 169.221 146.976 169.29 ;
     END
   END apb_pwdata[28]
   PIN apb_pwdata[29]
@@ -599,23 +599,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.768 169.206 144.792 169.29 ;
+        RECT  146.976 169.206 147 169.29 ;
     END
   END apb_pwdata[29]
   PIN apb_pwdata[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  145.92 169.221 145.952 169.29 ;
+      LAYER M5 ;
+        RECT  144.576 169.206 144.6 169.29 ;
     END
   END apb_pwdata[2]
   PIN apb_pwdata[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  144.864 169.206 144.888 169.29 ;
+      LAYER M7 ;
+        RECT  147.072 169.221 147.104 169.29 ;
     END
   END apb_pwdata[30]
   PIN apb_pwdata[31]
@@ -623,23 +623,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  144.64 169.221 144.672 169.29 ;
+        RECT  146.176 169.221 146.208 169.29 ;
     END
   END apb_pwdata[31]
   PIN apb_pwdata[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  145.632 169.206 145.656 169.29 ;
+      LAYER M7 ;
+        RECT  144.512 169.221 144.544 169.29 ;
     END
   END apb_pwdata[3]
   PIN apb_pwdata[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  145.536 169.221 145.568 169.29 ;
+      LAYER M5 ;
+        RECT  144.48 169.206 144.504 169.29 ;
     END
   END apb_pwdata[4]
   PIN apb_pwdata[5]
@@ -647,7 +647,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.728 169.206 145.752 169.29 ;
+        RECT  144.864 169.206 144.888 169.29 ;
     END
   END apb_pwdata[5]
   PIN apb_pwdata[6]
@@ -655,15 +655,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  145.792 169.221 145.824 169.29 ;
+        RECT  144.896 169.221 144.928 169.29 ;
     END
   END apb_pwdata[6]
   PIN apb_pwdata[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  145.664 169.221 145.696 169.29 ;
+      LAYER M5 ;
+        RECT  144.768 169.206 144.792 169.29 ;
     END
   END apb_pwdata[7]
   PIN apb_pwdata[8]
@@ -671,23 +671,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.568 169.206 137.592 169.29 ;
+        RECT  132.768 169.206 132.792 169.29 ;
     END
   END apb_pwdata[8]
   PIN apb_pwdata[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  137.856 169.206 137.88 169.29 ;
+      LAYER M7 ;
+        RECT  133.12 169.221 133.152 169.29 ;
     END
   END apb_pwdata[9]
   PIN apb_pwrite
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  141.312 169.221 141.344 169.29 ;
+      LAYER M5 ;
+        RECT  141.888 169.206 141.912 169.29 ;
     END
   END apb_pwrite
   PIN clk_core
@@ -695,15 +695,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.272 169.206 154.296 169.29 ;
+        RECT  153.408 169.206 153.432 169.29 ;
     END
   END clk_core
   PIN m_axis_tdata[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 24.48 338.58 24.504 ;
+      LAYER M6 ;
+        RECT  338.511 31.488 338.58 31.52 ;
     END
   END m_axis_tdata[0]
   PIN m_axis_tdata[10]
@@ -711,7 +711,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 33.696 338.58 33.72 ;
+        RECT  338.496 37.44 338.58 37.464 ;
     END
   END m_axis_tdata[10]
   PIN m_axis_tdata[11]
@@ -719,7 +719,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 42.912 338.58 42.936 ;
+        RECT  338.496 35.04 338.58 35.064 ;
     END
   END m_axis_tdata[11]
   PIN m_axis_tdata[12]
@@ -727,7 +727,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 25.92 338.58 25.944 ;
+        RECT  338.496 14.688 338.58 14.712 ;
     END
   END m_axis_tdata[12]
   PIN m_axis_tdata[13]
@@ -735,15 +735,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 14.304 338.58 14.328 ;
+        RECT  338.496 13.056 338.58 13.08 ;
     END
   END m_axis_tdata[13]
   PIN m_axis_tdata[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 34.688 338.58 34.72 ;
+      LAYER M4 ;
+        RECT  338.496 18.336 338.58 18.36 ;
     END
   END m_axis_tdata[14]
   PIN m_axis_tdata[15]
@@ -751,23 +751,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 15.552 338.58 15.576 ;
+        RECT  338.496 17.376 338.58 17.4 ;
     END
   END m_axis_tdata[15]
   PIN m_axis_tdata[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 42.752 338.58 42.784 ;
+      LAYER M4 ;
+        RECT  338.496 36.192 338.58 36.216 ;
     END
   END m_axis_tdata[16]
   PIN m_axis_tdata[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 28.8 338.58 28.832 ;
+      LAYER M4 ;
+        RECT  338.496 25.728 338.58 25.752 ;
     END
   END m_axis_tdata[17]
   PIN m_axis_tdata[18]
@@ -775,7 +775,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 17.088 338.58 17.112 ;
+        RECT  338.496 22.272 338.58 22.296 ;
     END
   END m_axis_tdata[18]
   PIN m_axis_tdata[19]
@@ -783,7 +783,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 41.728 338.58 41.76 ;
+        RECT  338.511 40.064 338.58 40.096 ;
     END
   END m_axis_tdata[19]
   PIN m_axis_tdata[1]
@@ -791,7 +791,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 19.776 338.58 19.8 ;
+        RECT  338.496 19.872 338.58 19.896 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
@@ -799,7 +799,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 14.208 338.58 14.24 ;
+        RECT  338.511 16.512 338.58 16.544 ;
     END
   END m_axis_tdata[20]
   PIN m_axis_tdata[21]
@@ -807,7 +807,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 43.008 338.58 43.032 ;
+        RECT  338.496 41.184 338.58 41.208 ;
     END
   END m_axis_tdata[21]
   PIN m_axis_tdata[22]
@@ -815,7 +815,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 39.84 338.58 39.864 ;
+        RECT  338.496 40.896 338.58 40.92 ;
     END
   END m_axis_tdata[22]
   PIN m_axis_tdata[23]
@@ -823,7 +823,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 29.568 338.58 29.6 ;
+        RECT  338.511 24.064 338.58 24.096 ;
     END
   END m_axis_tdata[23]
   PIN m_axis_tdata[24]
@@ -831,7 +831,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 42.336 338.58 42.36 ;
+        RECT  338.496 41.088 338.58 41.112 ;
     END
   END m_axis_tdata[24]
   PIN m_axis_tdata[25]
@@ -839,15 +839,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 29.44 338.58 29.472 ;
+        RECT  338.511 36.48 338.58 36.512 ;
     END
   END m_axis_tdata[25]
   PIN m_axis_tdata[26]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 15.744 338.58 15.768 ;
+      LAYER M6 ;
+        RECT  338.511 13.056 338.58 13.088 ;
     END
   END m_axis_tdata[26]
   PIN m_axis_tdata[27]
@@ -855,7 +855,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 25.248 338.58 25.272 ;
+        RECT  338.496 20.736 338.58 20.76 ;
     END
   END m_axis_tdata[27]
   PIN m_axis_tdata[28]
@@ -863,7 +863,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 42.88 338.58 42.912 ;
+        RECT  338.511 41.088 338.58 41.12 ;
     END
   END m_axis_tdata[28]
   PIN m_axis_tdata[29]
@@ -871,7 +871,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 23.232 338.58 23.256 ;
+        RECT  338.496 13.44 338.58 13.464 ;
     END
   END m_axis_tdata[29]
   PIN m_axis_tdata[2]
@@ -879,7 +879,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 17.76 338.58 17.784 ;
+        RECT  338.496 28.8 338.58 28.824 ;
     END
   END m_axis_tdata[2]
   PIN m_axis_tdata[30]
@@ -887,7 +887,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 40.8 338.58 40.824 ;
+        RECT  338.496 38.208 338.58 38.232 ;
     END
   END m_axis_tdata[30]
   PIN m_axis_tdata[31]
@@ -895,7 +895,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 16.8 338.58 16.824 ;
+        RECT  338.496 33.312 338.58 33.336 ;
     END
   END m_axis_tdata[31]
   PIN m_axis_tdata[3]
@@ -903,15 +903,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 32.256 338.58 32.28 ;
+        RECT  338.496 28.992 338.58 29.016 ;
     END
   END m_axis_tdata[3]
   PIN m_axis_tdata[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 16.224 338.58 16.248 ;
+      LAYER M6 ;
+        RECT  338.511 35.456 338.58 35.488 ;
     END
   END m_axis_tdata[4]
   PIN m_axis_tdata[5]
@@ -919,7 +919,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 14.208 338.58 14.232 ;
+        RECT  338.496 12.96 338.58 12.984 ;
     END
   END m_axis_tdata[5]
   PIN m_axis_tdata[6]
@@ -927,7 +927,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 38.912 338.58 38.944 ;
+        RECT  338.511 39.552 338.58 39.584 ;
     END
   END m_axis_tdata[6]
   PIN m_axis_tdata[7]
@@ -935,15 +935,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 21.632 338.58 21.664 ;
+        RECT  338.511 26.112 338.58 26.144 ;
     END
   END m_axis_tdata[7]
   PIN m_axis_tdata[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 20.928 338.58 20.952 ;
+      LAYER M6 ;
+        RECT  338.511 38.912 338.58 38.944 ;
     END
   END m_axis_tdata[8]
   PIN m_axis_tdata[9]
@@ -951,15 +951,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 42.816 338.58 42.84 ;
+        RECT  338.496 36.672 338.58 36.696 ;
     END
   END m_axis_tdata[9]
   PIN m_axis_tkeep[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 32.256 338.58 32.288 ;
+      LAYER M4 ;
+        RECT  338.496 34.176 338.58 34.2 ;
     END
   END m_axis_tkeep[0]
   PIN m_axis_tkeep[1]
@@ -967,7 +967,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 20.352 338.58 20.376 ;
+        RECT  338.496 15.552 338.58 15.576 ;
     END
   END m_axis_tkeep[1]
   PIN m_axis_tkeep[2]
@@ -975,7 +975,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 19.584 338.58 19.608 ;
+        RECT  338.496 15.648 338.58 15.672 ;
     END
   END m_axis_tkeep[2]
   PIN m_axis_tkeep[3]
@@ -983,15 +983,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 31.616 338.58 31.648 ;
+        RECT  338.511 34.56 338.58 34.592 ;
     END
   END m_axis_tkeep[3]
   PIN m_axis_tlast
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 13.056 338.58 13.08 ;
+      LAYER M6 ;
+        RECT  338.511 12.928 338.58 12.96 ;
     END
   END m_axis_tlast
   PIN m_axis_tready
@@ -999,15 +999,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 19.104 338.58 19.128 ;
+        RECT  338.496 20.832 338.58 20.856 ;
     END
   END m_axis_tready
   PIN m_axis_tuser[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 11.776 338.58 11.808 ;
+      LAYER M4 ;
+        RECT  338.496 12.576 338.58 12.6 ;
     END
   END m_axis_tuser[0]
   PIN m_axis_tuser[10]
@@ -1015,15 +1015,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 27.136 338.58 27.168 ;
+        RECT  338.511 25.216 338.58 25.248 ;
     END
   END m_axis_tuser[10]
   PIN m_axis_tuser[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 35.712 338.58 35.736 ;
+      LAYER M6 ;
+        RECT  338.511 27.136 338.58 27.168 ;
     END
   END m_axis_tuser[11]
   PIN m_axis_tuser[12]
@@ -1031,7 +1031,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 36.608 338.58 36.64 ;
+        RECT  338.511 23.424 338.58 23.456 ;
     END
   END m_axis_tuser[12]
   PIN m_axis_tuser[13]
@@ -1039,7 +1039,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 38.4 338.58 38.424 ;
+        RECT  338.496 30.816 338.58 30.84 ;
     END
   END m_axis_tuser[13]
   PIN m_axis_tuser[14]
@@ -1047,55 +1047,55 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 37.536 338.58 37.56 ;
+        RECT  338.496 30.432 338.58 30.456 ;
     END
   END m_axis_tuser[14]
   PIN m_axis_tuser[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 30.624 338.58 30.648 ;
+      LAYER M6 ;
+        RECT  338.511 24.448 338.58 24.48 ;
     END
   END m_axis_tuser[15]
   PIN m_axis_tuser[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 11.712 338.58 11.736 ;
+      LAYER M6 ;
+        RECT  338.511 12.544 338.58 12.576 ;
     END
   END m_axis_tuser[1]
   PIN m_axis_tuser[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 10.24 338.58 10.272 ;
+      LAYER M4 ;
+        RECT  338.496 10.464 338.58 10.488 ;
     END
   END m_axis_tuser[2]
   PIN m_axis_tuser[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 18.048 338.58 18.08 ;
+      LAYER M4 ;
+        RECT  338.496 15.264 338.58 15.288 ;
     END
   END m_axis_tuser[3]
   PIN m_axis_tuser[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 23.68 338.58 23.712 ;
+      LAYER M4 ;
+        RECT  338.496 17.184 338.58 17.208 ;
     END
   END m_axis_tuser[4]
   PIN m_axis_tuser[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 24.096 338.58 24.12 ;
+      LAYER M6 ;
+        RECT  338.511 18.688 338.58 18.72 ;
     END
   END m_axis_tuser[5]
   PIN m_axis_tuser[6]
@@ -1103,7 +1103,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 14.784 338.58 14.808 ;
+        RECT  338.496 15.936 338.58 15.96 ;
     END
   END m_axis_tuser[6]
   PIN m_axis_tuser[7]
@@ -1111,7 +1111,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 28.032 338.58 28.056 ;
+        RECT  338.496 23.328 338.58 23.352 ;
     END
   END m_axis_tuser[7]
   PIN m_axis_tuser[8]
@@ -1119,15 +1119,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 30.336 338.58 30.368 ;
+        RECT  338.511 27.904 338.58 27.936 ;
     END
   END m_axis_tuser[8]
   PIN m_axis_tuser[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 32.832 338.58 32.856 ;
+      LAYER M6 ;
+        RECT  338.511 29.824 338.58 29.856 ;
     END
   END m_axis_tuser[9]
   PIN m_axis_tvalid
@@ -1135,7 +1135,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 13.344 338.58 13.368 ;
+        RECT  338.496 12.864 338.58 12.888 ;
     END
   END m_axis_tvalid
   PIN pclk
@@ -1143,7 +1143,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.176 169.206 154.2 169.29 ;
+        RECT  153.312 169.206 153.336 169.29 ;
     END
   END pclk
   PIN pm_sw_off_ack
@@ -1151,15 +1151,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.048 169.206 150.072 169.29 ;
+        RECT  148.512 169.206 148.536 169.29 ;
     END
   END pm_sw_off_ack
   PIN pm_sw_off_req
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  152.064 169.221 152.096 169.29 ;
+      LAYER M5 ;
+        RECT  148.8 169.206 148.824 169.29 ;
     END
   END pm_sw_off_req
   PIN presetn
@@ -1167,7 +1167,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.336 169.206 138.36 169.29 ;
+        RECT  134.496 169.206 134.52 169.29 ;
     END
   END presetn
   PIN rst_core_n
@@ -1183,15 +1183,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 116.16 0.084 116.184 ;
+        RECT  0 133.536 0.084 133.56 ;
     END
   END s_axis_tdata[0]
   PIN s_axis_tdata[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 92.64 0.084 92.664 ;
+      LAYER M6 ;
+        RECT  0 133.504 0.069 133.536 ;
     END
   END s_axis_tdata[10]
   PIN s_axis_tdata[11]
@@ -1199,15 +1199,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 118.176 0.084 118.2 ;
+        RECT  0 133.44 0.084 133.464 ;
     END
   END s_axis_tdata[11]
   PIN s_axis_tdata[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 112.32 0.084 112.344 ;
+      LAYER M6 ;
+        RECT  0 133.376 0.069 133.408 ;
     END
   END s_axis_tdata[12]
   PIN s_axis_tdata[13]
@@ -1215,15 +1215,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 115.008 0.084 115.032 ;
+        RECT  0 133.344 0.084 133.368 ;
     END
   END s_axis_tdata[13]
   PIN s_axis_tdata[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 117.696 0.084 117.72 ;
+      LAYER M6 ;
+        RECT  0 133.248 0.069 133.28 ;
     END
   END s_axis_tdata[14]
   PIN s_axis_tdata[15]
@@ -1231,23 +1231,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 118.368 0.084 118.392 ;
+        RECT  0 133.248 0.084 133.272 ;
     END
   END s_axis_tdata[15]
   PIN s_axis_tdata[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  0 92.672 0.069 92.704 ;
+      LAYER M4 ;
+        RECT  0 133.152 0.084 133.176 ;
     END
   END s_axis_tdata[16]
   PIN s_axis_tdata[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 92.736 0.084 92.76 ;
+      LAYER M6 ;
+        RECT  0 133.12 0.069 133.152 ;
     END
   END s_axis_tdata[17]
   PIN s_axis_tdata[18]
@@ -1255,15 +1255,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 117.12 0.084 117.144 ;
+        RECT  0 133.056 0.084 133.08 ;
     END
   END s_axis_tdata[18]
   PIN s_axis_tdata[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 110.976 0.084 111 ;
+      LAYER M6 ;
+        RECT  0 132.992 0.069 133.024 ;
     END
   END s_axis_tdata[19]
   PIN s_axis_tdata[1]
@@ -1271,15 +1271,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 115.968 0.084 115.992 ;
+        RECT  0 132.96 0.084 132.984 ;
     END
   END s_axis_tdata[1]
   PIN s_axis_tdata[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 114.048 0.084 114.072 ;
+      LAYER M6 ;
+        RECT  0 132.864 0.069 132.896 ;
     END
   END s_axis_tdata[20]
   PIN s_axis_tdata[21]
@@ -1287,7 +1287,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 118.752 0.084 118.776 ;
+        RECT  0 132.864 0.084 132.888 ;
     END
   END s_axis_tdata[21]
   PIN s_axis_tdata[22]
@@ -1295,31 +1295,31 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 117.888 0.084 117.912 ;
+        RECT  0 132.768 0.084 132.792 ;
     END
   END s_axis_tdata[22]
   PIN s_axis_tdata[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 109.92 0.084 109.944 ;
+      LAYER M6 ;
+        RECT  0 132.736 0.069 132.768 ;
     END
   END s_axis_tdata[23]
   PIN s_axis_tdata[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  0 92.8 0.069 92.832 ;
+      LAYER M4 ;
+        RECT  0 132.672 0.084 132.696 ;
     END
   END s_axis_tdata[24]
   PIN s_axis_tdata[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 118.848 0.084 118.872 ;
+      LAYER M6 ;
+        RECT  0 132.608 0.069 132.64 ;
     END
   END s_axis_tdata[25]
   PIN s_axis_tdata[26]
@@ -1327,15 +1327,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 111.84 0.084 111.864 ;
+        RECT  0 132.576 0.084 132.6 ;
     END
   END s_axis_tdata[26]
   PIN s_axis_tdata[27]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 112.992 0.084 113.016 ;
+      LAYER M6 ;
+        RECT  0 132.48 0.069 132.512 ;
     END
   END s_axis_tdata[27]
   PIN s_axis_tdata[28]
@@ -1343,7 +1343,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 114.912 0.084 114.936 ;
+        RECT  0 132.48 0.084 132.504 ;
     END
   END s_axis_tdata[28]
   PIN s_axis_tdata[29]
@@ -1351,7 +1351,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 116.832 0.084 116.856 ;
+        RECT  0 132.384 0.084 132.408 ;
     END
   END s_axis_tdata[29]
   PIN s_axis_tdata[2]
@@ -1359,7 +1359,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  0 118.656 0.069 118.688 ;
+        RECT  0 132.352 0.069 132.384 ;
     END
   END s_axis_tdata[2]
   PIN s_axis_tdata[30]
@@ -1367,15 +1367,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.864 0.084 108.888 ;
+        RECT  0 132.288 0.084 132.312 ;
     END
   END s_axis_tdata[30]
   PIN s_axis_tdata[31]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 92.832 0.084 92.856 ;
+      LAYER M6 ;
+        RECT  0 132.224 0.069 132.256 ;
     END
   END s_axis_tdata[31]
   PIN s_axis_tdata[3]
@@ -1383,7 +1383,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 92.928 0.084 92.952 ;
+        RECT  0 132.192 0.084 132.216 ;
     END
   END s_axis_tdata[3]
   PIN s_axis_tdata[4]
@@ -1391,7 +1391,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  0 92.928 0.069 92.96 ;
+        RECT  0 132.096 0.069 132.128 ;
     END
   END s_axis_tdata[4]
   PIN s_axis_tdata[5]
@@ -1399,7 +1399,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 115.776 0.084 115.8 ;
+        RECT  0 132.096 0.084 132.12 ;
     END
   END s_axis_tdata[5]
   PIN s_axis_tdata[6]
@@ -1407,15 +1407,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 116.64 0.084 116.664 ;
+        RECT  0 132 0.084 132.024 ;
     END
   END s_axis_tdata[6]
   PIN s_axis_tdata[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 113.952 0.084 113.976 ;
+      LAYER M6 ;
+        RECT  0 131.968 0.069 132 ;
     END
   END s_axis_tdata[7]
   PIN s_axis_tdata[8]
@@ -1423,15 +1423,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 107.712 0.084 107.736 ;
+        RECT  0 131.904 0.084 131.928 ;
     END
   END s_axis_tdata[8]
   PIN s_axis_tdata[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 93.024 0.084 93.048 ;
+      LAYER M6 ;
+        RECT  0 131.84 0.069 131.872 ;
     END
   END s_axis_tdata[9]
   PIN s_axis_tkeep[0]
@@ -1439,7 +1439,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 93.888 0.084 93.912 ;
+        RECT  0 131.808 0.084 131.832 ;
     END
   END s_axis_tkeep[0]
   PIN s_axis_tkeep[1]
@@ -1447,7 +1447,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  0 93.056 0.069 93.088 ;
+        RECT  0 131.712 0.069 131.744 ;
     END
   END s_axis_tkeep[1]
   PIN s_axis_tkeep[2]
@@ -1455,23 +1455,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 93.12 0.084 93.144 ;
+        RECT  0 131.712 0.084 131.736 ;
     END
   END s_axis_tkeep[2]
   PIN s_axis_tkeep[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  0 93.184 0.069 93.216 ;
+      LAYER M4 ;
+        RECT  0 131.616 0.084 131.64 ;
     END
   END s_axis_tkeep[3]
   PIN s_axis_tlast
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  0 93.216 0.084 93.24 ;
+      LAYER M6 ;
+        RECT  0 131.584 0.069 131.616 ;
     END
   END s_axis_tlast
   PIN s_axis_tready
@@ -1479,7 +1479,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 93.312 0.084 93.336 ;
+        RECT  0 131.52 0.084 131.544 ;
     END
   END s_axis_tready
   PIN s_axis_tvalid
@@ -1487,7 +1487,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  0 93.312 0.069 93.344 ;
+        RECT  0 131.456 0.069 131.488 ;
     END
   END s_axis_tvalid
   PIN scan_clk
@@ -1495,31 +1495,31 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.176 0 154.2 0.084 ;
+        RECT  153.312 0 153.336 0.084 ;
     END
   END scan_clk
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  137.216 0 137.248 0.069 ;
+      LAYER M5 ;
+        RECT  138.912 0 138.936 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.824 0 157.856 0.069 ;
+      LAYER M5 ;
+        RECT  157.92 0 157.944 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  157.824 0 157.848 0.084 ;
+      LAYER M7 ;
+        RECT  157.824 0 157.856 0.069 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1534,16 +1534,16 @@ MACRO naiad_qpe
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  123.456 0 123.48 0.084 ;
+      LAYER M7 ;
+        RECT  123.776 0 123.808 0.069 ;
     END
   END scan_in[12]
   PIN scan_in[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  131.072 0 131.104 0.069 ;
+      LAYER M5 ;
+        RECT  133.344 0 133.368 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1551,7 +1551,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.032 0 136.056 0.084 ;
+        RECT  142.752 0 142.776 0.084 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1559,7 +1559,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.728 0 145.752 0.084 ;
+        RECT  147.936 0 147.96 0.084 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1567,23 +1567,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.728 0 157.752 0.084 ;
+        RECT  157.824 0 157.848 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.44 0 157.472 0.069 ;
+      LAYER M5 ;
+        RECT  157.728 0 157.752 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  157.44 0 157.464 0.084 ;
+      LAYER M7 ;
+        RECT  157.44 0 157.472 0.069 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1615,23 +1615,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  157.952 0 157.984 0.069 ;
+        RECT  157.184 0 157.216 0.069 ;
     END
   END scan_in[7]
   PIN scan_in[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.184 0 157.216 0.069 ;
+      LAYER M5 ;
+        RECT  158.112 0 158.136 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  157.92 0 157.944 0.084 ;
+      LAYER M7 ;
+        RECT  157.952 0 157.984 0.069 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1646,8 +1646,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.568 0 157.6 0.069 ;
+      LAYER M5 ;
+        RECT  157.536 0 157.56 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1655,15 +1655,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.4 0 158.424 0.084 ;
+        RECT  158.496 0 158.52 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  125.44 0 125.472 0.069 ;
+      LAYER M5 ;
+        RECT  129.504 0 129.528 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1671,7 +1671,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.112 0 134.136 0.084 ;
+        RECT  138.048 0 138.072 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1679,7 +1679,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.256 0 140.28 0.084 ;
+        RECT  145.536 0 145.56 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1694,8 +1694,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  158.336 0 158.368 0.069 ;
+      LAYER M5 ;
+        RECT  158.4 0 158.424 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1703,39 +1703,39 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.496 0 158.52 0.084 ;
+        RECT  157.44 0 157.464 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  157.536 0 157.56 0.084 ;
+      LAYER M7 ;
+        RECT  157.568 0 157.6 0.069 ;
     END
   END scan_out[3]
   PIN scan_out[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  158.304 0 158.328 0.084 ;
+      LAYER M7 ;
+        RECT  158.336 0 158.368 0.069 ;
     END
   END scan_out[4]
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  158.208 0 158.24 0.069 ;
+      LAYER M5 ;
+        RECT  158.304 0 158.328 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  158.208 0 158.232 0.084 ;
+      LAYER M7 ;
+        RECT  158.208 0 158.24 0.069 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1743,7 +1743,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.112 0 158.136 0.084 ;
+        RECT  158.208 0 158.232 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
