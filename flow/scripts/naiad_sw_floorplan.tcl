@@ -98,12 +98,28 @@ set_io_pin_constraint -pin_names $egress -region right:*
 # Each south macro drives 128 bits of the context from read data pins that
 # rise with the bit index along its pin edge. The pins are kept in that order
 # (bit within the macro, then macro) from south to north, so that the wires
-# over the bank run side by side without crossing.
+# over the bank run side by side without crossing. The context store packs
+# the two last macros' top 32 bits after their low 96 (response_context of
+# qpe_ctx_store), and the 256x64 SRAM's 64 bits come last.
+proc macro_bit {bit} {
+  if {$bit < 768} {
+    return [list [expr {$bit % 128}] [expr {$bit / 128}]]
+  } elseif {$bit < 1024} {
+    set offset [expr {$bit - 768}]
+    set low [expr {$offset < 192}]
+    set offset [expr {$low ? $offset : $offset - 192}]
+    set width [expr {$low ? 96 : 32}]
+    return [list [expr {($low ? 0 : 96) + $offset % $width}] [expr {6 + $offset / $width}]]
+  }
+  return [list [expr {$bit - 1024}] 8]
+}
 proc bit_order {a b} {
   regexp {\[(\d+)\]} $a -> first
   regexp {\[(\d+)\]} $b -> second
-  set order [expr {$first % 128 - $second % 128}]
-  expr {$order != 0 ? $order : $first / 128 - $second / 128}
+  lassign [macro_bit $first] first_bit first_macro
+  lassign [macro_bit $second] second_bit second_macro
+  set order [expr {$first_bit - $second_bit}]
+  expr {$order != 0 ? $order : $first_macro - $second_macro}
 }
 # An ordered group must fit on one layer, and only M4 has no straps to break
 # it. At the placer's two-track spacing the tier's height holds 875 pins, so
