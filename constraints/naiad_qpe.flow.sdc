@@ -13,3 +13,8 @@ source $constraints/naiad_qpe.streams.sdc
 source $constraints/naiad_qpe.interfaces.sdc
 source $constraints/naiad_qpe.tester.sdc
 source $constraints/naiad_qpe.resets.sdc
+
+# In func and sw_off, scan_out is bounded to one clk_core cycle from the launching register (scan_idle.sdc).
+# With the test clock groups exclusive, nothing in the flow timed that path, and repair left a 1.17 ns chain
+# through the scan_out clamps. The same bound is given here as an output delay of 0 against clk_core.
+set_output_delay 0 -max -clock clk_core -add_delay [get_ports {scan_out[*]}]
