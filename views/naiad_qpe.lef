@@ -15,7 +15,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.408 169.206 141.432 169.29 ;
+        RECT  142.368 169.206 142.392 169.29 ;
     END
   END apb_paddr[0]
   PIN apb_paddr[10]
@@ -23,7 +23,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.832 169.206 140.856 169.29 ;
+        RECT  142.848 169.206 142.872 169.29 ;
     END
   END apb_paddr[10]
   PIN apb_paddr[11]
@@ -31,7 +31,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  140.8 169.221 140.832 169.29 ;
+        RECT  142.72 169.221 142.752 169.29 ;
     END
   END apb_paddr[11]
   PIN apb_paddr[1]
@@ -39,23 +39,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  141.44 169.221 141.472 169.29 ;
+        RECT  142.336 169.221 142.368 169.29 ;
     END
   END apb_paddr[1]
   PIN apb_paddr[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  142.08 169.221 142.112 169.29 ;
+      LAYER M5 ;
+        RECT  142.272 169.206 142.296 169.29 ;
     END
   END apb_paddr[2]
   PIN apb_paddr[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  141.568 169.221 141.6 169.29 ;
+      LAYER M5 ;
+        RECT  141.792 169.206 141.816 169.29 ;
     END
   END apb_paddr[3]
   PIN apb_paddr[4]
@@ -63,7 +63,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.792 169.206 141.816 169.29 ;
+        RECT  142.464 169.206 142.488 169.29 ;
     END
   END apb_paddr[4]
   PIN apb_paddr[5]
@@ -71,7 +71,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  141.824 169.221 141.856 169.29 ;
+        RECT  142.464 169.221 142.496 169.29 ;
     END
   END apb_paddr[5]
   PIN apb_paddr[6]
@@ -79,7 +79,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.312 169.206 141.336 169.29 ;
+        RECT  142.56 169.206 142.584 169.29 ;
     END
   END apb_paddr[6]
   PIN apb_paddr[7]
@@ -87,7 +87,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  141.312 169.221 141.344 169.29 ;
+        RECT  142.592 169.221 142.624 169.29 ;
     END
   END apb_paddr[7]
   PIN apb_paddr[8]
@@ -95,23 +95,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.024 169.206 141.048 169.29 ;
+        RECT  142.944 169.206 142.968 169.29 ;
     END
   END apb_paddr[8]
   PIN apb_paddr[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  140.928 169.206 140.952 169.29 ;
+      LAYER M7 ;
+        RECT  142.848 169.221 142.88 169.29 ;
     END
   END apb_paddr[9]
   PIN apb_penable
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  141.952 169.221 141.984 169.29 ;
+      LAYER M5 ;
+        RECT  141.984 169.206 142.008 169.29 ;
     END
   END apb_penable
   PIN apb_prdata[0]
@@ -119,7 +119,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  141.696 169.221 141.728 169.29 ;
+        RECT  141.952 169.221 141.984 169.29 ;
     END
   END apb_prdata[0]
   PIN apb_prdata[10]
@@ -127,7 +127,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.288 169.206 132.312 169.29 ;
+        RECT  132.96 169.206 132.984 169.29 ;
     END
   END apb_prdata[10]
   PIN apb_prdata[11]
@@ -135,7 +135,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.096 169.206 132.12 169.29 ;
+        RECT  132.768 169.206 132.792 169.29 ;
     END
   END apb_prdata[11]
   PIN apb_prdata[12]
@@ -143,7 +143,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.192 169.206 132.216 169.29 ;
+        RECT  133.632 169.206 133.656 169.29 ;
     END
   END apb_prdata[12]
   PIN apb_prdata[13]
@@ -151,7 +151,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.672 169.206 132.696 169.29 ;
+        RECT  133.056 169.206 133.08 169.29 ;
     END
   END apb_prdata[13]
   PIN apb_prdata[14]
@@ -159,31 +159,31 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  132.736 169.221 132.768 169.29 ;
+        RECT  133.12 169.221 133.152 169.29 ;
     END
   END apb_prdata[14]
   PIN apb_prdata[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  133.056 169.206 133.08 169.29 ;
+      LAYER M7 ;
+        RECT  133.248 169.221 133.28 169.29 ;
     END
   END apb_prdata[15]
   PIN apb_prdata[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  137.76 169.206 137.784 169.29 ;
+      LAYER M7 ;
+        RECT  137.216 169.221 137.248 169.29 ;
     END
   END apb_prdata[16]
   PIN apb_prdata[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  138.752 169.221 138.784 169.29 ;
+      LAYER M5 ;
+        RECT  137.856 169.206 137.88 169.29 ;
     END
   END apb_prdata[17]
   PIN apb_prdata[18]
@@ -191,7 +191,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.336 169.206 138.36 169.29 ;
+        RECT  137.664 169.206 137.688 169.29 ;
     END
   END apb_prdata[18]
   PIN apb_prdata[19]
@@ -199,7 +199,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  138.24 169.221 138.272 169.29 ;
+        RECT  137.856 169.221 137.888 169.29 ;
     END
   END apb_prdata[19]
   PIN apb_prdata[1]
@@ -207,15 +207,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.064 169.206 140.088 169.29 ;
+        RECT  142.176 169.206 142.2 169.29 ;
     END
   END apb_prdata[1]
   PIN apb_prdata[20]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  136.416 169.206 136.44 169.29 ;
+      LAYER M7 ;
+        RECT  134.784 169.221 134.816 169.29 ;
     END
   END apb_prdata[20]
   PIN apb_prdata[21]
@@ -223,7 +223,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.488 169.206 139.512 169.29 ;
+        RECT  139.584 169.206 139.608 169.29 ;
     END
   END apb_prdata[21]
   PIN apb_prdata[22]
@@ -231,23 +231,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.392 169.206 139.416 169.29 ;
+        RECT  135.744 169.206 135.768 169.29 ;
     END
   END apb_prdata[22]
   PIN apb_prdata[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  141.504 169.206 141.528 169.29 ;
+      LAYER M7 ;
+        RECT  141.056 169.221 141.088 169.29 ;
     END
   END apb_prdata[23]
   PIN apb_prdata[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  145.024 169.221 145.056 169.29 ;
+      LAYER M5 ;
+        RECT  145.248 169.206 145.272 169.29 ;
     END
   END apb_prdata[24]
   PIN apb_prdata[25]
@@ -255,7 +255,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  145.664 169.221 145.696 169.29 ;
+        RECT  145.792 169.221 145.824 169.29 ;
     END
   END apb_prdata[25]
   PIN apb_prdata[26]
@@ -263,47 +263,47 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.688 169.206 146.712 169.29 ;
+        RECT  145.344 169.206 145.368 169.29 ;
     END
   END apb_prdata[26]
   PIN apb_prdata[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  146.592 169.206 146.616 169.29 ;
+      LAYER M7 ;
+        RECT  145.536 169.221 145.568 169.29 ;
     END
   END apb_prdata[27]
   PIN apb_prdata[28]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  146.56 169.221 146.592 169.29 ;
+      LAYER M5 ;
+        RECT  145.92 169.206 145.944 169.29 ;
     END
   END apb_prdata[28]
   PIN apb_prdata[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  146.688 169.221 146.72 169.29 ;
+      LAYER M5 ;
+        RECT  145.824 169.206 145.848 169.29 ;
     END
   END apb_prdata[29]
   PIN apb_prdata[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  141.984 169.206 142.008 169.29 ;
+      LAYER M7 ;
+        RECT  142.208 169.221 142.24 169.29 ;
     END
   END apb_prdata[2]
   PIN apb_prdata[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  146.048 169.221 146.08 169.29 ;
+      LAYER M5 ;
+        RECT  145.152 169.206 145.176 169.29 ;
     END
   END apb_prdata[30]
   PIN apb_prdata[31]
@@ -311,15 +311,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.728 169.206 145.752 169.29 ;
+        RECT  145.632 169.206 145.656 169.29 ;
     END
   END apb_prdata[31]
   PIN apb_prdata[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  139.52 169.221 139.552 169.29 ;
+      LAYER M5 ;
+        RECT  141.024 169.206 141.048 169.29 ;
     END
   END apb_prdata[3]
   PIN apb_prdata[4]
@@ -327,7 +327,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  138.88 169.221 138.912 169.29 ;
+        RECT  140.288 169.221 140.32 169.29 ;
     END
   END apb_prdata[4]
   PIN apb_prdata[5]
@@ -335,15 +335,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.72 169.206 138.744 169.29 ;
+        RECT  140.352 169.206 140.376 169.29 ;
     END
   END apb_prdata[5]
   PIN apb_prdata[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  142.464 169.221 142.496 169.29 ;
+      LAYER M5 ;
+        RECT  142.752 169.206 142.776 169.29 ;
     END
   END apb_prdata[6]
   PIN apb_prdata[7]
@@ -351,7 +351,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.464 169.206 142.488 169.29 ;
+        RECT  142.656 169.206 142.68 169.29 ;
     END
   END apb_prdata[7]
   PIN apb_prdata[8]
@@ -359,15 +359,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132 169.206 132.024 169.29 ;
+        RECT  132.384 169.206 132.408 169.29 ;
     END
   END apb_prdata[8]
   PIN apb_prdata[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  132.224 169.221 132.256 169.29 ;
+      LAYER M5 ;
+        RECT  133.248 169.206 133.272 169.29 ;
     END
   END apb_prdata[9]
   PIN apb_pready
@@ -382,16 +382,16 @@ MACRO naiad_qpe
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  142.08 169.206 142.104 169.29 ;
+      LAYER M7 ;
+        RECT  142.08 169.221 142.112 169.29 ;
     END
   END apb_psel
   PIN apb_pslverr
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  142.208 169.221 142.24 169.29 ;
+      LAYER M5 ;
+        RECT  142.08 169.206 142.104 169.29 ;
     END
   END apb_pslverr
   PIN apb_pstrb[0]
@@ -399,15 +399,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.944 169.206 142.968 169.29 ;
+        RECT  143.136 169.206 143.16 169.29 ;
     END
   END apb_pstrb[0]
   PIN apb_pstrb[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  141.6 169.206 141.624 169.29 ;
+      LAYER M7 ;
+        RECT  140.8 169.221 140.832 169.29 ;
     END
   END apb_pstrb[1]
   PIN apb_pstrb[2]
@@ -415,23 +415,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.696 169.206 141.72 169.29 ;
+        RECT  140.832 169.206 140.856 169.29 ;
     END
   END apb_pstrb[2]
   PIN apb_pstrb[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  142.56 169.206 142.584 169.29 ;
+      LAYER M7 ;
+        RECT  141.824 169.221 141.856 169.29 ;
     END
   END apb_pstrb[3]
   PIN apb_pwdata[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  143.616 169.206 143.64 169.29 ;
+      LAYER M7 ;
+        RECT  144 169.221 144.032 169.29 ;
     END
   END apb_pwdata[0]
   PIN apb_pwdata[10]
@@ -439,7 +439,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.96 169.206 132.984 169.29 ;
+        RECT  133.536 169.206 133.56 169.29 ;
     END
   END apb_pwdata[10]
   PIN apb_pwdata[11]
@@ -447,39 +447,39 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  132.608 169.221 132.64 169.29 ;
+        RECT  133.376 169.221 133.408 169.29 ;
     END
   END apb_pwdata[11]
   PIN apb_pwdata[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  134.528 169.221 134.56 169.29 ;
+      LAYER M5 ;
+        RECT  135.072 169.206 135.096 169.29 ;
     END
   END apb_pwdata[12]
   PIN apb_pwdata[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  134.304 169.206 134.328 169.29 ;
+      LAYER M7 ;
+        RECT  134.912 169.221 134.944 169.29 ;
     END
   END apb_pwdata[13]
   PIN apb_pwdata[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  135.936 169.206 135.96 169.29 ;
+      LAYER M7 ;
+        RECT  136.576 169.221 136.608 169.29 ;
     END
   END apb_pwdata[14]
   PIN apb_pwdata[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  134.784 169.221 134.816 169.29 ;
+      LAYER M5 ;
+        RECT  134.688 169.206 134.712 169.29 ;
     END
   END apb_pwdata[15]
   PIN apb_pwdata[16]
@@ -487,7 +487,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.104 169.206 139.128 169.29 ;
+        RECT  138.432 169.206 138.456 169.29 ;
     END
   END apb_pwdata[16]
   PIN apb_pwdata[17]
@@ -495,23 +495,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.296 169.206 139.32 169.29 ;
+        RECT  138.528 169.206 138.552 169.29 ;
     END
   END apb_pwdata[17]
   PIN apb_pwdata[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  138.912 169.206 138.936 169.29 ;
+      LAYER M7 ;
+        RECT  138.368 169.221 138.4 169.29 ;
     END
   END apb_pwdata[18]
   PIN apb_pwdata[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  139.008 169.206 139.032 169.29 ;
+      LAYER M7 ;
+        RECT  138.496 169.221 138.528 169.29 ;
     END
   END apb_pwdata[19]
   PIN apb_pwdata[1]
@@ -519,7 +519,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  144.64 169.221 144.672 169.29 ;
+        RECT  144.896 169.221 144.928 169.29 ;
     END
   END apb_pwdata[1]
   PIN apb_pwdata[20]
@@ -527,23 +527,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.968 169.206 139.992 169.29 ;
+        RECT  139.872 169.206 139.896 169.29 ;
     END
   END apb_pwdata[20]
   PIN apb_pwdata[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  140.256 169.206 140.28 169.29 ;
+      LAYER M7 ;
+        RECT  139.904 169.221 139.936 169.29 ;
     END
   END apb_pwdata[21]
   PIN apb_pwdata[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  140.448 169.206 140.472 169.29 ;
+      LAYER M7 ;
+        RECT  139.264 169.221 139.296 169.29 ;
     END
   END apb_pwdata[22]
   PIN apb_pwdata[23]
@@ -551,7 +551,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.736 169.206 140.76 169.29 ;
+        RECT  140.16 169.206 140.184 169.29 ;
     END
   END apb_pwdata[23]
   PIN apb_pwdata[24]
@@ -566,24 +566,24 @@ MACRO naiad_qpe
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  145.792 169.221 145.824 169.29 ;
+      LAYER M5 ;
+        RECT  146.496 169.206 146.52 169.29 ;
     END
   END apb_pwdata[25]
   PIN apb_pwdata[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  147.072 169.206 147.096 169.29 ;
+      LAYER M7 ;
+        RECT  145.152 169.221 145.184 169.29 ;
     END
   END apb_pwdata[26]
   PIN apb_pwdata[27]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  146.88 169.206 146.904 169.29 ;
+      LAYER M7 ;
+        RECT  146.176 169.221 146.208 169.29 ;
     END
   END apb_pwdata[27]
   PIN apb_pwdata[28]
@@ -591,15 +591,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  146.944 169.221 146.976 169.29 ;
+        RECT  145.28 169.221 145.312 169.29 ;
     END
   END apb_pwdata[28]
   PIN apb_pwdata[29]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  146.976 169.206 147 169.29 ;
+      LAYER M7 ;
+        RECT  146.56 169.221 146.592 169.29 ;
     END
   END apb_pwdata[29]
   PIN apb_pwdata[2]
@@ -607,15 +607,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.576 169.206 144.6 169.29 ;
+        RECT  144.864 169.206 144.888 169.29 ;
     END
   END apb_pwdata[2]
   PIN apb_pwdata[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  147.072 169.221 147.104 169.29 ;
+      LAYER M5 ;
+        RECT  146.592 169.206 146.616 169.29 ;
     END
   END apb_pwdata[30]
   PIN apb_pwdata[31]
@@ -623,15 +623,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  146.176 169.221 146.208 169.29 ;
+        RECT  146.432 169.221 146.464 169.29 ;
     END
   END apb_pwdata[31]
   PIN apb_pwdata[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  144.512 169.221 144.544 169.29 ;
+      LAYER M5 ;
+        RECT  144.672 169.206 144.696 169.29 ;
     END
   END apb_pwdata[3]
   PIN apb_pwdata[4]
@@ -639,7 +639,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.48 169.206 144.504 169.29 ;
+        RECT  144.576 169.206 144.6 169.29 ;
     END
   END apb_pwdata[4]
   PIN apb_pwdata[5]
@@ -647,7 +647,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.864 169.206 144.888 169.29 ;
+        RECT  144.768 169.206 144.792 169.29 ;
     END
   END apb_pwdata[5]
   PIN apb_pwdata[6]
@@ -655,15 +655,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  144.896 169.221 144.928 169.29 ;
+        RECT  144.768 169.221 144.8 169.29 ;
     END
   END apb_pwdata[6]
   PIN apb_pwdata[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  144.768 169.206 144.792 169.29 ;
+      LAYER M7 ;
+        RECT  144.64 169.221 144.672 169.29 ;
     END
   END apb_pwdata[7]
   PIN apb_pwdata[8]
@@ -671,7 +671,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.768 169.206 132.792 169.29 ;
+        RECT  133.344 169.206 133.368 169.29 ;
     END
   END apb_pwdata[8]
   PIN apb_pwdata[9]
@@ -679,7 +679,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  133.12 169.221 133.152 169.29 ;
+        RECT  133.632 169.221 133.664 169.29 ;
     END
   END apb_pwdata[9]
   PIN apb_pwrite
@@ -694,16 +694,16 @@ MACRO naiad_qpe
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  153.408 169.206 153.432 169.29 ;
+      LAYER M7 ;
+        RECT  153.344 169.221 153.376 169.29 ;
     END
   END clk_core
   PIN m_axis_tdata[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 31.488 338.58 31.52 ;
+      LAYER M4 ;
+        RECT  338.496 31.584 338.58 31.608 ;
     END
   END m_axis_tdata[0]
   PIN m_axis_tdata[10]
@@ -751,7 +751,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 17.376 338.58 17.4 ;
+        RECT  338.496 17.28 338.58 17.304 ;
     END
   END m_axis_tdata[15]
   PIN m_axis_tdata[16]
@@ -766,8 +766,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 25.728 338.58 25.752 ;
+      LAYER M6 ;
+        RECT  338.511 25.728 338.58 25.76 ;
     END
   END m_axis_tdata[17]
   PIN m_axis_tdata[18]
@@ -791,7 +791,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 19.872 338.58 19.896 ;
+        RECT  338.496 19.968 338.58 19.992 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
@@ -870,8 +870,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 13.44 338.58 13.464 ;
+      LAYER M6 ;
+        RECT  338.511 13.44 338.58 13.472 ;
     END
   END m_axis_tdata[29]
   PIN m_axis_tdata[2]
@@ -886,8 +886,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 38.208 338.58 38.232 ;
+      LAYER M6 ;
+        RECT  338.511 38.272 338.58 38.304 ;
     END
   END m_axis_tdata[30]
   PIN m_axis_tdata[31]
@@ -934,8 +934,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 26.112 338.58 26.144 ;
+      LAYER M4 ;
+        RECT  338.496 26.208 338.58 26.232 ;
     END
   END m_axis_tdata[7]
   PIN m_axis_tdata[8]
@@ -950,8 +950,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 36.672 338.58 36.696 ;
+      LAYER M6 ;
+        RECT  338.511 36.608 338.58 36.64 ;
     END
   END m_axis_tdata[9]
   PIN m_axis_tkeep[0]
@@ -967,7 +967,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 15.552 338.58 15.576 ;
+        RECT  338.496 15.648 338.58 15.672 ;
     END
   END m_axis_tkeep[1]
   PIN m_axis_tkeep[2]
@@ -975,15 +975,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 15.648 338.58 15.672 ;
+        RECT  338.496 15.744 338.58 15.768 ;
     END
   END m_axis_tkeep[2]
   PIN m_axis_tkeep[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 34.56 338.58 34.592 ;
+      LAYER M4 ;
+        RECT  338.496 34.56 338.58 34.584 ;
     END
   END m_axis_tkeep[3]
   PIN m_axis_tlast
@@ -991,15 +991,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 12.928 338.58 12.96 ;
+        RECT  338.511 13.824 338.58 13.856 ;
     END
   END m_axis_tlast
   PIN m_axis_tready
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 20.832 338.58 20.856 ;
+      LAYER M6 ;
+        RECT  338.511 20.736 338.58 20.768 ;
     END
   END m_axis_tready
   PIN m_axis_tuser[0]
@@ -1007,7 +1007,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 12.576 338.58 12.6 ;
+        RECT  338.496 14.304 338.58 14.328 ;
     END
   END m_axis_tuser[0]
   PIN m_axis_tuser[10]
@@ -1038,40 +1038,40 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 30.816 338.58 30.84 ;
+      LAYER M6 ;
+        RECT  338.511 30.72 338.58 30.752 ;
     END
   END m_axis_tuser[13]
   PIN m_axis_tuser[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 30.432 338.58 30.456 ;
+      LAYER M6 ;
+        RECT  338.511 30.336 338.58 30.368 ;
     END
   END m_axis_tuser[14]
   PIN m_axis_tuser[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 24.448 338.58 24.48 ;
+      LAYER M4 ;
+        RECT  338.496 24.384 338.58 24.408 ;
     END
   END m_axis_tuser[15]
   PIN m_axis_tuser[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 12.544 338.58 12.576 ;
+      LAYER M4 ;
+        RECT  338.496 11.136 338.58 11.16 ;
     END
   END m_axis_tuser[1]
   PIN m_axis_tuser[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 10.464 338.58 10.488 ;
+      LAYER M6 ;
+        RECT  338.511 10.624 338.58 10.656 ;
     END
   END m_axis_tuser[2]
   PIN m_axis_tuser[3]
@@ -1087,23 +1087,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 17.184 338.58 17.208 ;
+        RECT  338.496 17.088 338.58 17.112 ;
     END
   END m_axis_tuser[4]
   PIN m_axis_tuser[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 18.688 338.58 18.72 ;
+      LAYER M4 ;
+        RECT  338.496 18.72 338.58 18.744 ;
     END
   END m_axis_tuser[5]
   PIN m_axis_tuser[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 15.936 338.58 15.96 ;
+      LAYER M6 ;
+        RECT  338.511 16 338.58 16.032 ;
     END
   END m_axis_tuser[6]
   PIN m_axis_tuser[7]
@@ -1135,15 +1135,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 12.864 338.58 12.888 ;
+        RECT  338.496 13.92 338.58 13.944 ;
     END
   END m_axis_tvalid
   PIN pclk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  153.312 169.206 153.336 169.29 ;
+      LAYER M7 ;
+        RECT  153.216 169.221 153.248 169.29 ;
     END
   END pclk
   PIN pm_sw_off_ack
@@ -1151,23 +1151,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.512 169.206 148.536 169.29 ;
+        RECT  148.896 169.206 148.92 169.29 ;
     END
   END pm_sw_off_ack
   PIN pm_sw_off_req
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  148.8 169.206 148.824 169.29 ;
+      LAYER M7 ;
+        RECT  148.992 169.221 149.024 169.29 ;
     END
   END pm_sw_off_req
   PIN presetn
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  134.496 169.206 134.52 169.29 ;
+      LAYER M7 ;
+        RECT  134.144 169.221 134.176 169.29 ;
     END
   END presetn
   PIN rst_core_n
@@ -1494,8 +1494,8 @@ MACRO naiad_qpe
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  153.312 0 153.336 0.084 ;
+      LAYER M7 ;
+        RECT  153.216 0 153.248 0.069 ;
     END
   END scan_clk
   PIN scan_en
@@ -1503,7 +1503,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.912 0 138.936 0.084 ;
+        RECT  139.2 0 139.224 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1534,8 +1534,8 @@ MACRO naiad_qpe
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  123.776 0 123.808 0.069 ;
+      LAYER M5 ;
+        RECT  124.224 0 124.248 0.084 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1543,15 +1543,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.344 0 133.368 0.084 ;
+        RECT  133.536 0 133.56 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  142.752 0 142.776 0.084 ;
+      LAYER M7 ;
+        RECT  139.904 0 139.936 0.069 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1559,7 +1559,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.936 0 147.96 0.084 ;
+        RECT  147.744 0 147.768 0.084 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1638,8 +1638,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  158.464 0 158.496 0.069 ;
+      LAYER M5 ;
+        RECT  158.496 0 158.52 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1654,16 +1654,16 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  158.496 0 158.52 0.084 ;
+      LAYER M7 ;
+        RECT  158.464 0 158.496 0.069 ;
     END
   END scan_out[11]
   PIN scan_out[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  129.504 0 129.528 0.084 ;
+      LAYER M7 ;
+        RECT  129.792 0 129.824 0.069 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1671,7 +1671,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.048 0 138.072 0.084 ;
+        RECT  137.76 0 137.784 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1679,7 +1679,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.536 0 145.56 0.084 ;
+        RECT  145.728 0 145.752 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
