@@ -28,9 +28,9 @@ NETLIST_SIM_FLAGS = $(if $(filter netlist,$(CHECK_SOURCE)),-nospecify)
 
 SIM_RUN = $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 
-.PHONY: checks check-reset-x check-power-cycle check-scan-shift check-cells
+.PHONY: checks check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-cells
 
-checks: check-reset-x check-power-cycle check-scan-shift
+checks: check-reset-x check-power-cycle check-scan-shift check-idle-clocks
 
 # The kit models only the RVT cells. The LVT and SLVT cells share their
 # functions, so run-time copies are made under the other names.
@@ -110,3 +110,26 @@ check-scan-shift: $(CELL_MODELS)
 	cat $(SCAN_DIR)/*.chains > $(SCAN_DIR)/chains.txt
 	$(call run_bench,scan_shift,scan_shift_tb,$(SCAN_SIM_FILES),-nospecify +chains=$(SCAN_DIR)/chains.txt)
 	@test -n "$(SCAN_QPE_DEF)" || { echo "scan_shift: FAIL: no stitched netlist of naiad_qpe, chains 12 to 15 unchecked"; exit 1; }
+
+# The top bench with its idle clock check, whose monitors are bound into the
+# clock gate cells and so stay out of sign-off's bench. RTL only.
+IDLE_CLOCK_DIR = $(CHECK_DIR)/idle_clocks
+IDLE_CLOCK_RUNS = workload latency alternate rfc9001 misses backpressure
+
+check-idle-clocks:
+	@mkdir -p $(IDLE_CLOCK_DIR)
+	@printf '%s\n' $(RTL_SIM_FILES) tb/naiad_qpe_tb.sv > $(IDLE_CLOCK_DIR)/files.f
+	@failed=""; \
+	for run in $(IDLE_CLOCK_RUNS); do \
+		log=$(IDLE_CLOCK_DIR)/$$run.log; \
+		timeout $(CHECK_TIMEOUT) $(SIM_RUN) +define+IDLE_CLOCK_CHECK -f $(IDLE_CLOCK_DIR)/files.f \
+			--top naiad_qpe_tb +test=$$run > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "idle clock check after [1-9]" $$log; then \
+			echo "idle_clocks $$run: PASS"; \
+		else \
+			echo "idle_clocks $$run: FAIL (exit $$status, log $$log)"; grep -m 5 "ERROR" $$log; \
+			failed="$$failed $$run"; \
+		fi; \
+	done; \
+	test -z "$$failed"
