@@ -67,12 +67,13 @@ output fifo to about its depth. The trial caught nothing and was not kept.
 
 **Partition 0, clock enable of the keystream store.** With the enable low no slot is reserved, so the head cannot
 be freed, and no block or mask is offered, so every register of the store would load its own value. The stuck
-enable only costs clock power.
+enable only costs clock power. It stays a survivor of sign-off's check and is caught by the idle clock check below.
 
 **Partition 9, clock enable of the context queue.** With no lookup, no busy entry and no fill pending, the flags of
 both entries are clear. The only registers that would load are entry_received and entry_complete of the newest
 entry, when a MISS packet keeps arriving after its entry was freed, and the next lookup into that entry writes both
-in its own cycle before packet control reads them.
+in its own cycle before packet control reads them. It stays a survivor of sign-off's check and is caught by the idle
+clock check below.
 
 **Partition 110, job accept of engine 1.** The scheduler gives a job only to an engine that showed job_ready without
 job_valid in the cycle before, and input_full rises only on an accept, so job_valid never meets input_full. The
@@ -101,10 +102,10 @@ Results
      - stays, the tag always arrives before the sum
    * - partition
      - 0, keystream store clock enable
-     - stays, clock power only
+     - stays in sign-off's count, caught by the idle clock check
    * - partition
      - 9, context queue clock enable
-     - stays, loads only what the next lookup overwrites
+     - stays in sign-off's count, caught by the idle clock check
    * - partition
      - 97, egress tag request
      - caught by power
@@ -142,9 +143,94 @@ Results
 
 The wall times were taken while other checks shared the machine and vary by about a second between runs.
 
+Idle clock check
+----------------
+
+Partition survivors 0 and 9 change nothing at the ports. They keep the clock of the keystream store or of the
+context queue running while the unit is idle, which the specification's idle limit rules out (standard-cell power
+with VDD_SW on and no traffic at most 15% of full load). The top testbench now checks that every gated clock stops
+once the traffic has drained (f5863c8). In the workload, latency, alternate, rfc9001, misses and backpressure runs
+each drain with VDD_SW on is followed by 49 idle cycles, and the latency run waits these instead of its 20 between
+packets. With IDLE_CLOCK_CHECK defined, a monitor bound into every clock gate cell counts the edges of its gated
+clock from 16 to 48 cycles after the egress took the last word, and the run fails with an $error naming each gate
+that had an edge. The 19 gates checked are those of the four engines, Poly1305, the parser, the egress, the
+keystream store and the context queue in the partition, and of the counters and the nine context SRAMs at the top.
+The domain gate of VDD_SW is left out, because it runs whenever the partition is on.
+
+The settling time comes from the write-back of the state word, which is the last work after a packet leaves. The
+context store reads, compares and writes the word, and its SRAM clocks stop 4 cycles after the last egress word,
+the counters' after 3 and the egress's after 2. A trace of all 20 gates through the eleven runs, by a monitor that
+was not kept, showed every unit gate stopped within 4 cycles of each drain that no traffic or APB access followed
+at once. The check starts at 16 cycles, four times that.
+
+Sign-off's bench may not reach inside the design, and its design check failed on the first version, which bound the
+monitors unconditionally::
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/naiad_qpe_tb.sv:1524 bind ICGx1_ASAP7_75t_R
+
+The monitors are therefore built only with the define, which ``make check-idle-clocks`` gives to the simulator for
+the six runs on RTL (b99a681). Sign-off's bench, gate-level and mutant runs build the bench without it and idle for
+the same cycles unchecked. Its gate-level runs could not use the monitors in any case, because they flatten the
+netlist of the level under test into plain logic with no clock gate cell left to bind to.
+
+Both survivors were built by hand in copies of the RTL in the build folder, with the mutated term replaced by
+``1'b1``, and the bench was built in Verilator with sign-off's options and ``-DIDLE_CLOCK_CHECK``. Each mutant
+fails the six runs with the check and passes the other five. The unchanged RTL passes all eleven::
+
+   [5636000] %Error: naiad_qpe_tb.sv:602: Assertion failed in naiad_qpe_tb.check_clocks_stop: latency: gated clock still running 16 to 48 cycles after the traffic drained at naiad_qpe_tb.dut.u_sw.u_ks_store.u_clock_gate.u_icg (32 edges)
+   [5636000] %Error: naiad_qpe_tb.sv:602: Assertion failed in naiad_qpe_tb.check_clocks_stop: latency: gated clock still running 16 to 48 cycles after the traffic drained at naiad_qpe_tb.dut.u_sw.u_ctx_queue.u_clock_gate.u_icg (32 edges)
+
+``make check-idle-clocks`` with RTL_FILES on the same copies fails all six runs in the simulator with the same
+message and passes them on the unchanged RTL. The bench's two guards were seen to fail once each, on a copy without
+the bind (``idle clock check: no clock gate cell found in the design``) and on one with the monitors' source clock
+tied low (``idle clock check: no source clock edge at ...``). The third guard, which needs pm_sw_off_ack at 0 when
+the window opens, was not seen to fail.
+
+Sign-off's mutant check (lock, design, bench and mutants, four jobs) was run again at both levels on f5863c8, in
+build/signoff/mutants_sw (665 s) and build/signoff/mutants_qpe (574 s). It draws the same mutants and leaves the same
+survivors, because its bench is built without the define.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - partition, all drawn mutants caught
+     - 28 of 30 (93.3%), 5 proved equivalent
+     - 28 of 30 (93.3%), 5 proved equivalent
+   * - partition, control mutants caught
+     - 19 of 20 (95%), 2 proved equivalent
+     - 19 of 20 (95%), 2 proved equivalent
+   * - top, all drawn mutants caught
+     - 29 of 30 (96.7%), 2 proved equivalent
+     - 29 of 30 (96.7%), 2 proved equivalent
+   * - top, control mutants caught
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+   * - survivors
+     - partition 0, 9, 110; top 13, 103
+     - the same
+   * - partition 0 and 9 under the idle clock check
+     - not checked
+     - each fails 6 of 11 runs
+   * - top bench, eleven runs, simulated time (us)
+     - 161
+     - 161.6 (526 idle cycles more)
+   * - top bench, eleven runs, wall time in the bench check (s)
+     - 19.3
+     - 19.0 at the top, 21.7 at the partition
+   * - FIGURE latency_cycles
+     - 73
+     - 73
+
+Top 13 and 103 and partition 110 are not reached. None of them is in a clock enable, and the check sees nothing
+but gated clock edges after a drain. They were not simulated with it.
+
 Not checked
 -----------
 
 The survivors were rebuilt by hand from the check's descriptions for the trials above, so a trial mutant may differ
 from the check's in detail. The reasons given for the four that stay are arguments from the RTL and from the trials,
-not proofs. The coverage and gate-level checks were not run again.
+not proofs. The coverage and gate-level checks were not run again, nor after the idle tails were added. The idle
+clock check has run only on RTL.

@@ -49,3 +49,5 @@ signoff_second_pass,2026-12-26,a0c2754,naiad_qpe,eco,64.7,0.0,7.6,,0,1639,15558,
 signoff_second_pass,2026-12-26,a0c2754,naiad_sw,sign-off,32.6,,9.6,,0,15556,105939,all checks but the constraint audit passed; drop 0.641%
 signoff_second_pass,2026-12-26,a0c2754,naiad_qpe,sign-off,93.3,,16.4,,0,1569,13158,27 passed; port skew of the east strip at TT and FF; levels on the partition's partial report
 handoff_views,2026-12-26,43b0298,naiad_qpe,hand-off,,,,,,,,views of the signoff_second_pass layout; nine models within 4.5 ps of flat timing at every port but the resets (up to +585.6 ps and not judged); LEF equal to the final DEF; 27 files of 733 MB
+mutants_idle_clocks,2026-12-26,f5863c8,naiad_sw,mutants,,,,,,,,lock design bench and mutants with four jobs in 665 s; 28 of 30 and 19 of 20 caught as before; survivors 0 9 and 110 stay because the idle clock check is not built into sign-off's bench
+mutants_idle_clocks,2026-12-26,f5863c8,naiad_qpe,mutants,,,,,,,,lock design bench and mutants with four jobs in 574 s; 29 of 30 and 19 of 20 caught as before; survivors 13 and 103 not reached by the idle clock check
