@@ -205,10 +205,11 @@ then found the faults L6 to L9, and the bank now stands in one upright tier with
      - The east strip's clock was drawn across the partition with no buffer on its real path (866 ps of slew), and
        the strip's placement region kept every other cell, port buffers too, out of the strip.
      - high
-     - A buffer pair round the partition clocks the strip at the registers' mean arrival at SS, logic that feeds
-       only the strip joins it, and the region is removed after global placement. The strip's port skew at TT and
-       FF (64.8 ps against 57.1) stays open in signoff/pending.
-     - runs/route_both_levels.rst, the top's sign-off run
+     - A buffer pair round the partition clocks the strip, logic that feeds only the strip joins it, and the
+       region is removed after global placement. Balanced against all registers at SS only, the strip missed port
+       skew at TT and FF (64.8 ps against 57.1). Its long net now has double width and spacing, and its tap is
+       chosen against the mean of the port registers at SS and FF together.
+     - runs/route_both_levels.rst, runs/strip_clock_two_corners.rst, the top's sign-off run
    * - L9
      - The domain clock gate sits near the root while the top's registers are clocked about 500 ps later; in the
        clock tree run of 12eb3f8 the gate's enable register lost 435 ps of setup against the gate.
@@ -217,3 +218,23 @@ then found the faults L6 to L9, and the bank now stands in one upright tier with
        back. With the strip's clock mended (L8) the register, clocked with the others, meets the gate; the top's
        worst setup path after the ECO has +28.0 ps and lies elsewhere.
      - runs/route_both_levels.rst, the top's sign-off run
+   * - L10
+     - The four clock pins of the partition's packet buffer SRAMs (25 fF each) were hung on one register leaf after
+       the tree was built: 167.2 ps of clock slew at 22 pins and 62.4 ps of port skew.
+     - high
+     - Each SRAM gets its own buffer in the clock-tree stage, on the parent net of the nearest register's leaf
+       buffer.
+     - runs/partition_sram_clocks.rst, the partition's sign-off run
+   * - L11
+     - The read data of ctx6 and ctx7 entered the partition in its north pin band, after both SRAMs had moved to
+       the south tier.
+     - low
+     - All 1,024 read bits of the south tier form one ordered pin group on M4, ordered by the SRAM bit that drives
+       each pin.
+     - runs/context_pins_south_band.rst
+   * - L12
+     - With the test clock groups exclusive, the top's flow never timed clk_core paths to scan_out, which func and
+       sw_off bound to one cycle. Repair left a 1.17 ns chain through the scan_out clamps (-30.2 ps at SS).
+     - high
+     - The flow's constraints give scan_out the same bound as an output delay against clk_core.
+     - the top's sign-off run

@@ -126,7 +126,7 @@ sign-off command `signoff`. Only a run of `signoff` that ends in SIGNOFF PASS si
 | `make signoff` | the above, both sign-off runs and the own scripts (outside CI) |
 | `make handoff` | the top's hand-off views (GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC, UPF) from the final layout of both levels, in build/handoff/naiad_qpe; `make check-views` times the models against both final netlists and holds the LEF to the final DEF |
 | `make model` | the Murphi models of the context state (outside CI) |
-| `make checks` | the four-state reset and power-cycle simulations and the scan shift simulation |
+| `make checks` | the four-state reset and power-cycle simulations, the scan shift simulation and the idle clock check of the top bench on RTL (`make check-idle-clocks`) |
 | `python3 scripts/power_sources.py ...` | writes both configurations' supply sources from the top's bump placement |
 
 Results live under build/, which may be a link to a cache folder; a stage of the flow runs again when the content of
