@@ -15,7 +15,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.368 169.206 142.392 169.29 ;
+        RECT  144.384 169.206 144.408 169.29 ;
     END
   END apb_paddr[0]
   PIN apb_paddr[10]
@@ -23,7 +23,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.848 169.206 142.872 169.29 ;
+        RECT  143.424 169.206 143.448 169.29 ;
     END
   END apb_paddr[10]
   PIN apb_paddr[11]
@@ -31,7 +31,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  142.72 169.221 142.752 169.29 ;
+        RECT  143.36 169.221 143.392 169.29 ;
     END
   END apb_paddr[11]
   PIN apb_paddr[1]
@@ -39,7 +39,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  142.336 169.221 142.368 169.29 ;
+        RECT  144.384 169.221 144.416 169.29 ;
     END
   END apb_paddr[1]
   PIN apb_paddr[2]
@@ -47,7 +47,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.272 169.206 142.296 169.29 ;
+        RECT  145.632 169.206 145.656 169.29 ;
     END
   END apb_paddr[2]
   PIN apb_paddr[3]
@@ -55,7 +55,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.792 169.206 141.816 169.29 ;
+        RECT  145.536 169.206 145.56 169.29 ;
     END
   END apb_paddr[3]
   PIN apb_paddr[4]
@@ -63,7 +63,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.464 169.206 142.488 169.29 ;
+        RECT  144.864 169.206 144.888 169.29 ;
     END
   END apb_paddr[4]
   PIN apb_paddr[5]
@@ -71,7 +71,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  142.464 169.221 142.496 169.29 ;
+        RECT  144.768 169.221 144.8 169.29 ;
     END
   END apb_paddr[5]
   PIN apb_paddr[6]
@@ -79,15 +79,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.56 169.206 142.584 169.29 ;
+        RECT  144 169.206 144.024 169.29 ;
     END
   END apb_paddr[6]
   PIN apb_paddr[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  142.592 169.221 142.624 169.29 ;
+      LAYER M5 ;
+        RECT  143.904 169.206 143.928 169.29 ;
     END
   END apb_paddr[7]
   PIN apb_paddr[8]
@@ -95,7 +95,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.944 169.206 142.968 169.29 ;
+        RECT  143.52 169.206 143.544 169.29 ;
     END
   END apb_paddr[8]
   PIN apb_paddr[9]
@@ -103,7 +103,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  142.848 169.221 142.88 169.29 ;
+        RECT  143.488 169.221 143.52 169.29 ;
     END
   END apb_paddr[9]
   PIN apb_penable
@@ -111,7 +111,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.984 169.206 142.008 169.29 ;
+        RECT  145.056 169.206 145.08 169.29 ;
     END
   END apb_penable
   PIN apb_prdata[0]
@@ -119,15 +119,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  141.952 169.221 141.984 169.29 ;
+        RECT  144.896 169.221 144.928 169.29 ;
     END
   END apb_prdata[0]
   PIN apb_prdata[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  132.96 169.206 132.984 169.29 ;
+      LAYER M7 ;
+        RECT  141.184 169.221 141.216 169.29 ;
     END
   END apb_prdata[10]
   PIN apb_prdata[11]
@@ -135,7 +135,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.768 169.206 132.792 169.29 ;
+        RECT  141.12 169.206 141.144 169.29 ;
     END
   END apb_prdata[11]
   PIN apb_prdata[12]
@@ -143,31 +143,31 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.632 169.206 133.656 169.29 ;
+        RECT  141.504 169.206 141.528 169.29 ;
     END
   END apb_prdata[12]
   PIN apb_prdata[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  133.056 169.206 133.08 169.29 ;
+      LAYER M7 ;
+        RECT  141.696 169.221 141.728 169.29 ;
     END
   END apb_prdata[13]
   PIN apb_prdata[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  133.12 169.221 133.152 169.29 ;
+      LAYER M5 ;
+        RECT  141.792 169.206 141.816 169.29 ;
     END
   END apb_prdata[14]
   PIN apb_prdata[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  133.248 169.221 133.28 169.29 ;
+      LAYER M5 ;
+        RECT  142.464 169.206 142.488 169.29 ;
     END
   END apb_prdata[15]
   PIN apb_prdata[16]
@@ -175,7 +175,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  137.216 169.221 137.248 169.29 ;
+        RECT  137.088 169.221 137.12 169.29 ;
     END
   END apb_prdata[16]
   PIN apb_prdata[17]
@@ -183,7 +183,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.856 169.206 137.88 169.29 ;
+        RECT  137.472 169.206 137.496 169.29 ;
     END
   END apb_prdata[17]
   PIN apb_prdata[18]
@@ -191,23 +191,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.664 169.206 137.688 169.29 ;
+        RECT  136.512 169.206 136.536 169.29 ;
     END
   END apb_prdata[18]
   PIN apb_prdata[19]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  137.856 169.221 137.888 169.29 ;
+      LAYER M5 ;
+        RECT  134.784 169.206 134.808 169.29 ;
     END
   END apb_prdata[19]
   PIN apb_prdata[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  142.176 169.206 142.2 169.29 ;
+      LAYER M7 ;
+        RECT  145.28 169.221 145.312 169.29 ;
     END
   END apb_prdata[1]
   PIN apb_prdata[20]
@@ -215,7 +215,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  134.784 169.221 134.816 169.29 ;
+        RECT  132.992 169.221 133.024 169.29 ;
     END
   END apb_prdata[20]
   PIN apb_prdata[21]
@@ -223,7 +223,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.584 169.206 139.608 169.29 ;
+        RECT  132.384 169.206 132.408 169.29 ;
     END
   END apb_prdata[21]
   PIN apb_prdata[22]
@@ -231,15 +231,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.744 169.206 135.768 169.29 ;
+        RECT  131.808 169.206 131.832 169.29 ;
     END
   END apb_prdata[22]
   PIN apb_prdata[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  141.056 169.221 141.088 169.29 ;
+      LAYER M5 ;
+        RECT  133.344 169.206 133.368 169.29 ;
     END
   END apb_prdata[23]
   PIN apb_prdata[24]
@@ -247,7 +247,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.248 169.206 145.272 169.29 ;
+        RECT  130.848 169.206 130.872 169.29 ;
     END
   END apb_prdata[24]
   PIN apb_prdata[25]
@@ -255,23 +255,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  145.792 169.221 145.824 169.29 ;
+        RECT  132.096 169.221 132.128 169.29 ;
     END
   END apb_prdata[25]
   PIN apb_prdata[26]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  145.344 169.206 145.368 169.29 ;
+      LAYER M7 ;
+        RECT  131.584 169.221 131.616 169.29 ;
     END
   END apb_prdata[26]
   PIN apb_prdata[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  145.536 169.221 145.568 169.29 ;
+      LAYER M5 ;
+        RECT  131.616 169.206 131.64 169.29 ;
     END
   END apb_prdata[27]
   PIN apb_prdata[28]
@@ -279,23 +279,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.92 169.206 145.944 169.29 ;
+        RECT  131.136 169.206 131.16 169.29 ;
     END
   END apb_prdata[28]
   PIN apb_prdata[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  145.824 169.206 145.848 169.29 ;
+      LAYER M7 ;
+        RECT  131.712 169.221 131.744 169.29 ;
     END
   END apb_prdata[29]
   PIN apb_prdata[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  142.208 169.221 142.24 169.29 ;
+      LAYER M5 ;
+        RECT  145.152 169.206 145.176 169.29 ;
     END
   END apb_prdata[2]
   PIN apb_prdata[30]
@@ -303,15 +303,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.152 169.206 145.176 169.29 ;
+        RECT  130.944 169.206 130.968 169.29 ;
     END
   END apb_prdata[30]
   PIN apb_prdata[31]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  145.632 169.206 145.656 169.29 ;
+      LAYER M7 ;
+        RECT  133.632 169.221 133.664 169.29 ;
     END
   END apb_prdata[31]
   PIN apb_prdata[3]
@@ -319,7 +319,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.024 169.206 141.048 169.29 ;
+        RECT  144.96 169.206 144.984 169.29 ;
     END
   END apb_prdata[3]
   PIN apb_prdata[4]
@@ -327,39 +327,39 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  140.288 169.221 140.32 169.29 ;
+        RECT  145.024 169.221 145.056 169.29 ;
     END
   END apb_prdata[4]
   PIN apb_prdata[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  140.352 169.206 140.376 169.29 ;
+      LAYER M7 ;
+        RECT  144.512 169.221 144.544 169.29 ;
     END
   END apb_prdata[5]
   PIN apb_prdata[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  142.752 169.206 142.776 169.29 ;
+      LAYER M7 ;
+        RECT  145.536 169.221 145.568 169.29 ;
     END
   END apb_prdata[6]
   PIN apb_prdata[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  142.656 169.206 142.68 169.29 ;
+      LAYER M7 ;
+        RECT  145.664 169.221 145.696 169.29 ;
     END
   END apb_prdata[7]
   PIN apb_prdata[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  132.384 169.206 132.408 169.29 ;
+      LAYER M7 ;
+        RECT  138.496 169.221 138.528 169.29 ;
     END
   END apb_prdata[8]
   PIN apb_prdata[9]
@@ -367,7 +367,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.248 169.206 133.272 169.29 ;
+        RECT  141.408 169.206 141.432 169.29 ;
     END
   END apb_prdata[9]
   PIN apb_pready
@@ -375,7 +375,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.12 169.206 141.144 169.29 ;
+        RECT  142.176 169.206 142.2 169.29 ;
     END
   END apb_pready
   PIN apb_psel
@@ -383,7 +383,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  142.08 169.221 142.112 169.29 ;
+        RECT  145.152 169.221 145.184 169.29 ;
     END
   END apb_psel
   PIN apb_pslverr
@@ -391,15 +391,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.08 169.206 142.104 169.29 ;
+        RECT  145.344 169.206 145.368 169.29 ;
     END
   END apb_pslverr
   PIN apb_pstrb[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  143.136 169.206 143.16 169.29 ;
+      LAYER M7 ;
+        RECT  145.408 169.221 145.44 169.29 ;
     END
   END apb_pstrb[0]
   PIN apb_pstrb[1]
@@ -407,7 +407,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  140.8 169.221 140.832 169.29 ;
+        RECT  143.872 169.221 143.904 169.29 ;
     END
   END apb_pstrb[1]
   PIN apb_pstrb[2]
@@ -415,7 +415,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.832 169.206 140.856 169.29 ;
+        RECT  143.616 169.206 143.64 169.29 ;
     END
   END apb_pstrb[2]
   PIN apb_pstrb[3]
@@ -423,15 +423,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  141.824 169.221 141.856 169.29 ;
+        RECT  143.616 169.221 143.648 169.29 ;
     END
   END apb_pstrb[3]
   PIN apb_pwdata[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  144 169.221 144.032 169.29 ;
+      LAYER M5 ;
+        RECT  146.88 169.206 146.904 169.29 ;
     END
   END apb_pwdata[0]
   PIN apb_pwdata[10]
@@ -439,7 +439,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.536 169.206 133.56 169.29 ;
+        RECT  142.848 169.206 142.872 169.29 ;
     END
   END apb_pwdata[10]
   PIN apb_pwdata[11]
@@ -447,7 +447,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  133.376 169.221 133.408 169.29 ;
+        RECT  142.848 169.221 142.88 169.29 ;
     END
   END apb_pwdata[11]
   PIN apb_pwdata[12]
@@ -455,23 +455,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.072 169.206 135.096 169.29 ;
+        RECT  143.04 169.206 143.064 169.29 ;
     END
   END apb_pwdata[12]
   PIN apb_pwdata[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  134.912 169.221 134.944 169.29 ;
+      LAYER M5 ;
+        RECT  143.136 169.206 143.16 169.29 ;
     END
   END apb_pwdata[13]
   PIN apb_pwdata[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  136.576 169.221 136.608 169.29 ;
+      LAYER M5 ;
+        RECT  143.328 169.206 143.352 169.29 ;
     END
   END apb_pwdata[14]
   PIN apb_pwdata[15]
@@ -479,15 +479,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.688 169.206 134.712 169.29 ;
+        RECT  144.48 169.206 144.504 169.29 ;
     END
   END apb_pwdata[15]
   PIN apb_pwdata[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  138.432 169.206 138.456 169.29 ;
+      LAYER M7 ;
+        RECT  137.472 169.221 137.504 169.29 ;
     END
   END apb_pwdata[16]
   PIN apb_pwdata[17]
@@ -495,7 +495,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.528 169.206 138.552 169.29 ;
+        RECT  137.568 169.206 137.592 169.29 ;
     END
   END apb_pwdata[17]
   PIN apb_pwdata[18]
@@ -503,23 +503,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  138.368 169.221 138.4 169.29 ;
+        RECT  137.216 169.221 137.248 169.29 ;
     END
   END apb_pwdata[18]
   PIN apb_pwdata[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  138.496 169.221 138.528 169.29 ;
+      LAYER M5 ;
+        RECT  135.936 169.206 135.96 169.29 ;
     END
   END apb_pwdata[19]
   PIN apb_pwdata[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  144.896 169.221 144.928 169.29 ;
+      LAYER M5 ;
+        RECT  147.36 169.206 147.384 169.29 ;
     END
   END apb_pwdata[1]
   PIN apb_pwdata[20]
@@ -527,39 +527,39 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.872 169.206 139.896 169.29 ;
+        RECT  135.264 169.206 135.288 169.29 ;
     END
   END apb_pwdata[20]
   PIN apb_pwdata[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  139.904 169.221 139.936 169.29 ;
+      LAYER M5 ;
+        RECT  135.072 169.206 135.096 169.29 ;
     END
   END apb_pwdata[21]
   PIN apb_pwdata[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  139.264 169.221 139.296 169.29 ;
+      LAYER M5 ;
+        RECT  135.168 169.206 135.192 169.29 ;
     END
   END apb_pwdata[22]
   PIN apb_pwdata[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  140.16 169.206 140.184 169.29 ;
+      LAYER M7 ;
+        RECT  135.296 169.221 135.328 169.29 ;
     END
   END apb_pwdata[23]
   PIN apb_pwdata[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  146.112 169.206 146.136 169.29 ;
+      LAYER M7 ;
+        RECT  134.656 169.221 134.688 169.29 ;
     END
   END apb_pwdata[24]
   PIN apb_pwdata[25]
@@ -567,7 +567,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.496 169.206 146.52 169.29 ;
+        RECT  134.688 169.206 134.712 169.29 ;
     END
   END apb_pwdata[25]
   PIN apb_pwdata[26]
@@ -575,23 +575,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  145.152 169.221 145.184 169.29 ;
+        RECT  135.808 169.221 135.84 169.29 ;
     END
   END apb_pwdata[26]
   PIN apb_pwdata[27]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  146.176 169.221 146.208 169.29 ;
+      LAYER M5 ;
+        RECT  134.496 169.206 134.52 169.29 ;
     END
   END apb_pwdata[27]
   PIN apb_pwdata[28]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  145.28 169.221 145.312 169.29 ;
+      LAYER M5 ;
+        RECT  134.592 169.206 134.616 169.29 ;
     END
   END apb_pwdata[28]
   PIN apb_pwdata[29]
@@ -599,23 +599,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  146.56 169.221 146.592 169.29 ;
+        RECT  134.528 169.221 134.56 169.29 ;
     END
   END apb_pwdata[29]
   PIN apb_pwdata[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  144.864 169.206 144.888 169.29 ;
+      LAYER M7 ;
+        RECT  147.456 169.221 147.488 169.29 ;
     END
   END apb_pwdata[2]
   PIN apb_pwdata[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  146.592 169.206 146.616 169.29 ;
+      LAYER M7 ;
+        RECT  136.448 169.221 136.48 169.29 ;
     END
   END apb_pwdata[30]
   PIN apb_pwdata[31]
@@ -623,7 +623,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  146.432 169.221 146.464 169.29 ;
+        RECT  136.96 169.221 136.992 169.29 ;
     END
   END apb_pwdata[31]
   PIN apb_pwdata[3]
@@ -631,7 +631,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.672 169.206 144.696 169.29 ;
+        RECT  147.264 169.206 147.288 169.29 ;
     END
   END apb_pwdata[3]
   PIN apb_pwdata[4]
@@ -639,23 +639,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.576 169.206 144.6 169.29 ;
+        RECT  147.168 169.206 147.192 169.29 ;
     END
   END apb_pwdata[4]
   PIN apb_pwdata[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  144.768 169.206 144.792 169.29 ;
+      LAYER M7 ;
+        RECT  147.2 169.221 147.232 169.29 ;
     END
   END apb_pwdata[5]
   PIN apb_pwdata[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  144.768 169.221 144.8 169.29 ;
+      LAYER M5 ;
+        RECT  147.456 169.206 147.48 169.29 ;
     END
   END apb_pwdata[6]
   PIN apb_pwdata[7]
@@ -663,7 +663,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  144.64 169.221 144.672 169.29 ;
+        RECT  147.328 169.221 147.36 169.29 ;
     END
   END apb_pwdata[7]
   PIN apb_pwdata[8]
@@ -671,15 +671,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.344 169.206 133.368 169.29 ;
+        RECT  142.752 169.206 142.776 169.29 ;
     END
   END apb_pwdata[8]
   PIN apb_pwdata[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  133.632 169.221 133.664 169.29 ;
+      LAYER M5 ;
+        RECT  142.944 169.206 142.968 169.29 ;
     END
   END apb_pwdata[9]
   PIN apb_pwrite
@@ -687,15 +687,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.888 169.206 141.912 169.29 ;
+        RECT  145.248 169.206 145.272 169.29 ;
     END
   END apb_pwrite
   PIN clk_core
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  153.344 169.221 153.376 169.29 ;
+      LAYER M5 ;
+        RECT  156.288 169.206 156.312 169.29 ;
     END
   END clk_core
   PIN m_axis_tdata[0]
@@ -703,23 +703,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 31.584 338.58 31.608 ;
+        RECT  338.496 31.68 338.58 31.704 ;
     END
   END m_axis_tdata[0]
   PIN m_axis_tdata[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 37.44 338.58 37.464 ;
+      LAYER M6 ;
+        RECT  338.511 37.504 338.58 37.536 ;
     END
   END m_axis_tdata[10]
   PIN m_axis_tdata[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 35.04 338.58 35.064 ;
+      LAYER M6 ;
+        RECT  338.511 35.072 338.58 35.104 ;
     END
   END m_axis_tdata[11]
   PIN m_axis_tdata[12]
@@ -750,56 +750,56 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 17.28 338.58 17.304 ;
+      LAYER M6 ;
+        RECT  338.511 17.28 338.58 17.312 ;
     END
   END m_axis_tdata[15]
   PIN m_axis_tdata[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 36.192 338.58 36.216 ;
+      LAYER M6 ;
+        RECT  338.511 36.096 338.58 36.128 ;
     END
   END m_axis_tdata[16]
   PIN m_axis_tdata[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 25.728 338.58 25.76 ;
+      LAYER M4 ;
+        RECT  338.496 25.824 338.58 25.848 ;
     END
   END m_axis_tdata[17]
   PIN m_axis_tdata[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 22.272 338.58 22.296 ;
+      LAYER M6 ;
+        RECT  338.511 22.272 338.58 22.304 ;
     END
   END m_axis_tdata[18]
   PIN m_axis_tdata[19]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 40.064 338.58 40.096 ;
+      LAYER M4 ;
+        RECT  338.496 40.128 338.58 40.152 ;
     END
   END m_axis_tdata[19]
   PIN m_axis_tdata[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 19.968 338.58 19.992 ;
+      LAYER M6 ;
+        RECT  338.511 19.968 338.58 20 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 16.512 338.58 16.544 ;
+      LAYER M4 ;
+        RECT  338.496 16.608 338.58 16.632 ;
     END
   END m_axis_tdata[20]
   PIN m_axis_tdata[21]
@@ -822,16 +822,16 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 24.064 338.58 24.096 ;
+      LAYER M4 ;
+        RECT  338.496 24 338.58 24.024 ;
     END
   END m_axis_tdata[23]
   PIN m_axis_tdata[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 41.088 338.58 41.112 ;
+      LAYER M6 ;
+        RECT  338.511 41.088 338.58 41.12 ;
     END
   END m_axis_tdata[24]
   PIN m_axis_tdata[25]
@@ -862,32 +862,32 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 41.088 338.58 41.12 ;
+      LAYER M4 ;
+        RECT  338.496 41.088 338.58 41.112 ;
     END
   END m_axis_tdata[28]
   PIN m_axis_tdata[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 13.44 338.58 13.472 ;
+      LAYER M4 ;
+        RECT  338.496 13.44 338.58 13.464 ;
     END
   END m_axis_tdata[29]
   PIN m_axis_tdata[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 28.8 338.58 28.824 ;
+      LAYER M6 ;
+        RECT  338.511 28.8 338.58 28.832 ;
     END
   END m_axis_tdata[2]
   PIN m_axis_tdata[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 38.272 338.58 38.304 ;
+      LAYER M4 ;
+        RECT  338.496 38.208 338.58 38.232 ;
     END
   END m_axis_tdata[30]
   PIN m_axis_tdata[31]
@@ -895,23 +895,23 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 33.312 338.58 33.336 ;
+        RECT  338.496 33.216 338.58 33.24 ;
     END
   END m_axis_tdata[31]
   PIN m_axis_tdata[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 28.992 338.58 29.016 ;
+      LAYER M6 ;
+        RECT  338.511 29.056 338.58 29.088 ;
     END
   END m_axis_tdata[3]
   PIN m_axis_tdata[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 35.456 338.58 35.488 ;
+      LAYER M4 ;
+        RECT  338.496 35.424 338.58 35.448 ;
     END
   END m_axis_tdata[4]
   PIN m_axis_tdata[5]
@@ -934,8 +934,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 26.208 338.58 26.232 ;
+      LAYER M6 ;
+        RECT  338.511 26.112 338.58 26.144 ;
     END
   END m_axis_tdata[7]
   PIN m_axis_tdata[8]
@@ -943,47 +943,47 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 38.912 338.58 38.944 ;
+        RECT  338.511 38.784 338.58 38.816 ;
     END
   END m_axis_tdata[8]
   PIN m_axis_tdata[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 36.608 338.58 36.64 ;
+      LAYER M4 ;
+        RECT  338.496 36.672 338.58 36.696 ;
     END
   END m_axis_tdata[9]
   PIN m_axis_tkeep[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 34.176 338.58 34.2 ;
+      LAYER M6 ;
+        RECT  338.511 34.176 338.58 34.208 ;
     END
   END m_axis_tkeep[0]
   PIN m_axis_tkeep[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 15.648 338.58 15.672 ;
+      LAYER M6 ;
+        RECT  338.511 15.104 338.58 15.136 ;
     END
   END m_axis_tkeep[1]
   PIN m_axis_tkeep[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 15.744 338.58 15.768 ;
+      LAYER M6 ;
+        RECT  338.511 15.36 338.58 15.392 ;
     END
   END m_axis_tkeep[2]
   PIN m_axis_tkeep[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 34.56 338.58 34.584 ;
+      LAYER M6 ;
+        RECT  338.511 34.688 338.58 34.72 ;
     END
   END m_axis_tkeep[3]
   PIN m_axis_tlast
@@ -991,31 +991,31 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 13.824 338.58 13.856 ;
+        RECT  338.511 11.392 338.58 11.424 ;
     END
   END m_axis_tlast
   PIN m_axis_tready
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 20.736 338.58 20.768 ;
+      LAYER M4 ;
+        RECT  338.496 20.256 338.58 20.28 ;
     END
   END m_axis_tready
   PIN m_axis_tuser[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 14.304 338.58 14.328 ;
+      LAYER M6 ;
+        RECT  338.511 12.544 338.58 12.576 ;
     END
   END m_axis_tuser[0]
   PIN m_axis_tuser[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 25.216 338.58 25.248 ;
+      LAYER M4 ;
+        RECT  338.496 25.248 338.58 25.272 ;
     END
   END m_axis_tuser[10]
   PIN m_axis_tuser[11]
@@ -1023,7 +1023,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 27.136 338.58 27.168 ;
+        RECT  338.511 27.008 338.58 27.04 ;
     END
   END m_axis_tuser[11]
   PIN m_axis_tuser[12]
@@ -1039,7 +1039,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M6 ;
-        RECT  338.511 30.72 338.58 30.752 ;
+        RECT  338.511 30.848 338.58 30.88 ;
     END
   END m_axis_tuser[13]
   PIN m_axis_tuser[14]
@@ -1063,15 +1063,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 11.136 338.58 11.16 ;
+        RECT  338.496 11.616 338.58 11.64 ;
     END
   END m_axis_tuser[1]
   PIN m_axis_tuser[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 10.624 338.58 10.656 ;
+      LAYER M4 ;
+        RECT  338.496 10.656 338.58 10.68 ;
     END
   END m_axis_tuser[2]
   PIN m_axis_tuser[3]
@@ -1079,31 +1079,31 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 15.264 338.58 15.288 ;
+        RECT  338.496 15.36 338.58 15.384 ;
     END
   END m_axis_tuser[3]
   PIN m_axis_tuser[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 17.088 338.58 17.112 ;
+      LAYER M6 ;
+        RECT  338.511 17.152 338.58 17.184 ;
     END
   END m_axis_tuser[4]
   PIN m_axis_tuser[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT  338.496 18.72 338.58 18.744 ;
+      LAYER M6 ;
+        RECT  338.511 18.688 338.58 18.72 ;
     END
   END m_axis_tuser[5]
   PIN m_axis_tuser[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 16 338.58 16.032 ;
+      LAYER M4 ;
+        RECT  338.496 16.032 338.58 16.056 ;
     END
   END m_axis_tuser[6]
   PIN m_axis_tuser[7]
@@ -1126,8 +1126,8 @@ MACRO naiad_qpe
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M6 ;
-        RECT  338.511 29.824 338.58 29.856 ;
+      LAYER M4 ;
+        RECT  338.496 29.76 338.58 29.784 ;
     END
   END m_axis_tuser[9]
   PIN m_axis_tvalid
@@ -1135,15 +1135,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  338.496 13.92 338.58 13.944 ;
+        RECT  338.496 10.464 338.58 10.488 ;
     END
   END m_axis_tvalid
   PIN pclk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  153.216 169.221 153.248 169.29 ;
+      LAYER M5 ;
+        RECT  156.096 169.206 156.12 169.29 ;
     END
   END pclk
   PIN pm_sw_off_ack
@@ -1151,15 +1151,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.896 169.206 148.92 169.29 ;
+        RECT  149.568 169.206 149.592 169.29 ;
     END
   END pm_sw_off_ack
   PIN pm_sw_off_req
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  148.992 169.221 149.024 169.29 ;
+      LAYER M5 ;
+        RECT  151.68 169.206 151.704 169.29 ;
     END
   END pm_sw_off_req
   PIN presetn
@@ -1167,7 +1167,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  134.144 169.221 134.176 169.29 ;
+        RECT  142.72 169.221 142.752 169.29 ;
     END
   END presetn
   PIN rst_core_n
@@ -1495,39 +1495,39 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  153.216 0 153.248 0.069 ;
+        RECT  156.16 0 156.192 0.069 ;
     END
   END scan_clk
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  139.2 0 139.224 0.084 ;
+      LAYER M7 ;
+        RECT  138.112 0 138.144 0.069 ;
     END
   END scan_en
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  157.92 0 157.944 0.084 ;
+      LAYER M7 ;
+        RECT  158.336 0 158.368 0.069 ;
     END
   END scan_in[0]
   PIN scan_in[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.824 0 157.856 0.069 ;
+      LAYER M5 ;
+        RECT  158.304 0 158.328 0.084 ;
     END
   END scan_in[10]
   PIN scan_in[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  158.016 0 158.04 0.084 ;
+      LAYER M7 ;
+        RECT  158.464 0 158.496 0.069 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1535,7 +1535,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.224 0 124.248 0.084 ;
+        RECT  123.456 0 123.48 0.084 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1543,15 +1543,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.536 0 133.56 0.084 ;
+        RECT  129.984 0 130.008 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  139.904 0 139.936 0.069 ;
+      LAYER M5 ;
+        RECT  140.64 0 140.664 0.084 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1559,15 +1559,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.744 0 147.768 0.084 ;
+        RECT  147.552 0 147.576 0.084 ;
     END
   END scan_in[15]
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  157.824 0 157.848 0.084 ;
+      LAYER M7 ;
+        RECT  158.208 0 158.24 0.069 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1575,103 +1575,103 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.728 0 157.752 0.084 ;
+        RECT  158.208 0 158.232 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.44 0 157.472 0.069 ;
+      LAYER M5 ;
+        RECT  158.112 0 158.136 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  157.344 0 157.368 0.084 ;
+      LAYER M7 ;
+        RECT  158.08 0 158.112 0.069 ;
     END
   END scan_in[4]
   PIN scan_in[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.312 0 157.344 0.069 ;
+      LAYER M5 ;
+        RECT  158.016 0 158.04 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  157.248 0 157.272 0.084 ;
+      LAYER M7 ;
+        RECT  157.952 0 157.984 0.069 ;
     END
   END scan_in[6]
   PIN scan_in[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.184 0 157.216 0.069 ;
+      LAYER M5 ;
+        RECT  157.92 0 157.944 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  158.112 0 158.136 0.084 ;
+      LAYER M7 ;
+        RECT  157.824 0 157.856 0.069 ;
     END
   END scan_in[8]
   PIN scan_in[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.952 0 157.984 0.069 ;
+      LAYER M5 ;
+        RECT  158.4 0 158.424 0.084 ;
     END
   END scan_in[9]
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  158.496 0 158.52 0.084 ;
+      LAYER M7 ;
+        RECT  157.44 0 157.472 0.069 ;
     END
   END scan_out[0]
   PIN scan_out[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  157.536 0 157.56 0.084 ;
+      LAYER M7 ;
+        RECT  157.184 0 157.216 0.069 ;
     END
   END scan_out[10]
   PIN scan_out[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  158.464 0 158.496 0.069 ;
+      LAYER M5 ;
+        RECT  157.344 0 157.368 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  129.792 0 129.824 0.069 ;
+      LAYER M5 ;
+        RECT  128.736 0 128.76 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  137.76 0 137.784 0.084 ;
+      LAYER M7 ;
+        RECT  133.888 0 133.92 0.069 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1679,15 +1679,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.728 0 145.752 0.084 ;
+        RECT  144.672 0 144.696 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  158.08 0 158.112 0.069 ;
+      LAYER M5 ;
+        RECT  158.496 0 158.52 0.084 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1695,7 +1695,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.4 0 158.424 0.084 ;
+        RECT  157.44 0 157.464 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1703,7 +1703,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.44 0 157.464 0.084 ;
+        RECT  157.248 0 157.272 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1711,39 +1711,39 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M7 ;
-        RECT  157.568 0 157.6 0.069 ;
+        RECT  157.312 0 157.344 0.069 ;
     END
   END scan_out[3]
   PIN scan_out[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  158.336 0 158.368 0.069 ;
+      LAYER M5 ;
+        RECT  157.536 0 157.56 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  158.304 0 158.328 0.084 ;
+      LAYER M7 ;
+        RECT  157.568 0 157.6 0.069 ;
     END
   END scan_out[5]
   PIN scan_out[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  158.208 0 158.24 0.069 ;
+      LAYER M5 ;
+        RECT  157.632 0 157.656 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT  158.208 0 158.232 0.084 ;
+      LAYER M7 ;
+        RECT  157.696 0 157.728 0.069 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1751,15 +1751,15 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.632 0 157.656 0.084 ;
+        RECT  157.728 0 157.752 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M7 ;
-        RECT  157.696 0 157.728 0.069 ;
+      LAYER M5 ;
+        RECT  157.824 0 157.848 0.084 ;
     END
   END scan_out[9]
   PIN test_mode
@@ -1767,7 +1767,7 @@ MACRO naiad_qpe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.152 0 157.176 0.084 ;
+        RECT  157.056 0 157.08 0.084 ;
     END
   END test_mode
   PIN VDD_AO
