@@ -26,7 +26,8 @@ Figures
 
 Routed length of the nets from the SRAMs' read data to the partition's pins and the worst setup slack at SS through
 those pins, from own timing sessions on the routed top with its extracted parasitics and the partition's SS view.
-Before is the second layout (commit a0c2754), after the layout of commit f36ad71.
+Before is the second layout (commit a0c2754), after the layout that make signoff built in a clean checkout of
+commit f36ad71.
 
 .. list-table::
    :header-rows: 1
@@ -40,26 +41,26 @@ Before is the second layout (commit a0c2754), after the layout of commit f36ad71
      - worst slack after
    * - ctx0 to ctx5 (767:0)
      - 125.4 um
-     - 135.0 um
+     - 134.9 um
      - 220.3 um
-     - 203.1 um
+     - 214.2 um
      - 635.9 ps
-     - 515.1 ps
+     - 585.9 ps
    * - ctx6 and ctx7 (1023:768)
      - 151.0 um
-     - 108.0 um
+     - 107.3 um
      - 200.7 um
-     - 157.5 um
+     - 147.4 um
      - 694.6 ps
-     - 739.3 ps
+     - 706.6 ps
    * - state SRAM (1087:1024)
      - 196.5 um
-     - 190.8 um
+     - 183.0 um
      - 213.3 um
-     - 201.2 um
+     - 191.2 um
      - 647.7 ps
-     - 590.4 ps
+     - 633.2 ps
 
-The nets of ctx6 and ctx7 are 28% shorter on average. Those of ctx0 to ctx5 are 8% longer, since their pins now
-spread over the longer band, and every read path keeps over 500 ps of slack. The top's router reported no fault on
+The nets of ctx6 and ctx7 are 29% shorter on average. Those of ctx0 to ctx5 are 8% longer, since their pins now
+spread over the longer band, and every read path keeps over 580 ps of slack. The top's router reported no fault on
 either layout.

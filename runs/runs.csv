@@ -52,5 +52,5 @@ handoff_views,2026-12-26,43b0298,naiad_qpe,hand-off,,,,,,,,views of the signoff_
 mutants_idle_clocks,2026-12-26,f5863c8,naiad_sw,mutants,,,,,,,,lock design bench and mutants with four jobs in 665 s; 28 of 30 and 19 of 20 caught as before; survivors 0 9 and 110 stay because the idle clock check is not built into sign-off's bench
 mutants_idle_clocks,2026-12-26,f5863c8,naiad_qpe,mutants,,,,,,,,lock design bench and mutants with four jobs in 574 s; 29 of 30 and 19 of 20 caught as before; survivors 13 and 103 not reached by the idle clock check
 partition_sram_clocks,2026-12-26,f36ad71,naiad_sw,eco,10.9,0,11.6,,0,15517,108215,flow timing after the ECO; SRAM clock pins on own BUFx12f branches with 42.1 to 43.2 ps of slew at TT (own session)
-strip_clock_two_corners,2026-12-26,f36ad71,naiad_qpe,eco,80.1,0,2.6,,0,1630,15519,flow timing after the ECO; strip registers +10.3 +25.0 +32.8 ps from the port registers' mean at SS TT FF (own sessions; +32.9 +45.2 +51.9 before)
-context_pins_south_band,2026-12-26,f36ad71,naiad_qpe,eco,80.1,0,2.6,,0,1630,15519,read nets of ctx6 and ctx7 108.0 um on average (151.0 before); worst setup slack through their pins 739.3 ps at SS
+strip_clock_two_corners,2026-12-26,f36ad71,naiad_qpe,eco,43.3,0,9.9,,0,1580,14830,flow timing after the ECO in the clean checkout; strip registers +4.7 +23.5 +33.6 ps from the port registers' mean at SS TT FF (own sessions; +32.9 +45.2 +51.9 before)
+context_pins_south_band,2026-12-26,f36ad71,naiad_qpe,eco,43.3,0,9.9,,0,1580,14830,read nets of ctx6 and ctx7 107.3 um on average (151.0 before); worst setup slack through their pins 706.6 ps at SS

@@ -45,7 +45,7 @@ Figures
 Arrival of ``u_pwr_seq.egress_iso_en_reg`` against the mean of the top's 23 clk_core registers on functional port
 paths (the own session's set, which counts the strip; sign-off counts 21) and against the mean of all 796 clk_core
 registers of the top, from own timing sessions with the func constraints and their derates. Before is the second
-layout (commit a0c2754); after is the layout of commit f36ad71.
+layout (commit a0c2754); after is the layout that make signoff built in a clean checkout of commit f36ad71.
 
 .. list-table::
    :header-rows: 1
@@ -61,33 +61,34 @@ layout (commit a0c2754); after is the layout of commit f36ad71.
      - 627.0 ps
      - 594.2 ps (+32.9)
      - 569.7 ps (+57.3)
-     - 516.3 ps
-     - 506.0 ps (+10.3)
-     - 500.8 ps (+15.5)
+     - 543.3 ps
+     - 538.6 ps (+4.7)
+     - 563.5 ps (-20.2)
    * - TT
      - 461.9 ps
      - 416.7 ps (+45.2)
      - 397.2 ps (+64.7)
-     - 378.1 ps
-     - 353.1 ps (+25.0)
-     - 345.6 ps (+32.5)
+     - 398.9 ps
+     - 375.5 ps (+23.5)
+     - 391.3 ps (+7.6)
    * - FF
      - 367.6 ps
      - 315.8 ps (+51.9)
      - 299.4 ps (+68.2)
-     - 300.6 ps
-     - 267.8 ps (+32.8)
-     - 259.1 ps (+41.5)
+     - 317.5 ps
+     - 284.0 ps (+33.6)
+     - 294.7 ps (+22.8)
 
-The stages' own lines on the layout of f36ad71::
+The stages' own lines on that layout::
 
-   [INFO FLW-0960] 7 east strip registers clocked through strip_clock_west from clknet_7_1__f__2603_: chain 170.0 ps, -39.6 ps (slow) and +24.9 ps (fast) from the mean of 19 port registers
-   [INFO FLW-0967] east strip tapped from clknet_leaf_3__2603_ under _2603_: before -57.2 ps (slow) and +7.0 ps (fast), expected +7.6 and +31.8 ps from the mean of 19 port registers
+   [INFO FLW-0960] 7 east strip registers clocked through strip_clock_west from clknet_leaf_0__2596_: chain 189.5 ps, -19.9 ps (slow) and +35.8 ps (fast) from the mean of 19 port registers
+   [INFO FLW-0967] east strip tapped from clknet_5_2_0__2596_ under _2596_: before -59.9 ps (slow) and +7.2 ps (fast), expected -27.1 and +22.0 ps from the mean of 19 port registers
 
-On the new layout the long net takes 54.9 ps at SS and 54.6 ps at FF (76.2 and 75.8 ps before), so the double width
-cut its delay by 28%. The strip's lead over the port mean still grows from SS to FF (by 22.5 ps, 19.0 ps before),
+On the new layout the long net takes 63.6 ps at SS and 63.1 ps at FF (76.2 and 75.8 ps before), so the double width
+cut its delay by 17%. The strip's lead over the port mean still grows from SS to FF (by 28.9 ps, 19.0 ps before),
 because the wire that remains does not scale, and the routed re-tap found no tap between two levels of the tree near
-the west buffer. The gain comes from the right target and from weighing both corners: the worst port register is now
-36.1 ps from the mean (``u_counters.egress_done`` at FF), against 57.1 ps, where it was 51.9 ps by the same measure
-before. Sign-off's clocks check on this layout is in runs/signoff_release.rst. A check of the first layout of this
-change (run chk_qpe, --only slack,clocks) passed all 21 clock items.
+the west buffer: it expected -27.1 and +22.0 ps and the layout gave +4.7 and +33.6 ps. The gain comes from the right
+target and from weighing both corners: the worst port register is now 35.6 ps from the mean
+(``u_egress_reset_sync.stage2`` at FF), against 57.1 ps, where it was 51.9 ps by the same measure before.
+Sign-off's clocks check on this layout is in runs/signoff_release.rst. A check of an earlier build of this change
+(run chk_qpe, --only slack,clocks) passed all 21 clock items.
