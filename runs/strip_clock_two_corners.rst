@@ -90,5 +90,24 @@ because the wire that remains does not scale, and the routed re-tap found no tap
 the west buffer: it expected -27.1 and +22.0 ps and the layout gave +4.7 and +33.6 ps. The gain comes from the right
 target and from weighing both corners: the worst port register is now 35.6 ps from the mean
 (``u_egress_reset_sync.stage2`` at FF), against 57.1 ps, where it was 51.9 ps by the same measure before.
-Sign-off's clocks check on this layout is in runs/signoff_release.rst. A check of an earlier build of this change
-(run chk_qpe, --only slack,clocks) passed all 21 clock items.
+Sign-off's clocks check (``--only slack,clocks`` on that layout, run chk_top; the whole run is in
+runs/signoff_release.rst) passed all 21 items. Port skew of the clk_core port registers in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - signoff_second_pass
+     - chk_top
+   * - SS
+     - 55.2 ps at u_pwr_seq.egress_iso_en_reg
+     - 24.2 ps at u_pwr_seq.iso_en_reg
+   * - TT
+     - 61.7 ps at u_pwr_seq.egress_iso_en_reg (fail)
+     - 21.2 ps at u_egress_reset_sync.stage2
+   * - FF
+     - 64.8 ps at u_pwr_seq.egress_iso_en_reg (fail)
+     - 34.4 ps at u_egress_reset_sync.stage2
+
+Sign-off's mean of the port registers is 521.6, 363.4 and 274.2 ps at SS, TT and FF. The same run's setup slack
+is +60.5 ps and hold slack +21.8 ps over every mode and corner.
