@@ -53,3 +53,15 @@ session, not the sign-off command); the sign-off figures of the same layout are 
 
 The partition's flow timing after the ECO on this change's first build was +36.1 ps setup and +8.3 ps hold.
 Not checked here: the SRAM pins' arrival at SS and FF, which only the sign-off run reads.
+
+Sign-off's clocks check on the first build of this change (commit 59cf8c8, whose context pins were not yet in
+their final order; ``--only slack,electrical,clocks``, run chk_sw, 6,519 s for the clocks and their audit) passed
+all 10 items::
+
+   pass slew/func/TT: 32.465 ps (at most 60), u_engine[1].u_chacha.state[65]$_DFFE_PP_/CLK; 0 of 16943 pins over
+   pass port_skew/func/SS/clk_core: 0.013711 ns (at most 0.05714), u_engine[3].u_chacha.g_unit[2].final_high$_SDFF_PP0_/CLK at 0.3708, mean 0.3571; 0 of 2916 port registers over
+   pass port_skew/func/FF/clk_core: 0.0074756 ns (at most 0.05714), u_parse.capture_data[17]$_DFF_P_/CLK at 0.2014, mean 0.1939; 0 of 2916 port registers over
+
+The same run passed slack (+43.7 ps setup, +11.8 ps hold) and electrical. Sign-off's slew covers the registers'
+clock pins; the SRAM pins' 43 ps comes from the own session above.
+
