@@ -145,6 +145,6 @@ Own scripts on the final netlists and the sign-off exports of this run:
    * - hand-off views against the routed top
      - views: PASS (runs/handoff_views.rst)
 
-The partition's flat setup (+15.1 ps) is 8.6 ps below its own sign-off figure, as the flat session reads both levels
-together; both are above zero. Not run here: the release bars on the partition (runs/release_1_0.rst), and the idle
+Flat setup at SS (+15.1 ps) lies below either level's own figure (+23.7 and +60.5 ps), since the flat session times
+both levels together, with the partition's own wires in place of its timing view. Not run here: the release bars on the partition (runs/release_1_0.rst), and the idle
 clock check of the bench (make check-idle-clocks), which came after f36ad71 and runs on RTL only.
