@@ -8,9 +8,14 @@ acknowledge handshake. The rest of the block, with the context SRAMs, the APB re
 clamps, is on VDD_AO. What is seen at the ports and registers is specified in the interface specification
 (doc/interface.rst), and the design is described in the plan (doc/plan.rst).
 
-The block is not signed off. Both levels are routed to GDS and every mode meets setup at SS and hold at FF (run
-signoff_second_pass), but the items under Estimates and open items remain. Each figure below names the run that made
-it, as recorded in runs/.
+The block is signed off. Run signoff_release is ``make signoff`` in a clean checkout of commit f36ad71, whose
+committed views were replaced by those of its own build (commit 8ce5ed2) before the top's run
+(runs/signoff_release.rst). It built both levels to GDS, and sign-off gave SIGNOFF PASS for the partition (27 checks
+passed) and for the top (30 checks passed). The project's own scripts of the same run passed as well: flat timing
+across both levels, the clock trees, idle power, the sum of the IR drops, utilization, the SLVT share, the
+four-state reset, the four-state power cycle and the scan shift. So did the hand-off views and their check (Views).
+The estimates under Estimates and open items remain. Each figure below names the run that made it, as recorded in
+runs/.
 
 Supplies
 --------
@@ -56,7 +61,7 @@ Bumps
 The block was analysed with bumps of 16 um pads on a 50 um lattice, centred in x on the partition and in y on the
 die (flow/scripts/bumps.tcl). VDD_SW and VSS alternate over the partition, VDD_AO and VSS elsewhere. Each bump feeds
 every M9 strap of its net under its pad. The table gives the bump centres from the die's lower left corner, as
-placed in the layout of run signoff_second_pass. Columns 162.18 to 312.18 lie over the partition (x from 159.55 to
+placed in the layout of run signoff_release. Columns 162.18 to 312.18 lie over the partition (x from 159.55 to
 314.80 um).
 
 .. list-table:: Bump nets by centre (um)
@@ -104,8 +109,8 @@ Currents and IR drop
 ~~~~~~~~~~~~~~~~~~~~
 
 The currents follow from the sign-off power check at TT in mode func over the workload (back-to-back 256-byte
-payloads), run signoff_second_pass. They rest on the fake SRAMs' power, so they are estimates (Estimates and open
-items).
+payloads), run signoff_release, in which the top's check counts the partition with the power of its own run. They
+rest on the fake SRAMs' power, so they are estimates (Estimates and open items).
 
 .. list-table::
    :header-rows: 1
@@ -116,19 +121,19 @@ items).
      - at 1.25 times (mA)
      - bumps
    * - VDD_SW
-     - 57.51
-     - 82.2
-     - 102.7
+     - 56.23
+     - 80.3
+     - 100.4
      - 6
    * - VDD_AO
-     - 2.89
+     - 2.88
      - 4.1
-     - 5.2
+     - 5.1
      - 5
    * - VSS
-     - 60.40, both rails
-     - 86.3
-     - 107.9
+     - 59.11, both rails
+     - 84.4
+     - 105.6
      - 10
 
 The specification limits the static drop to 3% of each rail at 1.25 times the workload's power. The analysis takes
@@ -136,7 +141,7 @@ every bump as an ideal source at 0.7 V, so drop in the bumps, the package and th
 two levels' drops add, and each level is held to its own share at the workload's power (0.8% in the partition, 1.6%
 at the top). scripts/ir_drop_sum.py adds them and scales the sum by 1.25. What remains under 3% is left to the chip.
 
-.. list-table:: Static drop, run signoff_second_pass (% of 0.7 V)
+.. list-table:: Static drop, run signoff_release (% of 0.7 V)
    :header-rows: 1
 
    * - rail
@@ -146,26 +151,27 @@ at the top). scripts/ir_drop_sum.py adds them and scales the sum by 1.25. What r
      - sum times 1.25
      - left to the chip at 1.25 times
    * - VDD_SW
-     - 0.641
-     - 1.056
-     - 1.697
-     - 2.122
-     - 0.878 (6.1 mV)
+     - 0.687
+     - 1.033
+     - 1.720
+     - 2.149
+     - 0.851 (6.0 mV)
    * - VSS
-     - 0.632
-     - 1.273
-     - 1.905
-     - 2.381
-     - 0.619 (4.3 mV)
+     - 0.615
+     - 1.244
+     - 1.859
+     - 2.324
+     - 0.676 (4.7 mV)
    * - VDD_AO
      -
-     - 1.161
-     - 1.161
-     - 1.451
-     - 1.549 (10.8 mV)
+     - 1.010
+     - 1.010
+     - 1.263
+     - 1.737 (12.2 mV)
 
 The worst VDD_SW and VSS drops of the top lie in u_sw near (236, 85) um, and the worst VDD_AO drop at the east
-strip's clock buffer strip_clock_east, at (317.57, 69.39) um.
+strip's clock buffer strip_clock_east, at (317.57, 84.51) um. In the partition both worst drops lie near (83, 20) um
+of its own outline.
 
 Power-down and power-up
 -----------------------
@@ -221,26 +227,29 @@ Clocks
      - period
      - source
      - clocks
-     - mean arrival at the registers, SS / TT / FF (ps)
+     - mean arrival at the port registers, SS / TT / FF (ps)
    * - clk_core
      - 1,142.8 ps (875 MHz)
      - chip
      - the top's logic but the APB registers, the SRAMs, and u_sw through the domain clock gate
-     - 523.6 / 365.5 / 275.7
+     - 521.6 / 363.4 / 274.2
    * - pclk
      - 10 ns, at most 100 MHz
      - chip
      - APB slave and registers
-     - 238.1 / 167.4 / 128.1
+     - 227.8 / 159.7 / 121.9
    * - scan_clk
      - 10 ns
      - tester
      - every scan flop, in scan shift only
-     - 597.8 / 412.6 / 307.4
+     - 585.3 / 402.8 / 299.8
 
-The mean arrivals are those of the top's sign-off in run signoff_second_pass. The port budgets count from them (Port
-timing). The three clocks are asynchronous to each other, and every clock was signed off with 34 ps of setup and 8
-ps of hold uncertainty, within which the chip's clock jitter must fit. The APB crossing relies on clk_core running
+The mean arrivals are those of the top's sign-off clocks check in run signoff_release, in mode func for clk_core
+and pclk and in mode shift for scan_clk. The port budgets count from them (Port timing). The top's clk_core port
+registers lie within 34.4 ps of the mean at every corner and the partition's within 18.3 ps, against 57.1 ps.
+
+The three clocks are asynchronous to each other, and every clock was signed off with 34 ps of setup and 8 ps of hold
+uncertainty, within which the chip's clock jitter must fit. The APB crossing relies on clk_core running
 at least eight times faster than pclk (doc/plan.rst, Model checking), which 875 MHz against at most 100 MHz gives.
 Paths between clk_core and pclk are bounded to one clk_core period (constraints/naiad_qpe.clocks.sdc).
 
@@ -285,7 +294,7 @@ variation. Each budget is the time taken outside the block. It counts from the m
 registers (Clocks), with -min 0 for hold. Every input was driven by BUFx2_ASAP7_75t_R and every port loaded with 4
 fF. The budgets are those of signoff/naiad_qpe.limits.toml, applied in constraints/naiad_qpe.streams.sdc,
 naiad_qpe.interfaces.sdc, naiad_qpe.tester.sdc and naiad_qpe.boundary.sdc. Pin positions are those of the layout of
-run signoff_second_pass.
+run signoff_release.
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +306,13 @@ run signoff_second_pass.
      - input (ps)
      - output (ps)
    * - s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tvalid in, s_axis_tready out
-     - west, M4 and M6, y 92.7 to 118.9 um
+     - west, M4 and M6, y 131.5 to 133.5 um
      - clk_core
      - func
      - 515
      - 515
    * - m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser, m_axis_tvalid out, m_axis_tready in
-     - east, M4 and M6, y 10.3 to 43.0 um
+     - east, M4 and M6, y 10.5 to 41.2 um
      - clk_core
      - func
      - 570
@@ -339,11 +348,14 @@ run signoff_second_pass.
      -
      -
 
-The north pins lie between x 133.5 and 158.5 um and the south pins between x 123.5 and 158.5 um, just west of the
+The north pins lie between x 130.9 and 158.5 um and the south pins between x 123.5 and 158.5 um, just west of the
 partition. rst_core_n and presetn are asynchronous and have no budget. Inside the block they are bounded to one
 clk_core period from the pin to their synchronizers. In mode sw_off the ingress inputs are not timed, because they
 reach only u_sw. In mode shift the functional inputs are held at 0 and the functional outputs have no budget. The
-top's worst slack over every mode and corner was +93.3 ps for setup and +16.4 ps for hold (run signoff_second_pass).
+top's worst slack over every mode and corner was +60.5 ps for setup, at the input pm_sw_off_req at SS, and +21.8 ps
+for hold (run signoff_release). At the outputs the worst setup slack was +127.7 ps, on the one-cycle bound that
+scan_out[1] has in func at SS (constraints/naiad_qpe.scan_idle.sdc), and the worst hold slack +63.2 ps at
+pm_sw_off_ack at FF.
 
 Scan
 ----
@@ -364,7 +376,7 @@ Scan
      - 265 in chain 12, 266 in the others
      - scan_in[15:12], scan_out[15:12]
 
-The chain lengths are those of the project's scan shift check on the final netlists of run signoff_second_pass,
+The chain lengths are those of the project's scan shift check on the final netlists of run signoff_release,
 which shifted a flush pattern and a single one through every chain. The synchronizers are left out of the chains,
 and no chain crosses a supply. The scan flops have only an inverting output, so chains 0 and 12, with an odd number
 of flops, give their data back inverted. Scan is inserted in the layout, so the synthesized netlists have none and
@@ -379,60 +391,178 @@ through the functional data pins are timed at scan_clk as well (constraints/naia
 Views
 -----
 
-``make handoff`` builds the views into build/handoff/naiad_qpe/, from the routed and extracted layout of both
-levels. A manifest in that folder lists the files.
+``make handoff`` writes the views into build/handoff/naiad_qpe/ from the final files of both levels: the ECO
+databases with their DEF, netlists and SPEF, the top's GDS and the partition's timing views. It starts no layout
+stage, and it stops if a file is missing or if a level's final DEF is not that of its ECO database. README.txt in the
+folder describes the views for the chip, and MANIFEST.tsv gives the size, sha256, commit and origin of each file. In
+run signoff_release it wrote 27 files of 740.1 MB.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - folder
+     - files
      - contents
-   * - GDS
-     - the whole block with the partition merged. The SRAMs are abstract cells with no layout.
-   * - LEF
-     - the abstract: outline, signal pins with their layers and sides, supply pins VDD_AO, VDD_SW and VSS on M8
-       and M9, and obstructions over M1 to M7
-   * - Liberty
-     - a timing model for each mode (func, sw_off, shift) at SS, TT and FF, without port drivers
-   * - Verilog
-     - the final netlists of both levels, with the scan chains
-   * - SPEF
-     - the parasitics of both levels at each corner
-   * - SDC
-     - the constraints of each mode, as signed off
-   * - UPF
+   * - gds/
+     - naiad_qpe.gds
+     - the whole block with the partition's layout merged in
+   * - lef/
+     - naiad_qpe.lef
+     - the abstract: outline, every signal pin on its layer and edge, supply pins VDD_AO, VDD_SW and VSS made of
+       the M8 and M9 straps, and obstructions over M1 to M7 and the implant layers
+   * - lib/
+     - naiad_qpe_MODE_CORNER.lib
+     - a timing model for each mode (func, sw_off, shift) at SS, TT and FF
+   * - netlist/
+     - naiad_qpe.v, naiad_sw.v
+     - the final netlists with the scan chains, in which the top holds naiad_sw as u_sw
+   * - netlist/
+     - naiad_qpe.pg.v, naiad_sw.pg.v
+     - the same with supply pins and the physical cells (taps, decaps, fillers), for LVS and power-aware
+       simulation
+   * - spef/
+     - naiad_qpe_CORNER.spef, naiad_sw_CORNER.spef
+     - the parasitics of each level at SS, TT and FF
+   * - sdc/
+     - naiad_qpe.MODE.sdc
+     - the port budgets of each mode against the clock at the block's ports
+   * - upf/
+     - naiad_qpe.upf
      - both power domains, the clamps and the supply states
+   * - power/
+     - naiad_qpe_bumps.csv
+     - the contact points of each bump on the M9 straps, which the drop analysis assumed (Bumps)
 
 The block leaves no routing layer free over it, because M1 to M7 are obstructed and M8 and M9 carry its grid. The
-SRAMs (fakeram_256x128, fakeram_256x64 and fakeregfile_128x64) are the kit's abstract macros, so the chip must
-supply their layouts. The Liberty models are written without a driving cell on any port, so that the chip's own
-drivers set the input slews. For flat timing the top's netlist links the partition's as u_sw, and the partition's
-SPEF is read under that instance path (read_spef -path u_sw in OpenSTA). scripts/check_views.py compares the models
-with flat timing of the routed design. No run record of that comparison existed when these notes were written, so
-the models have not been checked against the layout.
+SRAMs (fakeram_256x128, fakeram_256x64 and fakeregfile_128x64) are the kit's abstract macros with no layout in the
+GDS, so the chip must supply their layouts before its DRC and LVS. The kit has one set of extraction rules, so the
+three SPEF files of a level hold the same extraction.
+
+Each model is written in a session of its own for one mode and corner, from the routed top with that corner's
+parasitics and the partition's timing view. The models carry no on-chip variation and no driving cell on any port,
+so that the chip's own drivers set the input slews. The clock tree delay from each clock port to the registers is
+in their arcs. The context SRAMs keep the 10% derate that stands for their missing corners.
+
+A model has no register pin to refer to, so the hand-off SDC gives each port budget against the clock at the port.
+Sign-off counts the same budgets from the clock at the registers (Port timing). README.txt lists the mean arrival
+by which the two differ, from the model sessions without on-chip variation:
+
+.. list-table:: Mean clock arrival at the registers in the model sessions, run signoff_release (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - clk_core (func, sw_off)
+     - 475.5
+     - 334.1
+     - 254.1
+   * - pclk (func, sw_off)
+     - 189.7
+     - 136.3
+     - 106.1
+   * - scan_clk (shift)
+     - 498.7
+     - 351.4
+     - 267.6
+
+The resets are bounded by set_max_delay with -ignore_clock_latency. A model holds the clock tree delay inside its
+recovery arcs, so it reads that bound optimistic by about the arrival above, and the resets must be timed on the
+netlists with their parasitics. For flat timing the top's netlist links the partition's as u_sw, and the
+partition's SPEF is read under that instance path (read_spef -path u_sw in OpenSTA).
+
+``make check-views``, a step of ``make signoff``, holds the views to the layout. Each model is timed alone, and both
+final netlists are timed flat with their parasitics, in the same mode and corner, under the hand-off SDC and
+without on-chip variation. The worst setup and hold slack through every port and the clock-to-output arcs at every
+output are compared, and a difference of more than 10 ps fails. The LEF's size, signal pins, supply pins and
+obstructions are compared with the top's final DEF. In run signoff_release the check passed:
+
+.. list-table:: Views check, run signoff_release
+   :header-rows: 1
+
+   * - compared
+     - worst difference or finding
+     - result
+   * - models against flat timing, 9 modes and corners, every port but the resets
+     - setup -4.1 ps and hold +4.7 ps (s_axis_tdata[4], func SS), clock-to-output -3.7 ps (s_axis_tready,
+       shift TT)
+     - pass
+   * - resets
+     - model slack larger by up to 550.3 ps (presetn, shift SS), 463.7 ps at rst_core_n in func at SS
+     - not judged
+   * - LEF size and signal pins
+     - 338.58 x 169.29 um, 220 signal pins equal in name, direction, layer, shape and side
+     - pass
+   * - LEF supply pins
+     - VDD_AO 51 on M9 and 34 on M8, VDD_SW 15 and 16, VSS 66 and 77
+     - pass
+   * - LEF obstructions
+     - the outline on M1 to M7, none on M8 and M9
+     - pass
+
+A difference is the model's slack less the flat one. The check does not compare the GDS with the LEF, the
+netlists with supply pins, the models under on-chip variation or the timing against sign-off's own extraction,
+because both sides read the flow's SPEF.
 
 Estimates and open items
 ------------------------
+
+signoff/pending is empty. The items that were open after run signoff_second_pass passed in run signoff_release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - run signoff_release
+   * - top port skew of clk_core, TT and FF (at most 57.1 ps)
+     - 61.7 and 64.8 ps at the east strip's egress clamp enable (run signoff_second_pass)
+     - 21.2 and 34.4 ps at the egress reset synchronizer
+   * - partition clock slew at TT (at most 60 ps)
+     - 167.2 ps at 22 pins (run signoff_first_pass)
+     - 32.9 ps, no pin over
+   * - partition port skew of clk_core (at most 57.1 ps)
+     - 62.4 ps (run signoff_first_pass)
+     - 18.3 ps at SS
+   * - partition constraint audit (sdc, exceptions, clocks, constrained)
+     - not finished, so the partition's report was PARTIAL and the top's levels check failed
+     - 52 of 52 items passed, and the top's levels check passed
+
+The read data of ctx6 and ctx7 now enter the partition in its south band (runs/context_pins_south_band.rst).
 
 These figures are estimates:
 
 * The SRAM timing views are typical only. Sign-off derates them by 10% each way, so every path through a context or
   packet buffer SRAM, in the layout and in the models, is an estimate.
 * SRAM power comes from the fake SRAMs' Liberty, which gives each packet buffer SRAM 4.86 mW at the workload against
-  the specification's 2 mW. The power, the currents and the IR drop above rest on it.
+  the specification's 2 mW, and the nine context SRAMs 1.60 mW together, mostly leakage. The power, the currents and
+  the IR drop above rest on it.
+* The activity for power comes from a simulation without cell delays, so glitch power is left out.
+* The resets are not judged by the views check. A model holds the clock tree delay inside its recovery arcs, so its
+  reset slack is larger than the flat one by up to 550.3 ps (Views), and the resets must be timed on the netlists.
 
-These items stay open (README, signoff/pending):
+The design is larger than the specification's estimate of about 50,000 cells. Synthesis gives 90,238 cells in the
+partition and 4,458 at the top (94,696 together) with four ChaCha20 engines, the fewest that hold 25 Gb/s at
+256-byte payloads (runs/num_engines.rst, doc/plan.rst, Budgets and timing). The locked cell limits of both levels
+are met.
 
-* Top port skew: the east strip's registers on the egress port paths arrive 61.7 ps (TT) and 64.8 ps (FF) after
-  the mean, against 57.1 ps (run signoff_second_pass). The port slacks above include it.
-* Partition clock slew and port skew: 167.2 ps at 22 clock pins against 60 ps, and 62.4 ps of port skew, on the
-  layout before the last grid change (run signoff_first_pass). The audit of the final partition layout had not
-  ended, so the partition's report is PARTIAL and the top's check of its levels fails.
-* Size: 90,238 cells in the partition and 4,465 in the top at synthesis, against the specification's about 50,000
-  (doc/plan.rst, Budgets and timing).
-* The partition's north pin band still carries the read data of two context SRAMs of the south tier (doc/plan.rst,
-  Floorplan), and five mutant survivors are not reached by the testbench (runs/mutant_survivors.rst).
+Sign-off passed these checks with the limits that its notes state:
+
+* DRC ran on 52 of the partition's 256 windows and on 116 of the top's 578, and it does not judge the markers in
+  rules that stock blocks break too (38,163 in 13 rules in the partition, 85,246 in 16 at the top).
+* ASAP7 has no LVS deck, so LVS traced the metal and vias to the cells' pins and extracted no device. The SRAMs were
+  taken as their LEF pins, and the top traced the partition to its pins only.
+* Equivalence with the synthesized netlist and the RTL was proved with scan_en at 0, and scan_out was not compared.
+  The scan chains are covered by the scan shift check (Scan).
+* The static crossings from presetn are listed with a reason and not proved, and Gray coding, pulse widths and the
+  stability of crossing data are left to the testbench.
+* Five mutants survive sign-off's mutant check, three in the partition and two at the top, and
+  runs/mutant_survivors.rst gives the reason for each. Two of them, on the clock enables of the keystream store and
+  the context queue, are caught by the idle clock check of the top testbench on the RTL. Both levels meet their
+  mutant bars.
+* The run did not apply sign-off's release bars (``--release``).
 
 Leakage and behaviour with VDD_SW off are not judged by sign-off. The project's four-state power-cycle simulation of
-the final netlists showed no unknown reaching VDD_AO or the ports, the contexts intact and correct packets after two
-power cycles (run signoff_second_pass).
+the final netlists showed no unknown at the ports or the context SRAMs, the contexts intact and 348 egress words
+correct against the model after two power cycles (run signoff_release).

@@ -587,10 +587,11 @@ elsewhere. The partition's grid ends below the top's lowest crossing layer, wher
 always-on area (the east strip too) reaches VDD_AO bumps.
 
 The first plan put full-load power at 24 mW: 22 mW on VDD_SW (18 mW of cells and 4 mW for the two buffer SRAMs)
-and 2 mW on VDD_AO (context SRAMs read once a packet, store, APB and sequencer). The routed design draws 60.4 mW at
-the workload, back-to-back 256-byte payloads, of which 57.5 mW is in the partition. Both figures are the sign-off
-power check's at TT in mode func with the workload's activity (run signoff_second_pass). The VDD_AO rows below are
-the top's figure less the partition's, split by the check's table of instances.
+and 2 mW on VDD_AO (context SRAMs read once a packet, store, APB and sequencer). The routed design draws 59.1 mW at
+the workload, back-to-back 256-byte payloads, of which 56.2 mW is in the partition. Both figures are the sign-off
+power check's at TT in mode func with the workload's activity (run signoff_release). The top's check counts the
+partition as a macro with the power of its own run, so the VDD_AO rows below are the top's standard cells and the
+rest of its macro power.
 
 .. list-table:: Power at the workload (mW)
    :header-rows: 1
@@ -600,56 +601,56 @@ the top's figure less the partition's, split by the check's table of instances.
      - measured
    * - VDD_SW, clock network
      -
-     - 8.50
+     - 7.98
    * - VDD_SW, registers
      -
-     - 19.43
+     - 19.29
    * - VDD_SW, combinational cells
      -
-     - 19.87
+     - 19.25
    * - VDD_SW, standard cells together
      - 18
-     - 47.79
+     - 46.52
    * - VDD_SW, two packet buffer SRAMs
      - 4
-     - 9.71, estimate
+     - 9.72, estimate
    * - VDD_SW, total
      - 22
-     - 57.51
+     - 56.23
    * - VDD_AO, standard cells
      - 2, SRAMs included
-     - 1.29
+     - 1.28
    * - VDD_AO, nine context SRAMs
      -
-     - 1.61, estimate
+     - 1.60, estimate
    * - VDD_AO, total
      - 2
-     - 2.89
+     - 2.88
    * - block
      - 24
-     - 60.40
+     - 59.11
 
 The SRAM rows rest on the fake SRAMs' Liberty and are estimates. It gives each packet buffer SRAM 4.86 mW at the
 workload, against the specification's 2 mW for a smaller SRAM at one access per cycle, and each context SRAM
-0.13 mW of leakage, which is most of their 1.61 mW. The partition's cells draw 47.8 mW against the 18 mW planned.
-The partition holds 2.1 times its planned cells (Budgets and timing), and its clock network alone draws 8.5 mW.
+0.13 mW of leakage, which is most of their 1.60 mW. The partition's cells draw 46.5 mW against the 18 mW planned.
+The partition holds 2.1 times its planned cells (Budgets and timing), and its clock network alone draws 8.0 mW.
 
-Over the 24,270 um2 of u_sw, 57.5 mW is about 2.4 W/mm2, or 82 mA at 0.7 V, about 14 mA for each of the six VDD_SW
-bumps. The idle limit of 15% of the full-load standard-cell power of both levels (49.08 mW) is 7.4 mW. The unit
+Over the 24,270 um2 of u_sw, 56.2 mW is about 2.3 W/mm2, or 80 mA at 0.7 V, about 13 mA for each of the six VDD_SW
+bumps. The idle limit of 15% of the full-load standard-cell power of both levels (47.80 mW) is 7.2 mW. The unit
 clock gates leave idle power to the clock trunk up to the gates, the registers that must run and leakage, and the
-idle window draws 3.59 mW, 7.3% (run signoff_second_pass).
+idle window draws 3.49 mW, 7.3% (run signoff_release).
 
 The limit of 3% static drop at 1.25 times the workload's power is 2.4% (16.8 mV) at the workload's power. The two
 levels' drops add, so it is shared as 1.6% (11.2 mV) at the top and 0.8% (5.6 mV) in the partition. The project's
-own script adds both levels' drops for each rail. At the measured power the sums times 1.25 are 2.381% on VSS,
-2.122% on VDD_SW and 1.451% on VDD_AO (run signoff_second_pass). They rest on the SRAM power above, so they are
+own script adds both levels' drops for each rail. At the measured power the sums times 1.25 are 2.324% on VSS,
+2.149% on VDD_SW and 1.263% on VDD_AO (run signoff_release). They rest on the SRAM power above, so they are
 estimates too.
 
 Budgets and timing
 ------------------
 
 The first plan gave each unit a cell budget. The table sets beside it the count of the synthesized netlists of the
-RTL frozen at 41bf01a, whose totals are those of the sign-off size check (run signoff_second_pass). Each unit's
+RTL frozen at 41bf01a, whose totals are those of the sign-off size check (run signoff_release). Each unit's
 count is the number of instances in the level's synthesized netlist whose name begins with the unit's instance path
 (``u_engine[0].``, ``u_poly.`` and so on), which synthesis keeps when it flattens the hierarchy. Clock gates and
 flops are included, the SRAM macros and u_sw are not. The rows "between the units" count the instances without a
@@ -698,23 +699,23 @@ store, and at the top most of them feed u_apb.
    * - context store
      - u_ctx_store
      -
-     - 1,409
+     - 1,439
    * - APB slave and registers
      - u_apb
      -
-     - 1,219
+     - 1,221
    * - packet counters
      - u_counters
      -
-     - 804
+     - 780
    * - clamps
      - u_iso_*
      -
-     - 232
+     - 230
    * - power sequencer
      - u_pwr_seq
      -
-     - 124
+     - 125
    * - reset synchronizers and the domain clock gate
      - u_*_reset_sync, u_preset_sync, u_sw_clock_gate
      -
@@ -722,17 +723,17 @@ store, and at the top most of them feed u_apb.
    * - top, between the units
      -
      -
-     - 667
+     - 653
    * - top, planned total
      - naiad_qpe
      - 4,500
-     - 4,465
+     - 4,458
    * - both levels
      -
      - about 47,800
-     - 94,703
+     - 94,696
 
-The synthesized counts are now the planned totals of the levels: 90,238 cells in the partition and 4,465 in the top,
+The synthesized counts are now the planned totals of the levels: 90,238 cells in the partition and 4,458 in the top,
 against which the floorplan is sized (Floorplan) and the locked cell limits of both levels are met. The first
 synthesis (run synthesis_trial) had already given about 88,000 cells together. Against their first budgets the
 keystream store and egress take 5.5 times, the context queue 3.1 times, Poly1305 2.4 times and the parser, packet
