@@ -562,21 +562,21 @@ released, so that port and repair buffers may also stand in it (flow/scripts/nai
    * - band
      - pins
      - sites, M4 + M6
-   * - context bits 767:0, facing ctx0 to ctx5 of the south tier
-     - 768
-     - 875 + 656
-   * - ingress, write-back, lookup, cancel, control, clock
+   * - context bits 1023:0, facing ctx0 to ctx7 of the south tier (1.0 to 102.3 um)
+     - 1,024
+     - 1,045 + 783
+   * - context bits 1087:1024, level with the 256x64 SRAM (102.3 to 128.2 um)
+     - 64
+     - 269 + 202
+   * - ingress, write-back, lookup, cancel, control, clock (128.2 to 155.3 um)
      - 203
-     - 448 + 336
-   * - context bits 1087:768, north of the tier
-     - 320
      - 283 + 212
 
 Pins stand two tracks apart (M4 at 48 nm, M6 at 64 nm); the sites are counted over each band's height, before the
-supply straps take theirs. The 24 scan pins are spread along the edge, one band for each chain. The pin bands were
-drawn for the earlier two-tier bank: the read data of ctx6 and ctx7 (bits 1023:768), now the fourth pair of the south
-tier, still enters in the north band, up to 130 um from its macros. The top closes timing with it (run
-route_both_levels); moving those pins into the south band would shorten the nets and has not been done.
+supply straps take theirs. An ordered pin group must lie on one layer, and only M4 has no straps to break it, so the
+band of the 1,024 read bits reaches 17 um above the tier. The pins are ordered by the SRAM bit that drives them and
+then by SRAM, as the context store packs them (runs/context_pins_south_band.rst). The 24 scan pins are spread along
+the edge, one band for each chain.
 
 Power grid and IR drop
 ----------------------
