@@ -564,7 +564,7 @@ released, so that port and repair buffers may also stand in it (flow/scripts/nai
      - sites, M4 + M6
    * - context bits 1023:0, facing ctx0 to ctx7 of the south tier (1.0 to 102.3 um)
      - 1,024
-     - 1,045 + 783
+     - 1,055 + 791
    * - context bits 1087:1024, level with the 256x64 SRAM (102.3 to 128.2 um)
      - 64
      - 269 + 202

@@ -10,81 +10,85 @@ the isolation clamps. The block is built in ASAP7 at 875 MHz.
 
 ![routed top](doc/images/naiad_qpe_routed.png)
 
-*The routed top (run signoff_second_pass): the partition at the east, the eight upright context SRAMs in one tier at
+*The routed top (run signoff_release): the partition at the east, the eight upright context SRAMs in one tier at
 the south-west with the state SRAM above them, the east strip of egress clamps at the right edge.*
 
-The block is **not signed off**. Both levels are routed to GDS and have been run through the sign-off command; the
-top's run and the partition's runs end with the items listed under Closed and open below. The specification is
-doc/plan.rst and doc/interface.rst, the review of the plan doc/design_review.rst.
+**Release 1.0 is commit 43754e9.** Both levels are **signed off**: one `make signoff` in a clean checkout of commit
+f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave SIGNOFF PASS at the partition and
+at the top, and every own script passed. @@RELEASE@@ The specification is doc/plan.rst and doc/interface.rst, the
+review of the plan doc/design_review.rst, and the notes for the chip that takes the block doc/integration.rst.
 
 ## Targets and results
 
 Each figure names the run that made it (runs/runs.csv and the record of the same name in runs/) and the commit of
 the sources it was made from. "Sign-off" is the installed `signoff` command; only a whole run that ends in SIGNOFF
 PASS signs a level off. Figures that rest on the typical-only SRAM views or on the fake SRAM's Liberty power are
-estimates.
+estimates. Unless named otherwise, the run is signoff_release at commit f36ad71.
 
-| target (Naiad-QPE block implementation specification) | limit | measured | run, commit | state |
+| target (Naiad-QPE block implementation specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput, back-to-back 256-byte payloads | at least 25 Gb/s | 26.18 Gb/s | sign-off bench (workload), signoff_second_pass, a0c2754 | met |
-| latency, first header word to first plaintext word | at most 200 cycles | 73 cycles | sign-off bench (latency), signoff_second_pass, a0c2754 | met |
-| clk_core 875 MHz at SS, setup, every mode, extracted, 5% OCV | slack at least 0 | partition +32.6 ps, top +93.3 ps | sign-off slack, signoff_second_pass, a0c2754 | met, not signed off |
-| hold at FF, every mode | slack at least 0 | partition +9.6 ps, top +16.4 ps | sign-off slack, signoff_second_pass, a0c2754 | met, not signed off |
-| flat timing across both levels, every mode at SS and FF | slack at least 0 | setup +30.1 ps, hold +9.7 ps | own flat timing, signoff_second_pass, a0c2754 | met |
-| clock balance, partition against the top | within 57.1 ps | -2.7 ps (SS), +4.9 ps (FF) | own clock-tree script, signoff_second_pass, a0c2754 | met |
-| port skew at port registers | 57.1 ps (5% of the period) | top 64.8 ps at FF (east strip); partition 62.4 ps at SS on the earlier layout | sign-off clocks, signoff_second_pass and signoff_first_pass | open |
-| clock slew | 60 ps | partition 167.2 ps at 22 pins on the earlier layout | sign-off clocks, signoff_first_pass, 32644a2 | open |
-| router and DRC faults | none beyond a stock block's | 0 at both levels | sign-off routing and drc, signoff_second_pass, a0c2754 | met |
-| outline and starting utilization | 2:1, 54% | 338.58 x 169.29 um, die 53.9% (partition 62.6%, top 47.5%) | own floorplan check, signoff_second_pass, a0c2754 | met |
-| static IR drop, partition share | 0.8% | 0.641% VDD_SW, 0.632% VSS | sign-off ir, signoff_second_pass, a0c2754 | met |
-| static IR drop, top share | 1.6% | 1.161% VDD_AO, 1.056% VDD_SW, 1.273% VSS | sign-off ir, signoff_second_pass, a0c2754 | met |
-| sum of both levels' drops at 1.25 x workload power | under 3% | 2.381% (VSS), 2.122% (VDD_SW), 1.451% (VDD_AO) | own IR sum, signoff_second_pass, a0c2754 | met |
-| standard-cell power, VDD_SW on, no traffic | at most 15% of full load | 3.593 mW against 49.083 mW, 7.3% | own idle script, signoff_second_pass, a0c2754 | met |
-| SLVT share | at most 35% of cells | 10.4% partition, 5.7% top at synthesis | CI slvt-share, a0c2754 | met |
-| cells | about 50,000 (11 SRAMs) | 90,238 partition + 4,465 top at synthesis | sign-off size | not met, see below |
-| line and branch coverage | 90% | top 99.65% / 99.29%, partition 99.73% / 99.25% | sign-off coverage, signoff_second_pass, a0c2754 | met |
-| mutants caught | the locked bars | top 29 of 30 and 19 of 20, partition 28 of 30 and 19 of 20 | sign-off mutants, mutant_survivors, 1c53a3d | met; survivors in runs/mutant_survivors.rst |
-| equivalence of the final netlists with the synthesized netlist and the RTL | proved | proved at both levels | sign-off equiv and rtl, signoff_second_pass, a0c2754 | met |
-| clock-domain crossings | every crossing listed and of its scheme | partition 4 of 4, top 13 of 13 | sign-off crossings, signoff_second_pass, a0c2754 | met |
-| gate-level bench, LVS | pass | pass at both levels | sign-off gatesim and lvs, signoff_second_pass, a0c2754 | met |
-| scan shift through every chain, final netlists | 16 chains | 16 chains pass | own scan shift, signoff_second_pass, a0c2754 | met |
-| four-state reset: no control output unknown | none unknown | none | own reset check, final netlists, signoff_second_pass | met |
-| four-state power cycle of the final netlists | no X into VDD_AO or the ports, contexts kept, packets correct | two cycles, 348 words decrypted | own power-cycle check, signoff_second_pass | met |
+| throughput, back-to-back 256-byte payloads | at least 25 Gb/s | 26.18 Gb/s | sign-off bench (workload) | met |
+| latency, first header word to first plaintext word | at most 200 cycles | 73 cycles | sign-off bench (latency) | met |
+| clk_core 875 MHz at SS, setup, every mode, extracted, 5% OCV | slack at least 0 | partition +23.7 ps, top +60.5 ps | sign-off slack | met |
+| hold at FF, every mode | slack at least 0 | partition +11.5 ps, top +21.8 ps | sign-off slack | met |
+| flat timing across both levels, every mode at SS and FF | slack at least 0 | setup +15.1 ps, hold +11.5 ps | own flat timing | met |
+| clock balance, partition against the top | within 57.1 ps | +13.6 ps (SS), +15.1 ps (FF) | own clock-tree script | met |
+| port skew at port registers | 57.1 ps (5% of the period) | top 34.4 ps (FF), partition 18.3 ps (SS) | sign-off clocks | met |
+| clock slew | 60 ps | top 32.5 ps, partition 32.9 ps | sign-off clocks | met |
+| router and DRC faults | none beyond a stock block's | 0 at both levels | sign-off routing and drc | met |
+| outline at RTL freeze | die 56,800 to 57,400 um2, 2:1, 54% | 338.58 x 169.29 um = 57,318 um2, die 53.9% (partition 62.6%, top 47.5%) | sign-off goals, own floorplan check | met |
+| static IR drop, partition share | 0.8% | 0.687% VDD_SW, 0.615% VSS | sign-off ir | met |
+| static IR drop, top share | 1.6% | 1.010% VDD_AO, 1.033% VDD_SW, 1.244% VSS | sign-off ir | met |
+| sum of both levels' drops at 1.25 x workload power | under 3% | 2.324% (VSS), 2.149% (VDD_SW), 1.263% (VDD_AO) | own IR sum | met |
+| standard-cell power, VDD_SW on, no traffic | at most 15% of full load | 3.488 mW against 47.795 mW, 7.3% | own idle script | met |
+| SLVT share, final netlists | at most 35% of cells | partition 5.1% of 105,223, top 3.1% of 12,430 | own SLVT step | met |
+| cells | about 50,000 (11 SRAMs), an estimate | plan corrected to 90,238 + 4,465 at synthesis; measured 90,238 + 4,458 at synthesis, 105,223 + 12,430 placed; locked cell limits met | sign-off size, runs/plan_budgets.rst | estimate not met, see below |
+| line and branch coverage | 90% | top 99.65% / 99.29%, partition 99.73% / 99.25% | sign-off coverage | met |
+| mutants caught | the locked bars | top 29 of 30 and 19 of 20, partition 28 of 30 and 19 of 20 | sign-off mutants | met; survivors in runs/mutant_survivors.rst |
+| equivalence of the final netlists with the synthesized netlist and the RTL | proved | proved at both levels | sign-off equiv and rtl | met |
+| clock-domain crossings | every crossing listed and of its scheme | partition 4 of 4, top 13 of 13 | sign-off crossings | met |
+| gate-level bench, LVS | pass | pass at both levels | sign-off gatesim and lvs | met |
+| scan shift through every chain, final netlists | 16 chains | 16 chains pass | own scan shift | met |
+| four-state reset: no control output unknown | none unknown | none | own reset check, final netlists | met |
+| four-state power cycle of the final netlists | no X into VDD_AO or the ports, contexts kept, packets correct | two cycles, 348 words decrypted | own power-cycle check | met |
+| hand-off views against the routed top | models within 10 ps of flat timing, LEF equal to the DEF | views: PASS | own views check (runs/handoff_views.rst) | met |
 
 ## Closed and open
 
-The figures above come from commit a0c2754 (run signoff_second_pass) unless they name another. The RTL has not
-changed since commit 41bf01a.
+The figures above come from the clean checkout's `make signoff` (run signoff_release, commit f36ad71, views of
+8ce5ed2). The RTL has not changed since commit 41bf01a. signoff/pending is empty.
 
-Closed:
+Closed in this round (each with its record):
 
-* Both levels are routed to GDS with no router or DRC fault, and every mode (func, sw_off and shift at the top; func
-  and shift in the partition) meets setup at SS and hold at FF, in sign-off and in the own flat timing of both
-  levels together.
-* Static IR drop holds on every rail at both levels and summed, after the partition's grid was strengthened at its
-  buffer SRAMs and on M7 and each bump was modelled across its pad (runs/signoff_first_pass.rst).
-* Idle power, the SLVT share, the outline, coverage, mutants, equivalence, crossings, gate-level simulation, LVS,
-  scan shift, the four-state reset and the four-state power cycle of the final netlists pass.
-* The cases of the second review of the plan are in doc/design_review.rst (cases 2.1 to 2.3) with their tests.
+* The top's port skew at the east strip: the strip's long net has double width, and its tap is chosen against the
+  mean of the port registers at SS and FF together (runs/strip_clock_two_corners.rst). 34.4 ps at FF, from 64.8.
+* The partition's clock slew and port skew: each packet buffer SRAM has its own clock buffer, built in the tree
+  stage (runs/partition_sram_clocks.rst). 32.9 ps of slew, 18.3 ps of port skew.
+* The read pins of ctx6 and ctx7 stand in the south band, level with their SRAMs: their nets are 29% shorter
+  (runs/context_pins_south_band.rst).
+* The partition's whole run, constraint audit included, ends within the run (7,350 s), and the top's levels check
+  reads it.
+* The SLVT share is measured on both final netlists as a step of make signoff.
+* clk_core paths to scan_out are timed in the top's flow as in func and sw_off sign-off; repair had left a 1.17 ns
+  chain there (doc/design_review.rst, L12).
+* The plan's size and power budgets are set beside the design as built (runs/plan_budgets.rst, doc/plan.rst).
 
-Open (signoff/pending, each row with its figure and cause):
+Open, and weaknesses:
 
-* Top port skew: the east strip's registers arrive 61.7 ps (TT) and 64.8 ps (FF) after the mean, against 57.1 ps.
-  They are balanced at SS only, and their clock's long net round the partition is mostly wire. The balancing stage
-  must weigh the slow and fast corners together.
-* Partition clock slew and port skew: on the layout before the grid change, four packet buffer SRAM clock pins hung
-  on one register leaf gave 167.2 ps of slew at 22 clock pins (limit 60 ps) and 62.4 ps of port skew. The leaf's
-  buffer must be resized when the pins are joined to it. The audit of the final layout (sdc, exceptions, clocks,
-  constrained), which walks about 1,700 ports one at a time, had not ended when these figures were written, so the
-  partition's report is PARTIAL and the top's levels check fails on it.
-* Size: the specification plans about 50,000 cells; the RTL synthesizes to 90,238 cells in the partition and 4,465
-  at the top with four ChaCha20 engines, the fewest that reach 25 Gb/s at 256-byte payloads (runs/num_engines.rst).
-  The locked cell limits of both levels are met.
+* Size: the specification estimates about 50,000 cells. No engine count from three to five comes near it
+  (runs/num_engines.rst), and four engines are the fewest that hold 25 Gb/s at 256-byte payloads. The plan is
+  corrected to the synthesized counts; the locked cell limits are met.
 * The SRAM timing views are typical only, with 10% derates, and the packet buffer SRAM's Liberty gives 4.86 mW at
-  the workload against the specification's 2 mW estimate, so the SRAM paths, the power and the drop are estimates.
-* Weaknesses listed in the records: the partition's north pin band still carries the read data of ctx6 and ctx7,
-  now in the south tier (doc/plan.rst, Floorplan); five mutant survivors that no port-level test within the bench's
-  limits reaches (runs/mutant_survivors.rst).
+  the workload against the specification's 2 mW, so the SRAM paths, the power and the drop are estimates.
+* Mutant survivors: partition 0 and 9 (clock enables of the keystream store and the context queue stuck at 1) are
+  caught by the idle clock check of the bench, which sign-off's bench cannot build, since it binds to the clock
+  gate cells; it runs on RTL only (make check-idle-clocks). Top 13, top 103 and partition 110 stay with their
+  reasons (runs/mutant_survivors.rst).
+* The hand-off models cannot hold the resets' bound, which ignores clock latency; the resets must be timed on the
+  netlists (runs/handoff_views.rst). Only the LEF and the func models at SS and FF are committed, as the others
+  are over 1 MB.
+* The strip's branch still gains 29 ps on the port mean from SS to FF, because its long net round the partition
+  has no rows for repeaters.
 
 RTL freeze: the RTL is frozen at commit 41bf01a (rtl/ is unchanged since). At synthesis the partition has 14,221 um2
 of cells, counting each flop at the size of its scan twin, and 562 um2 of SRAM; the top has 721 um2 of cells and
