@@ -561,7 +561,8 @@ Sign-off passed these checks with the limits that its notes state:
   runs/mutant_survivors.rst gives the reason for each. Two of them, on the clock enables of the keystream store and
   the context queue, are caught by the idle clock check of the top testbench on the RTL. Both levels meet their
   mutant bars.
-* The run did not apply sign-off's release bars (``--release``).
+* Sign-off's release bars (``--release``) were applied at the top (release 1.0, commit 43754e9: 31 checks passed,
+  nothing open) but not to the partition, whose release run was not made (runs/release_1_0.rst).
 
 Leakage and behaviour with VDD_SW off are not judged by sign-off. The project's four-state power-cycle simulation of
 the final netlists showed no unknown at the ports or the context SRAMs, the contexts intact and 348 egress words

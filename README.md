@@ -15,8 +15,10 @@ the south-west with the state SRAM above them, the east strip of egress clamps a
 
 **Release 1.0 is commit 43754e9.** Both levels are **signed off**: one `make signoff` in a clean checkout of commit
 f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave SIGNOFF PASS at the partition and
-at the top, and every own script passed. @@RELEASE@@ The specification is doc/plan.rst and doc/interface.rst, the
-review of the plan doc/design_review.rst, and the notes for the chip that takes the block doc/integration.rst.
+at the top, and every own script passed. The top's release run (`signoff run --release`) at 43754e9 passed all
+31 checks with nothing open; the partition's release run, which takes about two hours, was not made
+(runs/release_1_0.rst). The specification is doc/plan.rst and doc/interface.rst, the review of the plan
+doc/design_review.rst, and the notes for the chip that takes the block doc/integration.rst.
 
 ## Targets and results
 
