@@ -110,10 +110,11 @@ finding or a failing test.
 | tests/ | generators and generated vectors (tests/cases/), four-state and scan benches |
 | constraints/ | SDC by level and mode |
 | upf/ | power intent |
-| flow/ | floorplan, power grid, scan, placement, clock-tree, routing and ECO settings and hooks (OpenROAD commands) |
-| scripts/ | own checks: floorplan, SLVT share, flat timing, clock trees, idle power, IR sum, supply sources |
+| flow/ | floorplan, power grid, scan, placement, clock-tree, routing, ECO and hand-off settings and hooks (OpenROAD commands) |
+| scripts/ | own checks: floorplan, SLVT share, flat timing, clock trees, idle power, IR sum, views; supply sources and hand-off writers |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence programs; see tools/README.rst |
 | signoff/ | sign-off configurations, locked limits and the pending list |
+| views/ | the top's LEF and func models at SS and FF, written by make handoff and held to the built ones by sign-off |
 | designs/ | design descriptions read by sign-off |
 | doc/ | specification (plan.rst, interface.rst), integration notes (integration.rst), design review, layout pictures |
 | runs/ | run table (runs.csv), sign-off record (signoff.csv) and run records |
@@ -129,7 +130,7 @@ sign-off command `signoff`. Only a run of `signoff` that ends in SIGNOFF PASS si
 | `make ci` | the test command: model self-test, unit benches, sign-off's function checks of both levels (bench, coverage, mutants), the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make -f flow/flow.mk top-eco` | both levels from synthesis to GDS, the partition's views and both timing ECOs |
-| `make signoff` | the above, both sign-off runs and the own scripts (outside CI) |
+| `make signoff` | the above, both sign-off runs, the hand-off views and their check, and the own scripts (outside CI); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make handoff` | the top's hand-off views (GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC, UPF) from the final layout of both levels, in build/handoff/naiad_qpe; `make check-views` times the models against both final netlists and holds the LEF to the final DEF |
 | `make model` | the Murphi models of the context state (outside CI) |
 | `make checks` | the four-state reset and power-cycle simulations, the scan shift simulation and the idle clock check of the top bench on RTL (`make check-idle-clocks`) |
