@@ -97,3 +97,9 @@ Open at release
 Nothing is in signoff/pending. The estimates and weaknesses that stay are listed in the README (Closed and open):
 the specification's estimate of about 50,000 cells, the typical-only SRAM timing views and the fake SRAM's power,
 the resets that the hand-off models cannot hold, and the mutant survivors with their reasons.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a fresh clone of commit b58a9bd (release 1.0 with its documents and records), with an empty HOME:
+11 passed, 0 failed, about 13 minutes. Later commits change records only.
