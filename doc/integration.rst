@@ -14,6 +14,7 @@ committed views were replaced by those of its own build (commit 8ce5ed2) before 
 passed) and for the top (30 checks passed). The project's own scripts of the same run passed as well: flat timing
 across both levels, the clock trees, idle power, the sum of the IR drops, utilization, the SLVT share, the
 four-state reset, the four-state power cycle and the scan shift. So did the hand-off views and their check (Views).
+Release 1.0 is commit 43754e9, and sign-off's release runs passed on it at both levels (runs/release_1_0.rst).
 The estimates under Estimates and open items remain. Each figure below names the run that made it, as recorded in
 runs/.
 
@@ -561,8 +562,8 @@ Sign-off passed these checks with the limits that its notes state:
   runs/mutant_survivors.rst gives the reason for each. Two of them, on the clock enables of the keystream store and
   the context queue, are caught by the idle clock check of the top testbench on the RTL. Both levels meet their
   mutant bars.
-* Sign-off's release bars (``--release``) were applied at the top (release 1.0, commit 43754e9: 31 checks passed,
-  nothing open) but not to the partition, whose release run was not made (runs/release_1_0.rst).
+* Sign-off's release bars (``--release``) were applied at both levels of release 1.0 (commit 43754e9): 31 checks
+  passed at the top and 28 at the partition, nothing open at either (runs/release_1_0.rst).
 
 Leakage and behaviour with VDD_SW off are not judged by sign-off. The project's four-state power-cycle simulation of
 the final netlists showed no unknown at the ports or the context SRAMs, the contexts intact and 348 egress words

@@ -24,11 +24,21 @@ the record of runs/signoff.csv, against which it compared every figure::
 
 Every check passed, and nothing is open, so the release bars hold at the top.
 
-The partition's release run was not made. Its whole run takes about two hours, most of it in the constraint audit
-that walks its 1,341 ports one at a time, and there was no room for it before this landing. Its sign-off run of the
-same layout and configuration (runs/signoff_release.rst) passed all 27 checks with signoff/pending empty, but that
-run did not apply the release bars, and the partition's bench of commit 43754e9 (with the idle tails) ran only in
-the top's release run, where the partition is tested through its instance.
+The partition's release run (``signoff run signoff/naiad_sw.toml --release``, 6,215 s with eight jobs, most of it
+in the constraint audit that walks the 1,341 ports one at a time) was made afterwards at the same commit 43754e9, on
+the same clean checkout's layout, with the record of runs/signoff.csv::
+
+   PASS  bench        14 of 14 items passed, 332 s
+   PASS  mutants      2 of 2 items passed, 2612 s
+   PASS  exceptions   3 of 3 items passed, 6212 s
+   PASS  sdc          20 of 20 items passed, 6215 s
+   PASS  record       19 of 19 items passed, 0 s
+   pass hold_slack_ns: 0.011506, recorded as 0.011506 (within 0.0229)
+   SIGNOFF PASS naiad_sw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every check passed, and nothing is open, so the release bars hold at the partition too. Its bench is that of commit
+43754e9 (with the idle tails), run on the partition as naiad_qpe_tb.dut.u_sw. Both levels of release 1.0 have
+passed sign-off's release run.
 
 Sign-off, commit f36ad71 (views of 8ce5ed2)
 -------------------------------------------

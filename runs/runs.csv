@@ -56,4 +56,5 @@ strip_clock_two_corners,2026-12-26,f36ad71,naiad_qpe,eco,43.3,0,9.9,,0,1580,1483
 context_pins_south_band,2026-12-26,f36ad71,naiad_qpe,eco,43.3,0,9.9,,0,1580,14830,read nets of ctx6 and ctx7 107.3 um on average (151.0 before); worst setup slack through their pins 706.6 ps at SS
 signoff_release,2026-12-26,f36ad71,naiad_sw,sign-off,23.7,,11.5,,0,15430,105223,make signoff in a clean checkout; SIGNOFF PASS with 27 checks in 7350 s; drop 0.687%; clock slew 32.9 ps; port skew 18.3 ps
 signoff_release,2026-12-26,f36ad71,naiad_qpe,sign-off,60.5,,21.8,,0,1510,12430,make signoff in a clean checkout (views of 8ce5ed2); SIGNOFF PASS with 30 checks in 2466 s; port skew 34.4 ps; every own script passed
-release_1_0,2026-12-26,43754e9,naiad_qpe,release,60.5,,21.8,,0,1510,12430,signoff run --release on the clean checkout's layout; SIGNOFF PASS with 31 checks; record compared 19 of 19; the partition's release run not made
+release_1_0,2026-12-26,43754e9,naiad_qpe,release,60.5,,21.8,,0,1510,12430,signoff run --release on the clean checkout's layout; SIGNOFF PASS with 31 checks; record compared 19 of 19
+release_1_0,2026-12-26,43754e9,naiad_sw,release,23.7,,11.5,,0,15430,105223,signoff run --release on the clean checkout's layout; SIGNOFF PASS with 28 checks in 6215 s; record compared 19 of 19

@@ -15,9 +15,8 @@ the south-west with the state SRAM above them, the east strip of egress clamps a
 
 **Release 1.0 is commit 43754e9.** Both levels are **signed off**: one `make signoff` in a clean checkout of commit
 f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave SIGNOFF PASS at the partition and
-at the top, and every own script passed. The top's release run (`signoff run --release`) at 43754e9 passed all
-31 checks with nothing open; the partition's release run, which takes about two hours, was not made
-(runs/release_1_0.rst). The specification is doc/plan.rst and doc/interface.rst, the review of the plan
+at the top, and every own script passed. Sign-off's release runs (`signoff run --release`) at 43754e9 passed at both
+levels with nothing open: 31 checks at the top and 28 at the partition (runs/release_1_0.rst). The specification is doc/plan.rst and doc/interface.rst, the review of the plan
 doc/design_review.rst, and the notes for the chip that takes the block doc/integration.rst.
 
 ## Targets and results
@@ -74,6 +73,8 @@ Closed in this round (each with its record):
 * clk_core paths to scan_out are timed in the top's flow as in func and sw_off sign-off; repair had left a 1.17 ns
   chain there (doc/design_review.rst, L12).
 * The plan's size and power budgets are set beside the design as built (runs/plan_budgets.rst, doc/plan.rst).
+* Release 1.0 (commit 43754e9): sign-off's release runs passed at the top (31 checks) and at the partition
+  (28 checks, 6,215 s), each with nothing open (runs/release_1_0.rst).
 
 Open, and weaknesses:
 
