@@ -125,9 +125,20 @@ VIEWS_DEF ?= $(BUILD)/naiad_qpe/final/naiad_qpe.def
 VIEWS_TOLERANCE_PS ?= 10
 VIEWS_FLAT = $(VIEWS_WORK)/flat
 
+# Every view must be faster at FF than at TT and at TT than at SS, arc by arc:
+# a view written with several corners loaded takes the slow delays at the fast
+# corner too, which hides hold misses at the top.
 check-views:
 	@rm -rf $(VIEWS_WORK)
 	@mkdir -p $(VIEWS_WORK)/timing $(VIEWS_WORK)/sdc
+	$(PYTHON) scripts/check_views.py corners $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) \
+		$(HANDOFF_SW_VIEWS)/naiad_sw_$(corner).lib) | tee $(VIEWS_WORK)/corners.naiad_sw.txt; exit $${PIPESTATUS[0]}
+	@for mode in $(HANDOFF_MODES); do \
+		echo "$(PYTHON) scripts/check_views.py corners (naiad_qpe $$mode)"; \
+		$(PYTHON) scripts/check_views.py corners $(foreach corner,$(HANDOFF_CORNERS),--view $(corner) \
+			$(VIEWS_DIR)/lib/naiad_qpe_$${mode}_$(corner).lib) | tee $(VIEWS_WORK)/corners.naiad_qpe.$$mode.txt; \
+		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 	@for level in naiad_qpe naiad_sw; do \
 		mkdir -p $(VIEWS_FLAT)/$$level/layout $(VIEWS_FLAT)/$$level/parasitics; \
 		ln -s $(VIEWS_DIR)/netlist/$$level.v $(VIEWS_FLAT)/$$level/layout/final.v; \

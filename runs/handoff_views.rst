@@ -159,6 +159,30 @@ m_axis_tvalid moved from the east to the west edge in the LEF, the check failed:
 
 A timing table with a line that is not read and a missing table each ended in views: FAIL as well.
 
+Corners of the views
+--------------------
+
+A timing view written with several corners loaded takes the slow corner's delays at the fast one, which hides hold
+misses where the view is read. The partition's views are written in one session a corner, and so are the top's
+models, but nothing held the written files to that. ``make check-views`` now first
+reads the partition's three views and, for each mode, the top's three models, and requires every output's
+clock-to-output arcs (earliest and latest) and every clock's tree latency to fall from SS to TT and from TT to FF.
+On the views of run signoff_release (commit f36ad71, views of 8ce5ed2) it passed, and the whole check-views then
+passed as before::
+
+   corners clock to output earliest TT > FF: PASS: 214 pins, FF/TT from 0.75 to 0.80     (naiad_sw)
+   corners clock tree latest TT > FF: PASS: 1 pins, FF/TT from 0.78 to 0.78               (naiad_sw)
+   corners clock to output latest TT > FF: PASS: 106 pins, FF/TT from 0.71 to 0.89       (naiad_qpe func)
+   view corners: PASS
+
+With the partition's SS view copied in as its FF view, the check failed and make stopped::
+
+   corners clock to output earliest TT > FF: FAIL: 214 pins, FF/TT from 1.34 to 1.44; not faster at FF: cancel_done
+     idle lookup_index[0] lookup_index[1] lookup_index[2] and more
+   view corners: FAIL
+
+A view cut short (unbalanced braces) failed as well.
+
 Not checked
 -----------
 
@@ -167,4 +191,5 @@ Not checked
 * The GDS against the LEF, and the netlists with supply pins (neither simulated nor compared by LVS here). The GDS
   is the file on which the top's sign-off run of signoff_second_pass ran DRC and LVS.
 * Every arc through an SRAM rests on its typical view derated by 10%, so those figures are estimates.
-* The hand-off was not built by a whole ``make signoff``, whose new steps (handoff and views) have not run yet.
+* When this record was written, the hand-off had not been built by a whole ``make signoff``. Run signoff_release
+  later built and checked it in one (runs/signoff_release.rst).

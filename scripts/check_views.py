@@ -447,6 +447,90 @@ def compare_layout(lef_path, def_path):
     return lines, failed
 
 
+# corners of the partition's views
+# A view written with several corners loaded takes the slow corner's delays at
+# the fast one too, which hides hold misses at the top. Each output's
+# clock-to-output and each clock's tree latency must fall from the slow view
+# to the fast one.
+
+def read_liberty_arcs(path):
+    """Earliest and latest delay of each output's clock arcs and each clock's tree."""
+    arcs = {}
+    pin = None
+    kind = None
+    depth = 0
+    pin_depth = timing_depth = table_depth = None
+    collecting = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.strip()
+        opened, closed = text.count("{"), text.count("}")
+        match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text)
+        if match:
+            pin, pin_depth, kind = match.group(1), depth, None
+        elif pin is not None and re.match(r"timing\s*\(\s*\)\s*\{", text):
+            timing_depth, kind = depth, None
+        elif timing_depth is not None and text.startswith("timing_type"):
+            value = text.split(":", 1)[1].strip(" ;")
+            if value in ("rising_edge", "falling_edge"):
+                kind = "clock_to_output"
+            elif value in ("min_clock_tree_path", "max_clock_tree_path"):
+                kind = "clock_tree"
+        elif kind and re.match(r"cell_(rise|fall)\s*\(", text):
+            table_depth = depth
+        elif table_depth is not None and text.startswith("values"):
+            collecting = True
+        if collecting:
+            numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:[eE]-?\d+)?", text.split("values", 1)[-1])]
+            if numbers:
+                low, high = arcs.get((pin, kind), (float("inf"), float("-inf")))
+                arcs[(pin, kind)] = (min(low, *numbers), max(high, *numbers))
+            if ");" in text:
+                collecting = False
+        depth += opened - closed
+        if depth < 0:
+            raise ViewError(f"{path}:{number}: unbalanced braces")
+        if table_depth is not None and depth <= table_depth:
+            table_depth = None
+        if timing_depth is not None and depth <= timing_depth:
+            timing_depth, kind = None, None
+        if pin_depth is not None and depth <= pin_depth:
+            pin, pin_depth = None, None
+    if depth != 0:
+        raise ViewError(f"{path}: unbalanced braces")
+    if not any(kind == "clock_to_output" for _, kind in arcs):
+        raise ViewError(f"{path}: no clock-to-output arc")
+    if not any(kind == "clock_tree" for _, kind in arcs):
+        raise ViewError(f"{path}: no clock tree arc")
+    return arcs
+
+
+def compare_corners(views):
+    """views: (corner, path) from the slowest corner to the fastest."""
+    lines = []
+    failed = False
+    tables = [(corner, read_liberty_arcs(path)) for corner, path in views]
+    keys = set(tables[0][1])
+    for corner, arcs in tables[1:]:
+        if set(arcs) != keys:
+            raise ViewError(f"the {corner} view's arcs differ from the {tables[0][0]} view's: "
+                            f"{len(set(arcs) ^ keys)} not in both")
+    for kind in ("clock_to_output", "clock_tree"):
+        names = sorted(key for key in keys if key[1] == kind)
+        for (slow, slow_arcs), (fast, fast_arcs) in zip(tables, tables[1:]):
+            for bound, label in ((0, "earliest"), (1, "latest")):
+                bad = [key[0] for key in names if not fast_arcs[key][bound] < slow_arcs[key][bound]]
+                ratios = [fast_arcs[key][bound] / slow_arcs[key][bound] for key in names if slow_arcs[key][bound] > 0]
+                ok = not bad
+                failed |= not ok
+                detail = f"{len(names)} pins, {fast}/{slow} from {min(ratios):.2f} to {max(ratios):.2f}" if ratios \
+                    else f"{len(names)} pins"
+                if bad:
+                    detail += f"; not faster at {fast}: {' '.join(bad[:5])}{' and more' if len(bad) > 5 else ''}"
+                lines.append(f"corners {kind.replace('_', ' ')} {label} {slow} > {fast}: "
+                             f"{'PASS' if ok else 'FAIL'}: {detail}")
+    return lines, failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -461,7 +545,24 @@ def main():
     compare.add_argument("--tolerance-ps", type=float, required=True)
     compare.add_argument("--lef", type=Path, required=True)
     compare.add_argument("--def", dest="def_file", type=Path, required=True)
+    corners = commands.add_parser("corners", help="the partition's views fall from the slow corner to the fast one")
+    corners.add_argument("--view", nargs=2, action="append", metavar=("CORNER", "LIB"), required=True,
+                         help="one for each corner, slowest first")
     arguments = parser.parse_args()
+
+    if arguments.command == "corners":
+        try:
+            if len(arguments.view) < 2:
+                raise ViewError("at least two corners are needed")
+            lines, failed = compare_corners([(corner, Path(path)) for corner, path in arguments.view])
+        except (OSError, ValueError, ViewError) as error:
+            print(f"check_views: {error}")
+            print("view corners: FAIL")
+            return 1
+        for line in lines:
+            print(line)
+        print(f"view corners: {'FAIL' if failed else 'PASS'}")
+        return 1 if failed else 0
 
     if arguments.command == "wrapper":
         try:
