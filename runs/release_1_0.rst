@@ -112,4 +112,6 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` from a fresh clone of commit b58a9bd (release 1.0 with its documents and records), with an empty HOME:
-11 passed, 0 failed, about 13 minutes. Later commits change records only.
+11 passed, 0 failed, about 13 minutes.
+The same from a fresh clone of commit 0bf200a (the partition's release run recorded, and the corner check of the
+views added to make check-views, which CI does not run): 11 passed, 0 failed, about 15 minutes.
