@@ -73,6 +73,9 @@ Closed in this round (each with its record):
 * clk_core paths to scan_out are timed in the top's flow as in func and sw_off sign-off; repair had left a 1.17 ns
   chain there (doc/design_review.rst, L12).
 * The plan's size and power budgets are set beside the design as built (runs/plan_budgets.rst, doc/plan.rst).
+* The views check also requires every clock-to-output arc and clock tree latency of the partition's views and the
+  top's models to fall from SS to TT to FF, so that a view written with several corners loaded cannot pass
+  (runs/handoff_views.rst, Corners of the views). It passed on the released views.
 * Release 1.0 (commit 43754e9): sign-off's release runs passed at the top (31 checks) and at the partition
   (28 checks, 6,215 s), each with nothing open (runs/release_1_0.rst).
 
