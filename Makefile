@@ -5,7 +5,7 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all model-test unit-bench cases bench early signoff slvt-share clean
+.PHONY: all model-test unit-bench cases bench early signoff release slvt-share clean
 
 all: ci
 
@@ -59,6 +59,44 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# A release: make signoff, then sign-off's release runs of both levels on the
+# layout that it built, in one clean checkout that stays at one commit. The
+# release runs compare their figures with the committed runs/signoff.csv, and
+# the top's run reads the partition's release report. make signoff's own
+# reports are kept in the release folder first, since the release runs use the
+# same output folders.
+RELEASE_DIR = $(BUILD)/release
+RELEASE_LEVELS = naiad_sw naiad_qpe
+
+release:
+	@git diff --quiet HEAD || { echo "release: FAIL: the checkout has changes"; exit 1; }
+	@rm -rf $(RELEASE_DIR)
+	@mkdir -p $(RELEASE_DIR)
+	@git rev-parse HEAD > $(RELEASE_DIR)/commit
+	@echo "release: commit $$(cat $(RELEASE_DIR)/commit)"
+	@failed=""; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS= < /dev/null > $(RELEASE_DIR)/signoff.log 2>&1; then result=pass; \
+	else result=fail; failed="$$failed signoff"; fi; \
+	grep -E "^signoff( [a-z-]+: | failed:|: every)" $(RELEASE_DIR)/signoff.log; \
+	echo "release signoff: $$result in $$(( $$(date +%s) - start )) s, log $(RELEASE_DIR)/signoff.log"; \
+	for level in $(RELEASE_LEVELS); do \
+		mkdir -p $(RELEASE_DIR)/signoff_$$level; \
+		cp $(SIGNOFF_OUT)/$$level/report.json $(RELEASE_DIR)/signoff_$$level/ 2>/dev/null; \
+	done; \
+	for level in $(RELEASE_LEVELS); do \
+		start=$$(date +%s); \
+		log=$(RELEASE_DIR)/release_$$level.log; \
+		$(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level < /dev/null > $$log 2>&1; \
+		if grep -q "^SIGNOFF PASS" $$log; then result=pass; else result=fail; failed="$$failed release-$$level"; fi; \
+		echo "release $$level: $$result in $$(( $$(date +%s) - start )) s, log $$log"; \
+		grep -E "^(FAIL|PASS  record|SIGNOFF)" $$log | sed 's/^/    /'; \
+	done; \
+	if [ "$$(git rev-parse HEAD)" != "$$(cat $(RELEASE_DIR)/commit)" ] || ! git diff --quiet HEAD; then \
+		failed="$$failed checkout"; echo "release: FAIL: the checkout moved or changed during the run"; fi; \
+	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
+	echo "release: commit $$(cat $(RELEASE_DIR)/commit) passed make signoff and the release runs of both levels"
 
 # Continuous integration
 # Every step runs even when another has failed, so that one landing shows all
