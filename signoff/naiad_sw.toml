@@ -58,6 +58,11 @@ load_ff = 4
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# the partition's size at synthesis, 15% below release 1.0's 90,238 cells
+[[goal]]
+figure = "synth_cells"
+max = 76700
+
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
