@@ -16,7 +16,11 @@ the south-west with the state SRAM above them, the east strip of egress clamps a
 **Release 1.0 is commit 43754e9.** Both levels are **signed off**: one `make signoff` in a clean checkout of commit
 f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave SIGNOFF PASS at the partition and
 at the top, and every own script passed. Sign-off's release runs (`signoff run --release`) at 43754e9 passed at both
-levels with nothing open: 31 checks at the top and 28 at the partition (runs/release_1_0.rst). The specification is doc/plan.rst and doc/interface.rst, the review of the plan
+levels with nothing open: 31 checks at the top and 28 at the partition (runs/release_1_0.rst). 
+
+**Main is newer than release 1.0 and is not signed off.** Work towards release 1.1, which recovers area and power
+in the partition and shrinks the outline, lands on main step by step from commit 4424101 on. Until release 1.1 is
+signed off, release 1.0 at commit 43754e9 is the signed-off release, and the figures below are its own. The specification is doc/plan.rst and doc/interface.rst, the review of the plan
 doc/design_review.rst, and the notes for the chip that takes the block doc/integration.rst.
 
 ## Targets and results
