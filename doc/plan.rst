@@ -55,8 +55,8 @@ Pipeline
    * - context read
      - qpe_ctx_store (top), qpe_ctx_queue
      - 2
-     - reads the nine SRAMs at the index in one cycle and registers the 1,088 bits in a two-entry context queue,
-       one entry for each packet in flight
+     - reads the nine SRAMs at the index in one cycle and registers the context in the front stage of a
+       three-stage context queue, one packet in each stage (Storage and size by unit)
    * - header-protection mask
      - qpe_chacha
      - 44
@@ -74,7 +74,8 @@ Pipeline
    * - keystream store
      - qpe_ks_store
      -
-     - holds finished blocks until the egress takes them in counter order
+     - two 512-bit slots, which take finished blocks from the engines in issue order until the egress has read
+       them
    * - packet buffer
      - qpe_pkt_buffer
      -
@@ -90,8 +91,8 @@ Pipeline
      - taps the read path after the header substitution and before the XOR, compares the tag and sends the
        write-back on a pass
 
-A context queue entry is freed when its packet's last job is issued, so the next lookup does not wait for the
-previous packet's last block. The packet information needed for the write-back (index, stored ID, packet number and
+A packet leaves the context queue's back stage when its last job is issued, so the next lookup does not wait for
+the previous packet's last block. The packet information needed for the write-back (index, stored ID, packet number and
 phase) is held separately until the write-back has been accepted or cancelled. Every engine keeps its job's key,
 counter and nonce in its own 384-bit input register until the final addition.
 
@@ -821,6 +822,186 @@ The ingress takes 750 ps because its wire crosses the whole west region. With 70
 out, while the partition used less than half of what it was left. In each row the top's share and the partition's
 share add up to less than 1,108.8 ps. In func the partition's scan_in is held at 0 and scan_out is bounded to one
 clk_core cycle, because nothing drives or samples them outside scan test.
+
+Storage and size by unit
+------------------------
+
+Release 1.0 synthesizes the partition to 90,238 cells, 15% above the 76,700 that release 1.1 must reach with the
+same synthesis settings, function, throughput and latency. Almost all of the excess is storage. Every register maps
+to DFFHQNx1, whose output is inverted, and synthesis keeps register polarity for the equivalence checks, so nearly
+every flop carries an inverter, and a register with a load enable also carries a hold multiplexer. A stored bit
+therefore costs about three cells, and about two when its register sits behind its own clock gate, which then
+replaces the load enable and runs only when the register loads. In release 1.1 every wide register that loads
+seldom stands behind its own clock gate (qpe_clock_gate, with scan_en as its test enable), which also takes its
+flops off the clock network while it holds.
+
+The counts below come from the synthesized partition of release 1.0 (scripts/unit_cells.py) and from prototypes of
+each change, each synthesized in the whole partition and run on the top testbench. Counts of a unit that did not
+change move by up to about 800 cells between runs, because synthesis moves logic across unit boundaries.
+
+Timeline at line rate
+~~~~~~~~~~~~~~~~~~~~~
+
+At 256-byte payloads a packet of 71 words arrives every 79 cycles. Counted from its first header word, the lookup
+is issued at cycle 8, the context is registered at 10 and the mask job is requested at 11. The mask job waits for a
+free engine, up to one whole block of 44 cycles when the previous packet's Poly1305 key and keystream jobs hold all
+four engines, so the mask returns between cycles 54 and 98 and the nonce and key phase are known between 58 and 104.
+The last keystream job is issued between 73 and 121. The Poly1305 message runs from about cycle 114 to 186, and the
+next packet's Poly1305 key is ready at about 79 + 102 = 181. The engines are busy 264 of every 316 engine cycles.
+
+Context queue
+~~~~~~~~~~~~~
+
+Release 1.0 holds two whole contexts of 1,087 bits (the state word's phase bit is never read) from lookup until each
+packet's last job, and two copies of the sample, the ID and the header bytes: 2,755 flops and 7,953 cells. A packet
+needs its whole context only until its mask job is issued, both key slots and both IVs until its phase is known,
+and one key slot until its last job. The next lookup lands at cycle 87, which can be before the previous packet's
+nonce (up to cycle 104), so the queue must hold two packets, and it need not hold either one whole for long.
+
+Release 1.1 passes each packet through three stages of falling width, one packet in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - bits
+     - from
+     - until
+   * - front
+     - 1,087 and the header capture
+     - lookup
+     - mask job issued, or the ID check fails
+   * - middle
+     - 808 (both key slots, both IVs, largest number, header bytes)
+     - mask job issued
+     - nonce formed
+   * - back
+     - 256 (the key slot of the phase)
+     - nonce formed
+     - last job issued
+
+Each stage loads in one cycle from the stage in front and stands behind its own clock gate. A miss or a failed ID
+check frees the front stage one cycle after the check and never enters the middle stage. The context is still read
+once at lookup, so a key update between two packets reaches each packet exactly as in release 1.0. A queue of one
+whole entry and one key entry was prototyped and gave 20.3 Gb/s (97.7 cycles a packet), because the whole entry
+stays until the nonce, up to cycle 104. The budget is 5,500 cells and 2,450 flops.
+
+Packet control and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only one packet is between its mask job and its nonce, so packet control keeps one mask and one nonce, not one a
+queue entry, and reads the largest number, the IVs and the header fields from the middle stage instead of copying
+them (1,081 flops to about 660). The scheduler's 392-flop job register repeats what the granted engine copies into
+its own 384-bit input register, so the granted engine takes the job straight from the queue and packet control in
+the grant cycle. The key select follows the registered mask request, so only the engine's load enable waits for the
+grant. This removes one cycle of latency. The parser is near its least storage and stays. The budgets are packet
+control 3,000 cells, the scheduler's job select 400 cells between the units, and the parser 1,400.
+
+Keystream store
+~~~~~~~~~~~~~~~
+
+Release 1.0 reserves one of six 512-bit slots at each job's issue and holds it through the block's 44 cycles, its
+wait and its 16 cycles of reading, five times a packet, which is 3.8 slots on average at line rate: 3,139 flops and
+9,602 cells behind one clock gate that runs whenever a slot is reserved. An engine already holds its finished block
+in its state register while out_valid is high and out_ready low. With no slot the egress would read each word from
+an engine and tie it up 16 more cycles a block, 328 engine cycles a packet or 82 cycles with four engines, over the
+79 allowed. With one slot the slot loads only after word 15 has been read, which costs a cycle a block (25.19 Gb/s
+measured). With two slots the next block loads while the head is read (26.19 Gb/s measured). The Poly1305 key
+needs no slot, since Poly1305 keeps its own key buffer and takes the key from its engine, and the mask needs none,
+since packet control takes it in the next cycle.
+
+Release 1.1 keeps two slots. The store takes a keystream block from its engine only when it is the next in issue
+order and a slot is free. The tag's 3-bit slot field carries the issue sequence number, and issue stops at eight
+blocks in flight so that no number is in use twice. Mask blocks are still taken from any engine at once. Each slot
+has its own clock gate, enabled by its load and forced on in reset. Under backpressure the slots stay full, finished
+blocks wait in their engines and issue stops at eight blocks, while mask jobs still run on the free engines. Before
+a power-down the store's empty output is low while any block is in flight or a mask is being passed, as before, so
+the sequencer waits for a half-full store to drain. The budget is 2,000 cells and 1,100 flops.
+
+Egress
+~~~~~~
+
+Release 1.0 holds 3,117 flops in 12,526 cells, most of them in queues. The output FIFO keeps its 16 entries, because
+the last word of a packet waits for the tag result while the reader fills the FIFO with the next packet, and 8
+entries gave 23.76 Gb/s. An entry shrinks from 55 to 39 bits, because tuser is formed as the last word leaves, from
+the packet information and the tag result. The 128-bit info_bytes field repeats bytes that the egress forms from the
+recovered number, the packet-number length and the buffer word, and is removed. The entries of the output FIFO, the
+packet information and the Poly1305 word FIFO stand behind a clock gate each.
+
+In release 1.0 m_axis_tready drives the enables of the 54 output flops and the skid flag, about 55 loads, and its
+path to m_axis_tlast is the worst flat path (+15.1 ps at SS). A registered copy of tready cannot serve, because a
+word taken in one cycle would still be shown in the next. Release 1.1 replaces the output and skid registers with two
+equal entries, a fill pointer and a show pointer. m_axis_* are driven from the entry at the show pointer, so every
+partition output is still a register or a 2-to-1 multiplexer of registers with a registered select, and tready
+reaches only the two valid flags and the show pointer. An entry emptied in one cycle is loaded in the next, so one
+word a cycle still leaves, and the shown entry holds while tready is low. The budget is 9,000 cells and 2,700 flops.
+
+Poly1305
+~~~~~~~~
+
+Release 1.0 holds 2,059 flops in 24,421 cells. The 44 by 130-bit digit multiplier with its 53-row carry-save tree and
+the fold takes 15,412 cells, 63% of the unit, the resolve adders 2,123, the multiples of r and their rotation 1,457
+and the finalization 1,848. The least storage is about 1,376 flops: the next message's r and s (234 bits, since the
+next key is ready about five cycles before the running message ends), r and s of the running message (234, s being
+needed until its compare about 76 cycles after the key load), one 130-bit multiple operand, two carry-save rows of
+175 bits, the upper digits of h + m (177), the digit (44), the block (132) and about 75 bits of finalization and
+control. Release 1.0 holds a third sum row, three rotating multiples, three copies of s and two of h + s.
+
+Release 1.1 keeps three 44-bit digits, the resolve cycle, four cycles a block and the fold of the bits above 130 times
+five, and makes three changes:
+
+* The digit is recoded into 22 radix-4 Booth groups and one last group for bit 43, registered as selects at the
+  resolve so that the recoder stays out of the loop. Each signed row carries a bias of 2^(131+2j) that keeps it
+  nonnegative, and one constant row equal to minus the sum of the biases mod p cancels them, so every row stays
+  nonnegative and the fold stays exact. The tree falls from 53 to 34 rows (about 2,400 cells).
+* r of the running message is kept without its clamped bits, and one 130-bit multiple register loads r, r times 2^44
+  mod p or r times 2^88 mod p through a three-way select each cycle (about 770 cells, 170 flops).
+* The tag check forms (tag - h - s) mod 2^128 one digit a cycle as the digits of h leave the loop and compares it with
+  5q, where q = floor(h / p) is at most 3, reading the running message's single copy of s (about 1,000 cells, 340
+  flops).
+
+Four 33-bit digits would take five cycles a block with the resolve cycle, 90 cycles a packet, and were rejected. The
+budget is 20,500 cells and 1,570 flops.
+
+Budgets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Partition cells by unit at synthesis
+   :header-rows: 1
+
+   * - unit
+     - release 1.0
+     - release 1.1 budget
+   * - engines, unchanged
+     - 24,461
+     - 24,461
+   * - Poly1305
+     - 24,421
+     - 20,500
+   * - egress
+     - 12,526
+     - 9,000
+   * - keystream store
+     - 9,602
+     - 2,000
+   * - context queue
+     - 7,953
+     - 5,500
+   * - packet control, scheduler, parser
+     - 7,777
+     - 4,400
+   * - packet buffer control
+     - 262
+     - 262
+   * - between the units
+     - 3,236
+     - 4,000
+   * - partition
+     - 90,238
+     - 70,100
+
+The budgets leave 6,600 cells below the 76,700 of release 1.1 for the spread between synthesis runs and for changes
+that the tests may still ask for.
 
 Verification
 ------------
