@@ -826,8 +826,8 @@ clk_core cycle, because nothing drives or samples them outside scan test.
 Storage and size by unit
 ------------------------
 
-Release 1.0 synthesizes the partition to 90,238 cells, 15% above the 76,700 that release 1.1 must reach with the
-same synthesis settings, function, throughput and latency. Almost all of the excess is storage. Every register maps
+Release 1.0 synthesizes the partition to 90,238 cells. Release 1.1 must reach 76,700, 15% fewer, with the same
+synthesis settings, function, throughput and latency. Almost all of the excess is storage. Every register maps
 to DFFHQNx1, whose output is inverted, and synthesis keeps register polarity for the equivalence checks, so nearly
 every flop carries an inverter, and a register with a load enable also carries a hold multiplexer. A stored bit
 therefore costs about three cells, and about two when its register sits behind its own clock gate, which then
@@ -846,8 +846,16 @@ At 256-byte payloads a packet of 71 words arrives every 79 cycles. Counted from 
 is issued at cycle 8, the context is registered at 10 and the mask job is requested at 11. The mask job waits for a
 free engine, up to one whole block of 44 cycles when the previous packet's Poly1305 key and keystream jobs hold all
 four engines, so the mask returns between cycles 54 and 98 and the nonce and key phase are known between 58 and 104.
-The last keystream job is issued between 73 and 121. The Poly1305 message runs from about cycle 114 to 186, and the
-next packet's Poly1305 key is ready at about 79 + 102 = 181. The engines are busy 264 of every 316 engine cycles.
+The Poly1305 key job and four keystream jobs follow the nonce on four engines, so the last keystream job is issued
+one block after the first, between cycles 102 and about 150. The Poly1305 message runs from about cycle 114 to 186,
+and the next packet's Poly1305 key is ready at about 79 + 102 = 181. The engines are busy 264 of every 316 engine
+cycles.
+
+In release 1.1 packet control keeps one nonce and the queue one packet a stage, so the next packet's mask job can
+be issued only after this packet's nonce, and the next nonce only after this packet's last job. The mask job of
+packet n + 1 and the nonce of packet n + 1 then follow at least 48 cycles after the nonce of packet n plus the mask's
+wait for an engine, so at 79 cycles a packet the mask may wait at most 31 cycles. The mask job therefore has
+priority over the back stage's jobs (Packet control and scheduler).
 
 Context queue
 ~~~~~~~~~~~~~
@@ -880,8 +888,17 @@ Release 1.1 passes each packet through three stages of falling width, one packet
      - nonce formed
      - last job issued
 
-Each stage loads in one cycle from the stage in front and stands behind its own clock gate. A miss or a failed ID
-check frees the front stage one cycle after the check and never enters the middle stage. The context is still read
+Each stage loads in one cycle from the stage in front and stands behind its own clock gate. The mask request is
+raised only when the front packet has passed its ID check, the middle stage is free or frees in that cycle, and a
+packet-information entry of the egress is free. A miss or a failed ID check frees the front stage one cycle after
+the check and never enters the middle stage.
+
+The index, the stored ID and the cancel mark do not travel through the middle and back stages. The packet takes its
+packet-information entry in the egress, in packet order, when it leaves the front stage: at its mask issue for a
+hit, or at its failed check for a miss. The entry then holds the index, the stored ID, the status and the cancel
+mark, and the nonce adds the packet number, the phase, the packet-number length and the unmasked low five bits of
+the first byte. There are four entries, one more than the three that the loop above needs at 72 cycles a packet,
+and a cancel marks the entries and the front stage. The context is still read
 once at lookup, so a key update between two packets reaches each packet exactly as in release 1.0. A queue of one
 whole entry and one key entry was prototyped and gave 20.3 Gb/s (97.7 cycles a packet), because the whole entry
 stays until the nonce, up to cycle 104. The budget is 5,500 cells and 2,450 flops.
@@ -894,8 +911,10 @@ queue entry, and reads the largest number, the IVs and the header fields from th
 them (1,081 flops to about 660). The scheduler's 392-flop job register repeats what the granted engine copies into
 its own 384-bit input register, so the granted engine takes the job straight from the queue and packet control in
 the grant cycle. The key select follows the registered mask request, so only the engine's load enable waits for the
-grant. This removes one cycle of latency. The parser is near its least storage and stays. The budgets are packet
-control 3,000 cells, the scheduler's job select 400 cells between the units, and the parser 1,400.
+grant. This removes one cycle of latency. While the mask request is raised it has priority over the back stage's
+jobs, and it is raised only when its job can go (Context queue), so the select never shows a job that cannot be
+granted. The parser is near its least storage and stays. The budgets are packet control 3,000 cells, the
+scheduler's grant, engine state and counters 800, its job select 400 between the units, and the parser 1,400.
 
 Keystream store
 ~~~~~~~~~~~~~~~
@@ -911,12 +930,14 @@ needs no slot, since Poly1305 keeps its own key buffer and takes the key from it
 since packet control takes it in the next cycle.
 
 Release 1.1 keeps two slots. The store takes a keystream block from its engine only when it is the next in issue
-order and a slot is free. The tag's 3-bit slot field carries the issue sequence number, and issue stops at eight
-blocks in flight so that no number is in use twice. Mask blocks are still taken from any engine at once. Each slot
-has its own clock gate, enabled by its load and forced on in reset. Under backpressure the slots stay full, finished
-blocks wait in their engines and issue stops at eight blocks, while mask jobs still run on the free engines. Before
-a power-down the store's empty output is low while any block is in flight or a mask is being passed, as before, so
-the sequencer waits for a half-full store to drain. The budget is 2,000 cells and 1,100 flops.
+order and a slot is free. The tag's 3-bit slot field carries the keystream sequence number. Only keystream jobs are
+numbered, since the Poly1305 key goes from its engine to Poly1305 and never enters a slot. Issue of keystream jobs
+stops at five blocks in flight (two slots and three engines), so that one engine always stays free for a mask or a
+Poly1305 key job, and no number is in use twice. Mask blocks are still taken from any engine at once. Each slot has
+its own clock gate, enabled by its load and forced on in reset. Under backpressure the slots stay full, finished
+blocks wait in their engines and keystream issue stops at five blocks, while mask jobs still run on the free engine.
+Before a power-down the store's empty output is low while any block is in flight or a mask is being passed, as
+before, so the sequencer waits for a half-full store to drain. The budget is 2,400 cells and 1,100 flops.
 
 Egress
 ~~~~~~
@@ -957,8 +978,12 @@ five, and makes three changes:
 * r of the running message is kept without its clamped bits, and one 130-bit multiple register loads r, r times 2^44
   mod p or r times 2^88 mod p through a three-way select each cycle (about 770 cells, 170 flops).
 * The tag check forms (tag - h - s) mod 2^128 one digit a cycle as the digits of h leave the loop and compares it with
-  5q, where q = floor(h / p) is at most 3, reading the running message's single copy of s (about 1,000 cells, 340
-  flops).
+  5q, where q = floor(h / p) is at most 2 after the loop, reading a single copy of s (about 1,000 cells, 340 flops).
+  The low digit's result is kept until the top digit has been seen, since q needs all three. With back-to-back
+  messages the next message's first multiply follows the last one by a cycle, while the compare needs s and the
+  upper digits of h for three or four more. r therefore moves from the key buffer at the message start, s only
+  after the previous compare, and the buffer takes the next key only after that. The upper digits of h are held
+  for the check.
 
 Four 33-bit digits would take five cycles a block with the resolve cycle, 90 cycles a packet, and were rejected. The
 budget is 20,500 cells and 1,570 flops.
@@ -983,13 +1008,13 @@ Budgets of release 1.1
      - 9,000
    * - keystream store
      - 9,602
-     - 2,000
+     - 2,400
    * - context queue
      - 7,953
      - 5,500
    * - packet control, scheduler, parser
      - 7,777
-     - 4,400
+     - 5,200
    * - packet buffer control
      - 262
      - 262
@@ -998,9 +1023,9 @@ Budgets of release 1.1
      - 4,000
    * - partition
      - 90,238
-     - 70,100
+     - 71,300
 
-The budgets leave 6,600 cells below the 76,700 of release 1.1 for the spread between synthesis runs and for changes
+The budgets leave 5,400 cells below the 76,700 of release 1.1 for the spread between synthesis runs and for changes
 that the tests may still ask for.
 
 Verification
