@@ -893,12 +893,12 @@ raised only when the front packet has passed its ID check, the middle stage is f
 packet-information entry of the egress is free. A miss or a failed ID check frees the front stage one cycle after
 the check and never enters the middle stage.
 
-The index, the stored ID and the cancel mark do not travel through the middle and back stages. The packet takes its
-packet-information entry in the egress, in packet order, when it leaves the front stage: at its mask issue for a
-hit, or at its failed check for a miss. The entry then holds the index, the stored ID, the status and the cancel
-mark, and the nonce adds the packet number, the phase, the packet-number length and the unmasked low five bits of
-the first byte. There are four entries, one more than the three that the loop above needs at 72 cycles a packet,
-and a cancel marks the entries and the front stage. The context is still read
+The index, the stored ID and the cancel mark do not travel through the middle and back stages. As in release 1.0,
+every packet takes its packet-information entry in the egress at its lookup, in packet order. The entry holds the
+index, the stored ID from the context read, the hit and the cancel mark, and packet control adds the unmasked first
+byte, the packet-number bytes and the recovered number when they are known, so the write-back, the status and the
+header substitution never read the queue. There are four entries, one more than the three packets that the loop
+above holds from lookup to last word at 72 cycles a packet, and a cancel marks the entries. The context is still read
 once at lookup, so a key update between two packets reaches each packet exactly as in release 1.0. A queue of one
 whole entry and one key entry was prototyped and gave 20.3 Gb/s (97.7 cycles a packet), because the whole entry
 stays until the nonce, up to cycle 104. The budget is 5,500 cells and 2,450 flops.
