@@ -238,3 +238,84 @@ then found the faults L6 to L9, and the bank now stands in one upright tier with
      - high
      - The flow's constraints give scan_out the same bound as an output delay against clk_core.
      - the top's sign-off run
+
+Release 1.1 storage changes
+---------------------------
+
+The section Storage and size by unit of the plan was reviewed before its RTL was written, by a reader who had only
+the requirements and the plan. The reader worked the cases by hand and with cycle-level models of the partition at
+256-byte payloads, of the two-entry output stage and of the Poly1305 loop (outside the project), and recomputed the
+budgets. The plan was fixed as below before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Back-to-back packets A, B and C. A waits in the back stage with its last keystream job, all engines busy,
+       and B's nonce waits for the back stage. C's registered mask request steers the job select, so neither C's
+       mask (middle stage full) nor A's job can be granted, and the traffic stops. Letting the previous packet's
+       jobs go first instead gives 92 cycles a packet (21.5 Gb/s).
+     - high
+     - The mask request is raised only when the front packet has passed its check, the middle stage is free or
+       frees in that cycle and a packet-information entry is free, and it has priority over the back stage.
+     - ``+test=workload`` (FIGURE gbps), ``+test=backpressure``, ``+test=power``, ``+test=apbtraffic``
+   * - S2
+     - The middle and back stages keep no index, stored ID or cancel mark. A CLEAR_VALID while a packet sits in
+       the middle stage finds nothing to mark, and a miss behind a hit would take its status entry first.
+     - high
+     - The packet information stays taken at lookup, in packet order, with four entries, and holds index, stored
+       ID, hit and cancel mark. Packet control adds the first byte, the number bytes and the number.
+     - ``+test=reinstall``, ``+test=misses``, ``+test=apbtraffic``, ``make model`` (pipeline model)
+   * - S3
+     - Poly1305 with one copy of s and messages back to back (72 cycles each): the next message's key load
+       overwrites s before the previous compare, so every packet fails its tag.
+     - high
+     - r moves at the message start, s only after the previous compare, and the key buffer takes the next key only
+       after that. The upper digits of h are held for the check.
+     - unit testbench of Poly1305 (back-to-back messages), ``+test=workload``
+   * - S4
+     - Without info_bytes the egress cannot rebuild the reserved bits 4:3 of the first byte. A valid packet whose
+       unprotected first byte is 0x48 would leave masked or as 0x40, with TAG_FAIL.
+     - high
+     - The packet information keeps the unmasked first byte, as packet control sends it.
+     - no case of the top testbench sets the reserved bits, so this is open (README, weaknesses)
+   * - S5
+     - The pipeline model still models a two-entry context queue.
+     - medium
+     - The model holds the three stages, the mask request rule, the miss path and cancels in every stage.
+     - ``make model``
+   * - S6
+     - The keystream store's budget of 2,000 cells is below the cost of its own 1,100 flops.
+     - medium
+     - Budget 2,400 cells.
+     - scripts/unit_cells.py on the synthesized partition
+   * - S7
+     - An issue limit of eight blocks in flight never binds (at most six exist), so under backpressure all engines
+       fill with keystream and no mask runs. The plan did not say that the Poly1305 key job takes no sequence
+       number.
+     - low
+     - Only keystream jobs are numbered, and keystream issue stops at five blocks in flight, so one engine stays
+       free for a mask or a Poly1305 key.
+     - ``+test=backpressure``, ``+test=workload``
+   * - S8
+     - The timeline gave the last keystream job at cycles 73 to 121, but five jobs on four engines put it at 102
+       to about 150.
+     - low
+     - Timeline corrected, with the loop between one packet's nonce and the next packet's mask.
+     - doc/plan.rst, Timeline at line rate
+   * - S9
+     - 3,000 + 400 + 1,400 is not the 4,400 of the budget table, and the scheduler's grant logic had no budget.
+     - low
+     - A scheduler budget of 800 cells, 5,200 for the three units.
+     - scripts/unit_cells.py on the synthesized partition
+   * - S10
+     - 90,238 is 17.7% above 76,700, not 15%.
+     - low
+     - 76,700 is stated as 15% fewer than 90,238.
+     - doc/plan.rst
