@@ -58,3 +58,4 @@ signoff_release,2026-12-26,f36ad71,naiad_sw,sign-off,23.7,,11.5,,0,15430,105223,
 signoff_release,2026-12-26,f36ad71,naiad_qpe,sign-off,60.5,,21.8,,0,1510,12430,make signoff in a clean checkout (views of 8ce5ed2); SIGNOFF PASS with 30 checks in 2466 s; port skew 34.4 ps; every own script passed
 release_1_0,2026-12-26,43754e9,naiad_qpe,release,60.5,,21.8,,0,1510,12430,signoff run --release on the clean checkout's layout; SIGNOFF PASS with 31 checks; record compared 19 of 19
 release_1_0,2026-12-26,43754e9,naiad_sw,release,23.7,,11.5,,0,15430,105223,signoff run --release on the clean checkout's layout; SIGNOFF PASS with 28 checks in 6215 s; record compared 19 of 19
+area_analysis,2026-12-26,bb6b445,naiad_sw,synthesis,,,,,,13536.2,90240,release 1.0 RTL counted by unit; storage with polarity inverters and hold multiplexers is most of the excess; prototypes decided the release 1.1 plan
