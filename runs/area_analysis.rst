@@ -67,7 +67,7 @@ plan and are not the figures of the RTL that followed.
      - 23.76 Gb/s
      - rejected
    * - context queue of one whole entry and one key entry
-     - 88,300 (queue 4,383)
+     - queue 4,383 (partition not kept)
      - 20.27 Gb/s
      - rejected: the whole entry stays until the nonce, up to cycle 104
    * - context queue in three stages, no job register
