@@ -59,3 +59,4 @@ signoff_release,2026-12-26,f36ad71,naiad_qpe,sign-off,60.5,,21.8,,0,1510,12430,m
 release_1_0,2026-12-26,43754e9,naiad_qpe,release,60.5,,21.8,,0,1510,12430,signoff run --release on the clean checkout's layout; SIGNOFF PASS with 31 checks; record compared 19 of 19
 release_1_0,2026-12-26,43754e9,naiad_sw,release,23.7,,11.5,,0,15430,105223,signoff run --release on the clean checkout's layout; SIGNOFF PASS with 28 checks in 6215 s; record compared 19 of 19
 area_analysis,2026-12-26,bb6b445,naiad_sw,synthesis,,,,,,13536.2,90240,release 1.0 RTL counted by unit; storage with polarity inverters and hold multiplexers is most of the excess; prototypes decided the release 1.1 plan
+plan_review_1_1,2026-12-26,b8145f3,naiad_sw,review,,,,,,,,review of the release 1.1 storage plan; four high faults (deadlock of the mask request and others) fixed in the plan before RTL; design review rows S1 to S10
