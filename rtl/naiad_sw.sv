@@ -411,7 +411,6 @@ module naiad_sw
     .header_valid        (header_valid),
     .header_slot         (header_slot),
     .header_first        (header_first),
-    .header_number_bytes (header_number_bytes),
     .header_number       (header_number),
     .cancel_valid        (cancel_q),
     .cancel_index        (cancel_index_q),

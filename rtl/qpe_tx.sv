@@ -25,7 +25,6 @@ module qpe_tx (
   input  logic         header_valid,
   input  logic [1:0]   header_slot,
   input  logic [7:0]   header_first,
-  input  logic [31:0]  header_number_bytes,
   input  logic [61:0]  header_number,
   input  logic         cancel_valid,
   input  logic [7:0]   cancel_index,
@@ -66,6 +65,8 @@ module qpe_tx (
   localparam int WORD_DEPTH = 8;
   localparam int LIMB_DEPTH = 4;
   localparam int RESULT_DEPTH = 4;
+  localparam int SHOW_BITS = 51;
+  localparam int SHOW_GROUPS = 13;
 
   localparam logic [1:0] MODE_MALFORMED = 2'd0;
   localparam logic [1:0] MODE_MISS = 2'd1;
@@ -101,8 +102,7 @@ module qpe_tx (
   logic         info_hit [INFO_DEPTH];
   logic         info_header [INFO_DEPTH];
   logic [63:0]  info_id [INFO_DEPTH];
-  logic [7:0]   info_first [INFO_DEPTH];
-  logic [31:0]  info_bytes [INFO_DEPTH];
+  logic [4:0]   info_first [INFO_DEPTH];
   logic [61:0]  info_number [INFO_DEPTH];
   logic [1:0]   info_tail;
   logic [1:0]   info_reader;
@@ -123,7 +123,6 @@ module qpe_tx (
   logic         reader_ks_used;
   logic         reader_start;
   logic         reader_loading;
-  logic [15:0]  reader_length;
   logic [9:0]   reader_distance;
   logic         reader_issued;
   logic         reader_load;
@@ -151,12 +150,16 @@ module qpe_tx (
   logic [1:0]   pipe_header_word [3];
   logic         pipe_need_ks [3];
   logic         pipe_last [3];
-  logic [2:0]   pipe_ks_slot;
+  logic         pipe_ks_slot;
   logic [3:0]   pipe_ks_word;
   logic [31:0]  pipe_ks [2];
   logic [31:0]  pipe_data;
 
   // substitution, decryption and tag capture
+  logic [1:0]   stage_code;
+  logic [31:0]  stage_number;
+  logic [1:0]   number_shift [4];
+  logic [7:0]   number_byte [4];
   logic [31:0]  clear_word;
   logic [31:0]  ks_current;
   logic [31:0]  ks_previous;
@@ -173,7 +176,6 @@ module qpe_tx (
   logic [2:0]   out_count_bytes;
   logic [3:0]   out_keep;
   logic [31:0]  out_data;
-  logic [15:0]  out_user;
   logic [127:0] tag_window;
   logic [159:0] tag_source;
 
@@ -181,9 +183,7 @@ module qpe_tx (
   logic [31:0]  out_fifo_data [OUT_DEPTH];
   logic [3:0]   out_fifo_keep [OUT_DEPTH];
   logic         out_fifo_last [OUT_DEPTH];
-  logic [15:0]  out_fifo_user [OUT_DEPTH];
-  logic         out_fifo_result [OUT_DEPTH];
-  logic         out_fifo_info [OUT_DEPTH];
+  logic [1:0]   out_fifo_mode [OUT_DEPTH];
   logic [4:0]   out_write;
   logic [4:0]   out_read;
   logic [4:0]   out_count;
@@ -193,13 +193,16 @@ module qpe_tx (
   logic         head_info;
   logic         head_ok;
   logic         load_output;
+  logic [1:0]   head_mode;
+  logic         head_last;
   logic [15:0]  head_user;
-  logic         output_free;
-  logic         skid_valid;
-  logic [31:0]  skid_data;
-  logic [3:0]   skid_keep;
-  logic         skid_last;
-  logic [15:0]  skid_user;
+  logic [1:0]   show_valid;
+  logic         show_fill;
+  logic         show_pointer;
+  logic [SHOW_GROUPS-1:0] show_select;
+  logic [SHOW_BITS-1:0] show_word [2];
+  logic [SHOW_BITS-1:0] show_out;
+  logic         transfer;
   logic         writeback_free;
   logic         writeback_load;
   logic         cancel_head;
@@ -309,22 +312,68 @@ module qpe_tx (
       end
     end
     if (lookup_valid) begin
-      info_index[info_tail] <= lookup_index;
       info_allowed[info_tail] <= !cancel_lookup;
       info_filled[info_tail] <= 1'b0;
       info_header[info_tail] <= 1'b0;
     end
     if (fill_valid) begin
       info_filled[fill_slot] <= 1'b1;
-      info_hit[fill_slot] <= fill_hit;
-      info_id[fill_slot] <= fill_id;
     end
     if (header_valid) begin
       info_header[header_slot] <= 1'b1;
-      info_first[header_slot] <= header_first;
-      info_bytes[header_slot] <= header_number_bytes;
-      info_number[header_slot] <= header_number;
     end
+  end
+
+  for (genvar e = 0; e < INFO_DEPTH; e++) begin : g_info
+    logic        lookup_clock;
+    logic        fill_clock;
+    logic        header_clock;
+    logic [7:0]  index;
+    logic        hit;
+    logic [63:0] id;
+    logic [4:0]  first;
+    logic [61:0] number;
+
+    qpe_clock_gate u_lookup_gate (
+      .clk         (clk),
+      .enable      (lookup_valid && info_tail == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (lookup_clock)
+    );
+
+    qpe_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (fill_valid && fill_slot == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clock)
+    );
+
+    qpe_clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (header_valid && header_slot == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (header_clock)
+    );
+
+    always_ff @(posedge lookup_clock) begin
+      index <= lookup_index;
+    end
+
+    always_ff @(posedge fill_clock) begin
+      hit <= fill_hit;
+      id <= fill_id;
+    end
+
+    always_ff @(posedge header_clock) begin
+      first <= header_first[4:0];
+      number <= header_number;
+    end
+
+    assign info_index[e] = index;
+    assign info_hit[e] = hit;
+    assign info_id[e] = id;
+    assign info_first[e] = first;
+    assign info_number[e] = number;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -422,12 +471,9 @@ module qpe_tx (
         tag_busy <= 1'b0;
       end
       reader_loading <= reader_load;
-      if (reader_load) begin
-        reader_length <= length_data[length_read];
-      end
       if (reader_loading) begin
         reader_known <= 1'b1;
-        reader_remaining <= {1'b0, reader_length} - {1'b0, reader_word, 2'b00};
+        reader_remaining <= {1'b0, length_data[length_read]} - {1'b0, reader_word, 2'b00};
       end
       if (reader_issue) begin
         read_pointer <= read_pointer + 10'd1;
@@ -476,7 +522,7 @@ module qpe_tx (
     end
     pipe_need_ks[0] <= reader_need_ks;
     pipe_last[0] <= reader_last;
-    pipe_ks_slot <= ks_head_index;
+    pipe_ks_slot <= ks_head_index[0];
     pipe_ks_word <= reader_ks_word;
     for (int s = 1; s < 3; s++) begin
       pipe_mode[s] <= pipe_mode[s - 1];
@@ -493,21 +539,37 @@ module qpe_tx (
     reader_distance <= write_pointer - read_pointer;
   end
 
-  assign ks_read_slot = pipe_ks_slot;
+  assign ks_read_slot = {2'b00, pipe_ks_slot};
   assign ks_read_word = pipe_ks_word;
 
   // header substitution; only words 0, 2 and 3 can hold header bytes that were masked
+  // The packet-number bytes are the low bytes of the recovered number, most significant first. Only the low five
+  // bits of the first byte are masked, so only those are kept.
+  assign stage_code = info_first[info_stage][1:0];
+  assign stage_number = info_number[info_stage][31:0];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      number_shift[k] = stage_code - 2'(k);
+      number_byte[k] = stage_number[8 * number_shift[k] +: 8];
+    end
+  end
+
   always_comb begin
     clear_word = pipe_data;
     if (pipe_mode[2] == MODE_DECRYPT) begin
       if (pipe_header_word[2] == 2'd0) begin
-        clear_word[7:0] = info_first[info_stage];
+        clear_word[4:0] = info_first[info_stage];
       end
       if (pipe_header_word[2] == 2'd2) begin
-        clear_word[31:8] = info_bytes[info_stage][23:0];
+        for (int k = 0; k < 3; k++) begin
+          if (2'(k) <= stage_code) begin
+            clear_word[8 * k + 8 +: 8] = number_byte[k];
+          end
+        end
       end
-      if (pipe_header_word[2] == 2'd3) begin
-        clear_word[7:0] = info_bytes[info_stage][31:24];
+      if (pipe_header_word[2] == 2'd3 && stage_code == 2'd3) begin
+        clear_word[7:0] = number_byte[3];
       end
     end
   end
@@ -573,22 +635,6 @@ module qpe_tx (
     end
   end
 
-  always_comb begin
-    out_user = '0;
-    case (pipe_mode[2])
-      MODE_MALFORMED: out_user[2:0] = 3'd3;
-      MODE_MISS: begin
-        out_user[2:0] = 3'd2;
-        out_user[15:8] = info_index[info_stage];
-      end
-      default: begin
-        out_user[3] = info_first[info_stage][2];
-        out_user[5:4] = info_first[info_stage][1:0];
-        out_user[15:8] = info_index[info_stage];
-      end
-    endcase
-  end
-
   assign out_push = pipe_valid[2] && pipe_out_word;
   assign word_push = pipe_valid[2] && pipe_mode[2] == MODE_DECRYPT;
 
@@ -632,31 +678,69 @@ module qpe_tx (
   end
 
   // output fifo
-  always_ff @(posedge gated_clk) begin
-    if (out_push) begin
-      out_fifo_data[out_write[3:0]] <= out_data;
-      out_fifo_keep[out_write[3:0]] <= pipe_out_keep;
-      out_fifo_last[out_write[3:0]] <= pipe_out_last;
-      out_fifo_user[out_write[3:0]] <= pipe_out_last ? out_user : 16'd0;
-      out_fifo_result[out_write[3:0]] <= pipe_out_last && pipe_mode[2] == MODE_DECRYPT;
-      out_fifo_info[out_write[3:0]] <= pipe_out_last && pipe_mode[2] != MODE_MALFORMED;
+  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+    logic        clock;
+    logic [31:0] data;
+    logic [3:0]  keep;
+    logic        last;
+    logic [1:0]  mode;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (out_push && out_write[3:0] == 4'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (clock)
+    );
+
+    always_ff @(posedge clock) begin
+      data <= out_data;
+      keep <= pipe_out_keep;
+      last <= pipe_out_last;
+      mode <= pipe_mode[2];
+    end
+
+    assign out_fifo_data[e] = data;
+    assign out_fifo_keep[e] = keep;
+    assign out_fifo_last[e] = last;
+    assign out_fifo_mode[e] = mode;
+  end
+
+  assign out_count = out_write - out_read;
+
+  // status of a last word, from the head packet's information and tag result
+  assign head_mode = out_fifo_mode[out_read[3:0]];
+  assign head_last = out_fifo_last[out_read[3:0]];
+  assign head_result = head_last && head_mode == MODE_DECRYPT;
+  assign head_info = head_last && head_mode != MODE_MALFORMED;
+
+  always_comb begin
+    head_user = '0;
+    if (head_last) begin
+      case (head_mode)
+        MODE_MALFORMED: head_user[2:0] = 3'd3;
+        MODE_MISS: begin
+          head_user[2:0] = 3'd2;
+          head_user[15:8] = info_index[info_head];
+        end
+        default: begin
+          head_user[0] = !result_fifo[result_read];
+          head_user[3] = info_first[info_head][2];
+          head_user[5:4] = info_first[info_head][1:0];
+          head_user[15:8] = info_index[info_head];
+        end
+      endcase
     end
   end
 
-  assign head_result = out_fifo_result[out_read[3:0]];
-  assign head_info = out_fifo_info[out_read[3:0]];
-  assign head_user = out_fifo_user[out_read[3:0]] | {15'd0, head_result && !result_fifo[result_read]};
-  assign out_count = out_write - out_read;
   // A packet's last word waits until no write-back is pending, which keeps writeback_ready and
   // cancel_valid, both late from the top, off the fifo's pop and the write-back register enables.
   assign writeback_free = !writeback_valid;
   assign head_ok = out_count != 5'd0 && (!head_result || decrypt_result_count != 3'd0 && writeback_free);
-  // output register with a skid register behind it
-  // The fifo pops only while the skid register is empty, so m_axis_tready, which arrives late in the cycle,
-  // drives only the output register's enable and the skid flag. The output register may load a stale word
-  // while m_axis_tvalid is low.
-  assign load_output = head_ok && !skid_valid;
-  assign output_free = !m_axis_tvalid || m_axis_tready;
+  // two output entries, filled and shown in turn
+  // An entry is loaded only while it is empty, so m_axis_tready, which arrives late in the cycle, reaches only
+  // the valid flags and the show pointer.
+  assign load_output = head_ok && !show_valid[show_fill];
+  assign transfer = show_valid[show_pointer] && m_axis_tready;
   assign out_pop = load_output;
   assign result_pop = load_output && head_result;
   assign info_pop = load_output && head_info;
@@ -668,9 +752,10 @@ module qpe_tx (
     if (!rst_n) begin
       out_write <= '0;
       out_read <= '0;
-      m_axis_tvalid <= 1'b0;
-      m_axis_tlast <= 1'b0;
-      skid_valid <= 1'b0;
+      show_valid <= '0;
+      show_fill <= 1'b0;
+      show_pointer <= 1'b0;
+      show_select <= '0;
       writeback_valid <= 1'b0;
       cancel_done <= 1'b0;
       decrypt_outstanding <= '0;
@@ -681,13 +766,14 @@ module qpe_tx (
       if (out_pop) begin
         out_read <= out_read + 5'd1;
       end
-      // tlast is a control output, so it is reset and held low with tvalid
-      if (output_free) begin
-        m_axis_tvalid <= skid_valid || load_output;
-        m_axis_tlast <= skid_valid ? skid_last : load_output && out_fifo_last[out_read[3:0]];
-        skid_valid <= 1'b0;
-      end else if (load_output) begin
-        skid_valid <= 1'b1;
+      if (load_output) begin
+        show_valid[show_fill] <= 1'b1;
+        show_fill <= !show_fill;
+      end
+      if (transfer) begin
+        show_valid[show_pointer] <= 1'b0;
+        show_pointer <= !show_pointer;
+        show_select <= ~show_select;
       end
       // a pending write-back of a cancelled index is withdrawn, so that none is seen after cancel_done
       if (writeback_load) begin
@@ -700,18 +786,39 @@ module qpe_tx (
     end
   end
 
+  for (genvar e = 0; e < 2; e++) begin : g_show
+    logic                 clock;
+    logic [SHOW_BITS-1:0] word;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_output && show_fill == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (clock)
+    );
+
+    always_ff @(posedge clock) begin
+      word <= {head_last, head_user[15:8], head_user[5:0], out_fifo_keep[out_read[3:0]],
+               out_fifo_data[out_read[3:0]]};
+    end
+
+    assign show_word[e] = word;
+  end
+
+  // The output multiplexers take copies of the show pointer, one for every four bits, to keep a buffer tree
+  // off the path to the ports.
+  for (genvar b = 0; b < SHOW_BITS; b++) begin : g_show_bit
+    assign show_out[b] = show_select[b / 4] ? show_word[1][b] : show_word[0][b];
+  end
+
+  // tlast is a control output, so it is held low with tvalid
+  assign m_axis_tvalid = show_valid[show_pointer];
+  assign m_axis_tlast = m_axis_tvalid && show_out[50];
+  assign m_axis_tuser = {show_out[49:42], 2'b00, show_out[41:36]};
+  assign m_axis_tkeep = show_out[35:32];
+  assign m_axis_tdata = show_out[31:0];
+
   always_ff @(posedge gated_clk) begin
-    if (load_output) begin
-      skid_data <= out_fifo_data[out_read[3:0]];
-      skid_keep <= out_fifo_keep[out_read[3:0]];
-      skid_last <= out_fifo_last[out_read[3:0]];
-      skid_user <= head_user;
-    end
-    if (output_free) begin
-      m_axis_tdata <= skid_valid ? skid_data : out_fifo_data[out_read[3:0]];
-      m_axis_tkeep <= skid_valid ? skid_keep : out_fifo_keep[out_read[3:0]];
-      m_axis_tuser <= skid_valid ? skid_user : head_user;
-    end
     if (result_pop) begin
       writeback_index <= info_index[info_head];
       writeback_id <= info_id[info_head];
@@ -744,13 +851,31 @@ module qpe_tx (
   end
 
   // Poly1305 message: AAD block, realigned ciphertext, padding and the length block
-  always_ff @(posedge gated_clk) begin
-    if (word_push) begin
-      word_fifo_data[word_write] <= clear_word;
-      word_fifo_code[word_write] <= pipe_code[2];
-      word_fifo_remaining[word_write] <= pipe_remaining[2];
-      word_fifo_last[word_write] <= pipe_last[2];
+  for (genvar e = 0; e < WORD_DEPTH; e++) begin : g_word
+    logic        clock;
+    logic [31:0] data;
+    logic [1:0]  code;
+    logic [4:0]  remaining;
+    logic        last;
+
+    qpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_push && word_write == 3'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (clock)
+    );
+
+    always_ff @(posedge clock) begin
+      data <= clear_word;
+      code <= pipe_code[2];
+      remaining <= pipe_remaining[2];
+      last <= pipe_last[2];
     end
+
+    assign word_fifo_data[e] = data;
+    assign word_fifo_code[e] = code;
+    assign word_fifo_remaining[e] = remaining;
+    assign word_fifo_last[e] = last;
   end
 
   assign limb_space = limb_count != 3'(LIMB_DEPTH);
@@ -773,6 +898,17 @@ module qpe_tx (
   end
 
   assign gen_shift = gen_code + 2'd2;
+
+  // ciphertext length: whole limbs and the bytes of the last one
+  always_comb begin
+    if (gen_text_words == 14'd0) begin
+      gen_text_length = '0;
+    end else if (gen_last_bytes[2]) begin
+      gen_text_length = {gen_text_words, 2'b00};
+    end else begin
+      gen_text_length = {gen_text_words - 14'd1, gen_last_bytes[1:0]};
+    end
+  end
 
   always_comb begin
     case (gen_shift)
@@ -871,7 +1007,6 @@ module qpe_tx (
       gen_state <= GEN_START;
       gen_step <= '0;
       gen_ready <= 1'b0;
-      gen_text_length <= '0;
       gen_text_words <= '0;
       gen_last_bytes <= '0;
       gen_limb_phase <= '0;
@@ -917,14 +1052,6 @@ module qpe_tx (
           end
         end
         GEN_PAD: begin
-          // ciphertext length: whole limbs and the bytes of the last one
-          if (gen_text_words == 14'd0) begin
-            gen_text_length <= '0;
-          end else if (gen_last_bytes[2]) begin
-            gen_text_length <= {gen_text_words, 2'b00};
-          end else begin
-            gen_text_length <= {gen_text_words - 14'd1, gen_last_bytes[1:0]};
-          end
           if (gen_limb_phase == 2'd0) begin
             gen_state <= GEN_LENGTH;
             gen_step <= 2'd0;
@@ -980,7 +1107,7 @@ module qpe_tx (
 
   // activity
   assign busy = reader_active || class_count != 4'd0 || length_count != 4'd0 || info_count != 3'd0
-                || pipe_valid != 3'd0 || out_count != 5'd0 || m_axis_tvalid || writeback_valid || tag_valid
+                || pipe_valid != 3'd0 || out_count != 5'd0 || show_valid != 2'b00 || writeback_valid || tag_valid
                 || word_count != 4'd0 || gen_state != GEN_START || limb_count != 3'd0
                 || decrypt_result_count != 3'd0;
 
