@@ -72,32 +72,31 @@ module naiad_sw
   logic [1:0]               fill_slot;
   logic [63:0]              fill_id;
   logic                     fill_hit;
-  logic [1:0]               entry_busy;
-  logic [1:0]               entry_hit;
-  logic                     oldest_entry;
-  logic [15:0]              entry_received [2];
-  logic [1:0]               entry_complete;
-  logic [1:0]               release_entry;
-  logic                     read_entry;
-  logic [61:0]              read_largest;
-  logic [95:0]              read_iv0;
-  logic [95:0]              read_iv1;
-  logic [7:0]               read_first;
-  logic [31:0]              read_number_bytes;
-  logic [1:0]               read_info_slot;
-  logic                     key_entry;
-  logic [1:0]               key_select;
-  logic [255:0]             key;
-  logic [127:0]             key_sample;
+  logic                     front_hit;
+  logic                     advance;
+  logic                     middle_busy;
+  logic                     graduate;
+  logic                     graduate_phase;
+  logic                     back_busy;
+  logic                     release_back;
+  logic [15:0]              back_received;
+  logic                     back_complete;
+  logic [61:0]              middle_largest;
+  logic [95:0]              middle_iv0;
+  logic [95:0]              middle_iv1;
+  logic [7:0]               middle_first;
+  logic [31:0]              middle_number_bytes;
+  logic [1:0]               middle_slot;
+  logic [255:0]             mask_key;
+  logic [127:0]             mask_sample;
+  logic [255:0]             back_key;
+  logic                     queue_busy;
 
-  logic [1:0]               mask_request;
-  logic [1:0]               mask_grant;
+  logic                     mask_request;
   logic                     mask_valid;
   logic                     mask_entry;
   logic [39:0]              mask_bytes;
   logic                     stream_request;
-  logic                     stream_entry;
-  logic                     stream_phase;
   logic [31:0]              stream_counter;
   logic [95:0]              stream_nonce;
   logic                     stream_grant;
@@ -118,7 +117,6 @@ module naiad_sw
   logic [31:0]              job_counter;
   logic [95:0]              job_nonce;
   logic [JOB_TAG_WIDTH-1:0] job_tag;
-  logic                     sched_busy;
   logic [NUM_ENGINES-1:0]   out_valid;
   logic [NUM_ENGINES-1:0]   out_ready;
   logic [511:0]             out_block [NUM_ENGINES];
@@ -233,49 +231,50 @@ module naiad_sw
     .fill_slot           (fill_slot),
     .fill_id             (fill_id),
     .fill_hit            (fill_hit),
-    .entry_busy          (entry_busy),
-    .entry_hit           (entry_hit),
-    .oldest_entry        (oldest_entry),
-    .entry_received      (entry_received),
-    .entry_complete      (entry_complete),
-    .release_entry       (release_entry),
-    .read_entry          (read_entry),
-    .read_largest        (read_largest),
-    .read_iv0            (read_iv0),
-    .read_iv1            (read_iv1),
-    .read_first          (read_first),
-    .read_number_bytes   (read_number_bytes),
-    .read_info_slot      (read_info_slot),
-    .key_entry           (key_entry),
-    .key_select          (key_select),
-    .key                 (key),
-    .key_sample          (key_sample)
+    .front_hit           (front_hit),
+    .advance             (advance),
+    .middle_busy         (middle_busy),
+    .graduate            (graduate),
+    .graduate_phase      (graduate_phase),
+    .back_busy           (back_busy),
+    .release_back        (release_back),
+    .back_received       (back_received),
+    .back_complete       (back_complete),
+    .middle_largest      (middle_largest),
+    .middle_iv0          (middle_iv0),
+    .middle_iv1          (middle_iv1),
+    .middle_first        (middle_first),
+    .middle_number_bytes (middle_number_bytes),
+    .middle_slot         (middle_slot),
+    .mask_key            (mask_key),
+    .mask_sample         (mask_sample),
+    .back_key            (back_key),
+    .busy                (queue_busy)
   );
 
   qpe_pkt_ctrl u_pkt_ctrl (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .entry_busy          (entry_busy),
-    .entry_hit           (entry_hit),
-    .oldest_entry        (oldest_entry),
-    .entry_received      (entry_received),
-    .entry_complete      (entry_complete),
-    .release_entry       (release_entry),
-    .read_entry          (read_entry),
-    .read_largest        (read_largest),
-    .read_iv0            (read_iv0),
-    .read_iv1            (read_iv1),
-    .read_first          (read_first),
-    .read_number_bytes   (read_number_bytes),
-    .read_info_slot      (read_info_slot),
+    .scan_en             (scan_en),
+    .front_hit           (front_hit),
+    .middle_busy         (middle_busy),
+    .graduate            (graduate),
+    .graduate_phase      (graduate_phase),
+    .back_busy           (back_busy),
+    .release_back        (release_back),
+    .back_received       (back_received),
+    .back_complete       (back_complete),
+    .middle_largest      (middle_largest),
+    .middle_iv0          (middle_iv0),
+    .middle_iv1          (middle_iv1),
+    .middle_first        (middle_first),
+    .middle_number_bytes (middle_number_bytes),
+    .middle_slot         (middle_slot),
     .mask_request        (mask_request),
-    .mask_grant          (mask_grant),
+    .mask_grant          (advance),
     .mask_valid          (mask_valid),
-    .mask_entry          (mask_entry),
     .mask_bytes          (mask_bytes),
     .stream_request      (stream_request),
-    .stream_entry        (stream_entry),
-    .stream_phase        (stream_phase),
     .stream_counter      (stream_counter),
     .stream_nonce        (stream_nonce),
     .stream_grant        (stream_grant),
@@ -288,21 +287,15 @@ module naiad_sw
   );
 
   qpe_sched u_sched (
-    .clk            (clk),
-    .rst_n          (rst_n),
     .mask_request   (mask_request),
-    .mask_grant     (mask_grant),
-    .oldest_entry   (oldest_entry),
+    .mask_grant     (advance),
+    .mask_key       (mask_key),
+    .mask_sample    (mask_sample),
     .stream_request (stream_request),
-    .stream_entry   (stream_entry),
-    .stream_phase   (stream_phase),
+    .stream_key     (back_key),
     .stream_counter (stream_counter),
     .stream_nonce   (stream_nonce),
     .stream_grant   (stream_grant),
-    .key_entry      (key_entry),
-    .key_select     (key_select),
-    .key            (key),
-    .key_sample     (key_sample),
     .slot_ready     (slot_ready),
     .slot_index     (slot_index),
     .slot_reserve   (slot_reserve),
@@ -312,8 +305,7 @@ module naiad_sw
     .job_key        (job_key),
     .job_counter    (job_counter),
     .job_nonce      (job_nonce),
-    .job_tag        (job_tag),
-    .busy           (sched_busy)
+    .job_tag        (job_tag)
   );
 
   for (genvar n = 0; n < NUM_ENGINES; n++) begin : u_engine
@@ -450,7 +442,7 @@ module naiad_sw
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= parse_idle && tx_idle && ks_empty && entry_busy == 2'b00 && !control_busy && !sched_busy
+      idle <= parse_idle && tx_idle && ks_empty && !queue_busy && !control_busy
               && !lookup_valid;
     end
   end

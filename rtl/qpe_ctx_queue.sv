@@ -19,44 +19,56 @@ module qpe_ctx_queue (
   output logic [1:0]    fill_slot,
   output logic [63:0]   fill_id,
   output logic          fill_hit,
-  output logic [1:0]    entry_busy,
-  output logic [1:0]    entry_hit,
-  output logic          oldest_entry,
-  output logic [15:0]   entry_received [2],
-  output logic [1:0]    entry_complete,
-  input  logic [1:0]    release_entry,
-  input  logic          read_entry,
-  output logic [61:0]   read_largest,
-  output logic [95:0]   read_iv0,
-  output logic [95:0]   read_iv1,
-  output logic [7:0]    read_first,
-  output logic [31:0]   read_number_bytes,
-  output logic [1:0]    read_info_slot,
-  input  logic          key_entry,
-  input  logic [1:0]    key_select,
-  output logic [255:0]  key,
-  output logic [127:0]  key_sample
+  output logic          front_hit,
+  input  logic          advance,
+  output logic          middle_busy,
+  input  logic          graduate,
+  input  logic          graduate_phase,
+  output logic          back_busy,
+  input  logic          release_back,
+  output logic [15:0]   back_received,
+  output logic          back_complete,
+  output logic [61:0]   middle_largest,
+  output logic [95:0]   middle_iv0,
+  output logic [95:0]   middle_iv1,
+  output logic [7:0]    middle_first,
+  output logic [31:0]   middle_number_bytes,
+  output logic [1:0]    middle_slot,
+  output logic [255:0]  mask_key,
+  output logic [127:0]  mask_sample,
+  output logic [255:0]  back_key,
+  output logic          busy
 );
 
   logic           gated_clk;
   logic           clock_enable;
-  logic [1087:0]  context_word [2];
-  logic [63:0]    id_word [2];
-  logic [7:0]     first_byte [2];
-  logic [31:0]    number_bytes [2];
-  logic [127:0]   sample [2];
-  logic [1:0]     slot [2];
-  logic [1:0]     loaded;
-  logic [1:0]     checked;
-  logic           free_entry;
-  logic           newest;
-  logic           response_entry;
-  logic           check_entry;
+  logic           capture_clk;
+  logic           context_clk;
+  logic           middle_clk;
+  logic           back_clk;
+  logic           front_busy;
+  logic           front_loaded;
+  logic           front_checked;
+  logic           front_miss;
   logic           check_valid;
   logic           check_hit;
+  logic [1086:0]  front_context;
+  logic [63:0]    front_id;
+  logic [7:0]     front_first;
+  logic [31:0]    front_number_bytes;
+  logic [127:0]   front_sample;
+  logic [1:0]     front_slot;
+  logic [15:0]    front_received;
+  logic           front_complete;
+  logic [255:0]   middle_key0;
+  logic [255:0]   middle_key1;
+  logic [15:0]    middle_received;
+  logic           middle_complete;
 
-  // clock gate
-  assign clock_enable = lookup_valid || entry_busy != 2'b00 || fill_valid || !rst_n || !gate_enable;
+  // clock gates
+  // The stage registers have no load enable. Each loads on every edge of its own gate, which opens only in
+  // its load cycle and in reset.
+  assign clock_enable = lookup_valid || front_busy || middle_busy || back_busy || fill_valid || !rst_n || !gate_enable;
 
   qpe_clock_gate u_clock_gate (
     .clk         (clk),
@@ -65,112 +77,146 @@ module qpe_ctx_queue (
     .gated_clk   (gated_clk)
   );
 
-  // allocation
-  assign free_entry = entry_busy[0];
-  assign queue_ready = entry_busy != 2'b11;
+  qpe_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (lookup_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
 
-  always_ff @(posedge gated_clk) begin
-    if (lookup_valid) begin
-      id_word[free_entry] <= packet_id;
-      first_byte[free_entry] <= packet_first;
-      number_bytes[free_entry] <= packet_number_bytes;
-      sample[free_entry] <= packet_sample;
-      slot[free_entry] <= info_slot;
-      response_entry <= free_entry;
-    end
+  qpe_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (front_busy && !front_loaded || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  qpe_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (advance || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  qpe_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (graduate || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  // front stage, from lookup to the mask job or a failed check
+  assign queue_ready = !front_busy;
+
+  always_ff @(posedge capture_clk) begin
+    front_id <= packet_id;
+    front_first <= packet_first;
+    front_number_bytes <= packet_number_bytes;
+    front_sample <= packet_sample;
+    front_slot <= info_slot;
   end
 
-  // the response is registered straight into the entry
-  // An entry takes response_context in every cycle from its lookup until response_valid marks it loaded,
-  // so response_valid, which arrives late from the context SRAMs, drives two flags instead of the 1,088
-  // enables of each entry.
-  always_ff @(posedge gated_clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (entry_busy[e] && !loaded[e]) begin
-        context_word[e] <= response_context;
-      end
-    end
+  // The context is taken on every edge from the lookup until response_valid marks it loaded, so the late
+  // response_valid reaches two flags and not the gate of 1,087 flops. The state word's phase bit is not kept.
+  always_ff @(posedge context_clk) begin
+    front_context <= {response_context[1087], response_context[1085:0]};
   end
 
-  // hit check one cycle after the response
-  assign check_valid = loaded[0] && !checked[0] || loaded[1] && !checked[1];
-  assign check_entry = !(loaded[0] && !checked[0]);
-  assign check_hit = context_word[check_entry][1024 + 63] && context_word[check_entry][1023:960] == id_word[check_entry];
+  assign check_valid = front_loaded && !front_checked;
+  assign check_hit = front_context[1086] && front_context[1023:960] == front_id;
+  assign front_miss = front_checked && !front_hit;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      entry_busy <= '0;
-      loaded <= '0;
-      checked <= '0;
-      entry_hit <= '0;
-      entry_complete <= '0;
-      newest <= 1'b0;
-      oldest_entry <= 1'b0;
+      front_busy <= 1'b0;
+      front_loaded <= 1'b0;
+      front_checked <= 1'b0;
+      front_hit <= 1'b0;
+      middle_busy <= 1'b0;
+      back_busy <= 1'b0;
       fill_valid <= 1'b0;
     end else begin
       fill_valid <= check_valid;
-      for (int e = 0; e < 2; e++) begin
-        if (release_entry[e] || checked[e] && !entry_hit[e]) begin
-          entry_busy[e] <= 1'b0;
-          loaded[e] <= 1'b0;
-          checked[e] <= 1'b0;
-          entry_hit[e] <= 1'b0;
-        end
+      if (advance || front_miss) begin
+        front_busy <= 1'b0;
+        front_loaded <= 1'b0;
+        front_checked <= 1'b0;
+        front_hit <= 1'b0;
       end
       if (check_valid) begin
-        checked[check_entry] <= 1'b1;
-        entry_hit[check_entry] <= check_hit;
+        front_checked <= 1'b1;
+        front_hit <= check_hit;
       end
       if (response_valid) begin
-        loaded[response_entry] <= 1'b1;
+        front_loaded <= 1'b1;
       end
       if (lookup_valid) begin
-        entry_busy[free_entry] <= 1'b1;
-        entry_complete[free_entry] <= 1'b0;
-        newest <= free_entry;
-        if (!entry_busy[!free_entry] || release_entry[!free_entry] || checked[!free_entry] && !entry_hit[!free_entry]) begin
-          oldest_entry <= free_entry;
-        end
-      end else if (entry_busy[oldest_entry] && (release_entry[oldest_entry] || checked[oldest_entry] && !entry_hit[oldest_entry])) begin
-        oldest_entry <= !oldest_entry;
+        front_busy <= 1'b1;
       end
-      if (progress_valid && progress_last) begin
-        entry_complete[lookup_valid ? free_entry : newest] <= 1'b1;
+      if (advance) begin
+        middle_busy <= 1'b1;
+      end else if (graduate) begin
+        middle_busy <= 1'b0;
+      end
+      if (graduate) begin
+        back_busy <= 1'b1;
+      end else if (release_back) begin
+        back_busy <= 1'b0;
       end
     end
   end
 
+  // hit result for the packet information
+  assign fill_slot = front_slot;
+  assign fill_id = front_id;
+  assign fill_hit = front_hit;
+
+  // middle stage, from the mask job to the nonce
+  always_ff @(posedge middle_clk) begin
+    middle_key0 <= front_context[255:0];
+    middle_key1 <= front_context[511:256];
+    middle_iv0 <= front_context[863:768];
+    middle_iv1 <= front_context[959:864];
+    middle_largest <= front_context[1024 +: 62];
+    middle_first <= front_first;
+    middle_number_bytes <= front_number_bytes;
+    middle_slot <= front_slot;
+  end
+
+  // back stage, the key of the phase until the last job
+  always_ff @(posedge back_clk) begin
+    back_key <= graduate_phase ? middle_key1 : middle_key0;
+  end
+
+  // mask job fields
+  assign mask_key = front_context[767:512];
+  assign mask_sample = front_sample;
+
+  // bytes received
+  // Only the newest looked-up packet can still be arriving, and every older one is complete, so progress
+  // belongs to whichever stage holds an incomplete packet. The front takes every count, since the next lookup
+  // overwrites whatever an empty front stage took.
   always_ff @(posedge gated_clk) begin
     if (progress_valid) begin
-      entry_received[lookup_valid ? free_entry : newest] <= progress_bytes;
+      front_received <= progress_bytes;
+      front_complete <= progress_last;
+    end
+    if (advance) begin
+      middle_received <= progress_valid ? progress_bytes : front_received;
+      middle_complete <= progress_valid ? progress_last : front_complete;
+    end else if (progress_valid && !middle_complete) begin
+      middle_received <= progress_bytes;
+      middle_complete <= progress_last;
+    end
+    if (graduate) begin
+      back_received <= progress_valid && !middle_complete ? progress_bytes : middle_received;
+      back_complete <= progress_valid && !middle_complete ? progress_last : middle_complete;
+    end else if (progress_valid && !back_complete) begin
+      back_received <= progress_bytes;
+      back_complete <= progress_last;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (check_valid) begin
-      fill_slot <= slot[check_entry];
-      fill_id <= context_word[check_entry][1023:960];
-      fill_hit <= check_hit;
-    end
-  end
-
-  // header fields for packet control
-  assign read_largest = context_word[read_entry][1024 +: 62];
-  assign read_iv0 = context_word[read_entry][863:768];
-  assign read_iv1 = context_word[read_entry][959:864];
-  assign read_first = first_byte[read_entry];
-  assign read_number_bytes = number_bytes[read_entry];
-  assign read_info_slot = slot[read_entry];
-
-  // job key for the scheduler
-  always_comb begin
-    case (key_select)
-      2'd0: key = context_word[key_entry][255:0];
-      2'd1: key = context_word[key_entry][511:256];
-      default: key = context_word[key_entry][767:512];
-    endcase
-  end
-
-  assign key_sample = sample[key_entry];
+  assign busy = front_busy || middle_busy || back_busy;
 
 endmodule

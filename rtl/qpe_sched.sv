@@ -1,21 +1,15 @@
 module qpe_sched
   import qpe_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic [1:0]               mask_request,
-  output logic [1:0]               mask_grant,
-  input  logic                     oldest_entry,
+  input  logic                     mask_request,
+  output logic                     mask_grant,
+  input  logic [255:0]             mask_key,
+  input  logic [127:0]             mask_sample,
   input  logic                     stream_request,
-  input  logic                     stream_entry,
-  input  logic                     stream_phase,
+  input  logic [255:0]             stream_key,
   input  logic [31:0]              stream_counter,
   input  logic [95:0]              stream_nonce,
   output logic                     stream_grant,
-  output logic                     key_entry,
-  output logic [1:0]               key_select,
-  input  logic [255:0]             key,
-  input  logic [127:0]             key_sample,
   input  logic                     slot_ready,
   input  logic [2:0]               slot_index,
   output logic                     slot_reserve,
@@ -25,76 +19,38 @@ module qpe_sched
   output logic [255:0]             job_key,
   output logic [31:0]              job_counter,
   output logic [95:0]              job_nonce,
-  output logic [JOB_TAG_WIDTH-1:0] job_tag,
-  output logic                     busy
+  output logic [JOB_TAG_WIDTH-1:0] job_tag
 );
 
-  logic [NUM_ENGINES-1:0] free;
   logic [NUM_ENGINES-1:0] target;
   logic                   any_free;
-  logic                   mask_pending;
-  logic                   mask_entry;
-  logic                   grant_mask;
-  logic                   grant_stream;
 
-  // an engine that is being handed a job still shows ready in that cycle
-  assign free = job_ready & ~job_valid;
-  assign any_free = free != '0;
+  // lowest free engine
+  assign any_free = job_ready != '0;
 
   always_comb begin
     target = '0;
     for (int n = NUM_ENGINES - 1; n >= 0; n--) begin
-      if (free[n]) begin
+      if (job_ready[n]) begin
         target = '0;
         target[n] = 1'b1;
       end
     end
   end
 
-  // header-mask jobs first, the older packet first
-  assign mask_pending = mask_request != 2'b00;
-  assign mask_entry = mask_request[oldest_entry] ? oldest_entry : !oldest_entry;
-  assign grant_mask = any_free && mask_pending;
-  assign grant_stream = any_free && !mask_pending && stream_request && slot_ready;
-
-  always_comb begin
-    mask_grant = '0;
-    if (grant_mask) begin
-      mask_grant[mask_entry] = 1'b1;
-    end
-  end
-
-  assign stream_grant = grant_stream;
-  assign slot_reserve = grant_stream;
+  // the header-mask job goes first
+  assign mask_grant = any_free && mask_request;
+  assign stream_grant = any_free && !mask_request && stream_request && slot_ready;
+  assign slot_reserve = stream_grant;
   assign slot_poly = stream_counter == 32'd0;
 
-  assign key_entry = grant_mask ? mask_entry : stream_entry;
-  assign key_select = grant_mask ? 2'd2 : {1'b0, stream_phase};
-
-  // job register, handed to the chosen engine in the next cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      job_valid <= '0;
-    end else begin
-      job_valid <= (grant_mask || grant_stream) ? target : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (grant_mask || grant_stream) begin
-      job_key <= key;
-      if (grant_mask) begin
-        job_counter <= key_sample[31:0];
-        job_nonce <= key_sample[127:32];
-        job_tag <= JOB_TAG_WIDTH'({1'b1, 3'(mask_entry)});
-      end else begin
-        job_counter <= stream_counter;
-        job_nonce <= stream_nonce;
-        job_tag <= JOB_TAG_WIDTH'({1'b0, slot_index});
-      end
-    end
-  end
-
-  assign busy = job_valid != '0;
+  // job select
+  // The select follows the registered mask request and not the grant, so only the engines' load enables wait
+  // for the grant. The chosen engine takes the job into its own input register in the grant cycle.
+  assign job_valid = mask_grant || stream_grant ? target : '0;
+  assign job_key = mask_request ? mask_key : stream_key;
+  assign job_counter = mask_request ? mask_sample[31:0] : stream_counter;
+  assign job_nonce = mask_request ? mask_sample[127:32] : stream_nonce;
+  assign job_tag = mask_request ? JOB_TAG_WIDTH'(4'b1000) : JOB_TAG_WIDTH'({1'b0, slot_index});
 
 endmodule
