@@ -238,7 +238,6 @@ module qpe_rx_parse (
       buffer_write_address <= write_pointer[8:0];
       buffer_write_data <= head_masked;
       progress_bytes <= byte_count_next;
-      length_bytes <= byte_count_next;
     end
   end
 
@@ -284,6 +283,7 @@ module qpe_rx_parse (
   end
 
   assign lookup_index = index_hash;
+  assign length_bytes = progress_bytes;
 
   // idle: no word held and no packet open
   always_ff @(posedge clk) begin
