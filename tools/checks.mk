@@ -28,9 +28,9 @@ NETLIST_SIM_FLAGS = $(if $(filter netlist,$(CHECK_SOURCE)),-nospecify)
 
 SIM_RUN = $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 
-.PHONY: checks check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-cells
+.PHONY: checks check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-cells check-reserved
 
-checks: check-reset-x check-power-cycle check-scan-shift check-idle-clocks
+checks: check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-reserved
 
 # The kit models only the RVT cells. The LVT and SLVT cells share their
 # functions, so run-time copies are made under the other names.
@@ -133,3 +133,30 @@ check-idle-clocks:
 		fi; \
 	done; \
 	test -z "$$failed"
+
+# The top bench's latency run on generated packets whose first byte carries the
+# reserved bits, on RTL. The bench reads its cases below its working folder, so
+# it runs in the case folder with every source given by its full path.
+RESERVED_DIR = $(abspath $(CHECK_DIR)/reserved)
+RESERVED_CASES = $(RESERVED_DIR)/tests/cases/top/latency
+
+check-reserved:
+	@rm -rf $(RESERVED_DIR)
+	@mkdir -p $(RESERVED_DIR)
+	$(PYTHON) tests/reserved/gen_reserved.py $(RESERVED_DIR)/tests/cases/top
+	@for file in plan contexts packets ingress egress; do test -s $(RESERVED_CASES)/$$file.hex \
+		|| { echo "reserved: FAIL: missing $(RESERVED_CASES)/$$file.hex"; exit 1; }; done
+	@for file in $(RTL_SIM_FILES) tb/naiad_qpe_tb.sv; do test -f $$file \
+		|| { echo "reserved: FAIL: missing $$file"; exit 1; }; done
+	@printf '%s\n' $(abspath $(RTL_SIM_FILES) tb/naiad_qpe_tb.sv) > $(RESERVED_DIR)/files.f
+	@cd $(RESERVED_DIR) && timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f files.f --top naiad_qpe_tb +test=latency \
+		> sim.log 2>&1; \
+		status=$$?; \
+		packets=$$(grep -vc '^//' $(RESERVED_CASES)/packets.hex); \
+		grep "^ERROR" sim.log | head -10; \
+		grep -E "^(BENCH|FIGURE|latency: [0-9]+ packets out)" sim.log; \
+		if [ $$status -ne 0 ]; then echo "reserved: FAIL (exit $$status, log $(RESERVED_DIR)/sim.log)"; exit 1; fi; \
+		if ! grep -q "^BENCH PASS" sim.log; then echo "reserved: FAIL (no pass line)"; exit 1; fi; \
+		if ! grep -q "^latency: $$packets packets out" sim.log; then \
+			echo "reserved: FAIL (not all of $$packets packets out)"; exit 1; fi; \
+		echo "reserved: PASS ($$packets packets)"
