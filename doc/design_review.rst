@@ -284,7 +284,8 @@ budgets. The plan was fixed as below before the RTL was changed.
        unprotected first byte is 0x48 would leave masked or as 0x40, with TAG_FAIL.
      - high
      - The packet information keeps the unmasked first byte, as packet control sends it.
-     - no case of the top testbench sets the reserved bits, so this is open (README, weaknesses)
+     - ``make check-reserved``, the latency run of the top testbench on generated packets with every value of the
+       reserved bits, both key phases and every packet-number length
    * - S5
      - The pipeline model still models a two-entry context queue.
      - medium

@@ -135,13 +135,13 @@ sign-off command `signoff`. Only a run of `signoff` that ends in SIGNOFF PASS si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit benches, sign-off's function checks of both levels (bench, coverage, mutants), the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
+| `make ci` | the test command: model self-test, unit benches and the reserved-bit run of the top bench, sign-off's function checks of both levels (bench, coverage, mutants), the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make -f flow/flow.mk top-eco` | both levels from synthesis to GDS, the partition's views and both timing ECOs |
 | `make signoff` | the above, both sign-off runs, the hand-off views and their check, and the own scripts (outside CI); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make handoff` | the top's hand-off views (GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC, UPF) from the final layout of both levels, in build/handoff/naiad_qpe; `make check-views` times the models against both final netlists and holds the LEF to the final DEF |
 | `make model` | the Murphi models of the context state (outside CI) |
-| `make checks` | the four-state reset and power-cycle simulations, the scan shift simulation and the idle clock check of the top bench on RTL (`make check-idle-clocks`) |
+| `make checks` | the four-state reset and power-cycle simulations, the scan shift simulation, the idle clock check of the top bench on RTL (`make check-idle-clocks`) and its latency run on packets whose first byte carries the reserved bits (`make check-reserved`, also in CI) |
 | `python3 scripts/power_sources.py ...` | writes both configurations' supply sources from the top's bump placement |
 
 Results live under build/, which may be a link to a cache folder; a stage of the flow runs again when the content of
