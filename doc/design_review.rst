@@ -283,7 +283,8 @@ budgets. The plan was fixed as below before the RTL was changed.
      - Without info_bytes the egress cannot rebuild the reserved bits 4:3 of the first byte. A valid packet whose
        unprotected first byte is 0x48 would leave masked or as 0x40, with TAG_FAIL.
      - high
-     - The packet information keeps the unmasked first byte, as packet control sends it.
+     - The packet information keeps the unmasked low five bits of the first byte, as packet control sends them
+       (bits 7:5 are never masked).
      - ``make check-reserved``, the latency run of the top testbench on generated packets with every value of the
        reserved bits, both key phases and every packet-number length
    * - S5
