@@ -19,10 +19,13 @@ module qpe_poly1305 (
 
   localparam logic [127:0] CLAMP = 128'h0ffffffc0ffffffc0ffffffc0fffffff;
   localparam int DIGIT_W = 44;
+  localparam int GROUPS = DIGIT_W / 2;
   localparam int ACC_W = 175;
-  localparam int TREE_ROWS = DIGIT_W + 9;
+  localparam int TREE_ROWS = GROUPS + 11;
   localparam int RESOLVE_W = 132;
   localparam int UPPER_W = RESOLVE_W - DIGIT_W;
+  // minus the sum of the row biases 2^(131 + 2j), mod p
+  localparam logic [129:0] BIAS_CANCEL = 130'h3ffffffffffffffffffffcaaaaaaaaaa9;
 
   logic                                gated_clk;
   logic                                clock_enable;
@@ -49,7 +52,11 @@ module qpe_poly1305 (
   logic [40:0]                         r_high_times_5;
   logic [84:0]                         r_middle_times_5;
   logic [2:0][129:0]                   multiple;
-  logic [DIGIT_W-1:0]                  digit;
+  logic [DIGIT_W-1:0]                  next_digit;
+  logic [GROUPS-1:0]                   booth_one;
+  logic [GROUPS-1:0]                   booth_two;
+  logic [GROUPS-1:0]                   booth_negative;
+  logic                                booth_top;
   logic [2:0][ACC_W-1:0]               acc;
   logic [TREE_ROWS-1:0][ACC_W-1:0]     tree_rows;
   logic [2:0][ACC_W-1:0]               tree_out;
@@ -249,28 +256,53 @@ module qpe_poly1305 (
   );
 
   // digit for the next cycle, zero between blocks
-  always_ff @(posedge gated_clk) begin
+  always_comb begin
     if (start_block) begin
-      digit <= first_block ? block[43:0] : low_digit;
+      next_digit = first_block ? block[43:0] : low_digit;
     end else if (phase == 2'd1) begin
-      digit <= block_first ? block[87:44] : upper_digit;
+      next_digit = block_first ? block[87:44] : upper_digit;
     end else if (phase == 2'd2) begin
-      digit <= block_first ? {4'b0001, block[127:88]} : upper_digit;
+      next_digit = block_first ? {4'b0001, block[127:88]} : upper_digit;
     end else begin
-      digit <= '0;
+      next_digit = '0;
     end
+  end
+
+  // radix-4 Booth selects, registered so that the recoder stays out of the loop
+  // Group j takes bits 2j + 1 to 2j - 1 and weighs -2, 1 and 1. Its -2 at bit 43 is made good by a last
+  // group that adds the multiple at bit 44.
+  always_ff @(posedge gated_clk) begin
+    for (int j = 0; j < GROUPS; j++) begin
+      logic low;
+      low = j == 0 ? 1'b0 : next_digit[2 * j - 1];
+      booth_one[j] <= next_digit[2 * j] ^ low;
+      booth_two[j] <= next_digit[2 * j + 1] ? !next_digit[2 * j] && !low : next_digit[2 * j] && low;
+      booth_negative[j] <= next_digit[2 * j + 1];
+    end
+    booth_top <= next_digit[DIGIT_W-1];
   end
 
   // one digit times its multiple into the three-row carry-save sum, with the bits above 130 of the sum
   // before coming back times five
+  // A signed row is 2^131 plus its multiple, so that no row is negative and the fold stays exact. A negated
+  // row is the complement, and its carry-in goes to the free low bits of the row above. The constant row
+  // cancels the biases mod p.
   always_comb begin
-    for (int i = 0; i < DIGIT_W; i++) begin
-      tree_rows[i] = digit[i] ? (ACC_W'(multiple[0]) << i) : '0;
+    for (int j = 0; j < GROUPS; j++) begin
+      logic [130:0] magnitude;
+      magnitude = booth_two[j] ? {multiple[0], 1'b0} : booth_one[j] ? {1'b0, multiple[0]} : '0;
+      tree_rows[j] = ACC_W'({!booth_negative[j], magnitude ^ {131{booth_negative[j]}}}) << (2 * j);
+      if (j > 0) begin
+        tree_rows[j][2 * j - 2] = booth_negative[j - 1];
+      end
     end
+    tree_rows[GROUPS] = booth_top ? ACC_W'(multiple[0]) << DIGIT_W : '0;
+    tree_rows[GROUPS][DIGIT_W - 2] = booth_negative[GROUPS - 1];
+    tree_rows[GROUPS + 1] = ACC_W'(BIAS_CANCEL);
     for (int row = 0; row < 3; row++) begin
-      tree_rows[DIGIT_W + row] = ACC_W'(acc[row][129:0]);
-      tree_rows[DIGIT_W + 3 + 2 * row] = ACC_W'(acc[row][ACC_W-1:130]);
-      tree_rows[DIGIT_W + 4 + 2 * row] = ACC_W'({acc[row][ACC_W-1:130], 2'b00});
+      tree_rows[GROUPS + 2 + row] = ACC_W'(acc[row][129:0]);
+      tree_rows[GROUPS + 5 + 2 * row] = ACC_W'(acc[row][ACC_W-1:130]);
+      tree_rows[GROUPS + 6 + 2 * row] = ACC_W'({acc[row][ACC_W-1:130], 2'b00});
     end
   end
 
