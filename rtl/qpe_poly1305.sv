@@ -17,7 +17,7 @@ module qpe_poly1305 (
   output logic         result_pass
 );
 
-  localparam logic [127:0] CLAMP = 128'h0ffffffc0ffffffc0ffffffc0fffffff;
+  localparam int R_W = 106;
   localparam int DIGIT_W = 44;
   localparam int GROUPS = DIGIT_W / 2;
   localparam int ACC_W = 175;
@@ -40,8 +40,14 @@ module qpe_poly1305 (
   logic                                resolve;
   logic                                resolve_sum;
   logic                                key_full;
-  logic [255:0]                        key_buffer;
+  logic                                key_accept;
+  logic                                key_clk;
+  logic [R_W-1:0]                      next_r;
+  logic [127:0]                        next_s;
   logic                                key_load;
+  logic                                message_clk;
+  logic [R_W-1:0]                      message_r;
+  logic [123:0]                        r;
   logic [127:0]                        key_s;
   logic [127:0]                        block;
   logic [2:0]                          block_words;
@@ -51,13 +57,15 @@ module qpe_poly1305 (
   logic [1:0]                          word_position;
   logic [40:0]                         r_high_times_5;
   logic [84:0]                         r_middle_times_5;
-  logic [2:0][129:0]                   multiple;
+  logic [129:0]                        multiple;
   logic [DIGIT_W-1:0]                  next_digit;
   logic [GROUPS-1:0]                   booth_one;
   logic [GROUPS-1:0]                   booth_two;
   logic [GROUPS-1:0]                   booth_negative;
   logic                                booth_top;
   logic [2:0][ACC_W-1:0]               acc;
+  logic                                acc_clear;
+  logic [2:0][ACC_W-1:0]               acc_kept;
   logic [TREE_ROWS-1:0][ACC_W-1:0]     tree_rows;
   logic [2:0][ACC_W-1:0]               tree_out;
   logic [128:0]                        addend;
@@ -72,6 +80,15 @@ module qpe_poly1305 (
   logic                                upper_carry_out;
   logic                                final_ready;
   logic                                final_busy;
+
+  // r without its clamped bits
+  function automatic logic [R_W-1:0] pack_r(input logic [127:0] value);
+    return {value[123:98], value[91:66], value[59:34], value[27:0]};
+  endfunction
+
+  function automatic logic [123:0] unpack_r(input logic [R_W-1:0] value);
+    return {value[105:80], 6'd0, value[79:54], 6'd0, value[53:28], 6'd0, value[27:0]};
+  endfunction
 
   // clock gate, forced on in reset
   assign clock_enable = key_valid || key_full || msg_valid || block_words != 3'd0 || phase != 2'd0 || h_pending
@@ -150,53 +167,73 @@ module qpe_poly1305 (
 
   // key buffer for the next message
   assign key_ready = !key_full;
+  assign key_accept = key_valid && !key_full;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       key_full <= 1'b0;
-    end else if (key_valid && !key_full) begin
+    end else if (key_accept) begin
       key_full <= 1'b1;
     end else if (key_load) begin
       key_full <= 1'b0;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (key_valid && !key_full) begin
-      key_buffer <= {key[255:128], key[127:0] & CLAMP};
-    end
+  qpe_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (key_accept),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    next_r <= pack_r(key[127:0]);
+    next_s <= key[255:128];
   end
 
-  // multiples of r from the key buffer
+  // key of the running message
+  qpe_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (key_load),
+    .test_enable (scan_en),
+    .gated_clk   (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
+    message_r <= next_r;
+    key_s <= next_s;
+  end
+
+  assign r = unpack_r(message_r);
+
+  // multiples of r
   // r * 2^44 mod p is r[85:0] << 44 plus 5 * r[123:86], and r * 2^88 mod p is r[41:0] << 88 plus
   // 5 * r[123:42]. The times-five terms fit below the shifted ones, so each multiple needs one short add.
   qpe_prefix_adder #(.WIDTH(41)) u_add_high (
-    .a         (41'(key_buffer[123:86])),
-    .b         ({1'b0, key_buffer[123:86], 2'b00}),
+    .a         (41'(r[123:86])),
+    .b         ({1'b0, r[123:86], 2'b00}),
     .carry_in  (1'b0),
     .sum       (r_high_times_5),
     .carry_out ()
   );
 
   qpe_prefix_adder #(.WIDTH(85)) u_add_middle (
-    .a         (85'(key_buffer[123:42])),
-    .b         ({1'b0, key_buffer[123:42], 2'b00}),
+    .a         (85'(r[123:42])),
+    .b         ({1'b0, r[123:42], 2'b00}),
     .carry_in  (1'b0),
     .sum       (r_middle_times_5),
     .carry_out ()
   );
 
-  // the multiples rotate with the digits so that the digit's own multiple always sits in multiple[0]
+  // multiple for the digit of the next cycle
+  // r of a message is registered at its first resolve cycle, so the first multiple comes from the buffer.
   always_ff @(posedge gated_clk) begin
-    if (key_load) begin
-      multiple[0] <= 130'(key_buffer[123:0]);
-      multiple[1] <= {key_buffer[85:0], 3'd0, r_high_times_5};
-      multiple[2] <= {key_buffer[41:0], 3'd0, r_middle_times_5};
-      key_s <= key_buffer[255:128];
-    end else if (phase != 2'd0) begin
-      multiple[0] <= multiple[1];
-      multiple[1] <= multiple[2];
-      multiple[2] <= multiple[0];
+    if (phase == 2'd1) begin
+      multiple <= {r[85:0], 3'd0, r_high_times_5};
+    end else if (phase == 2'd2) begin
+      multiple <= {r[41:0], 3'd0, r_middle_times_5};
+    end else begin
+      multiple <= 130'(unpack_r(first_block ? next_r : message_r));
     end
   end
 
@@ -290,19 +327,20 @@ module qpe_poly1305 (
   always_comb begin
     for (int j = 0; j < GROUPS; j++) begin
       logic [130:0] magnitude;
-      magnitude = booth_two[j] ? {multiple[0], 1'b0} : booth_one[j] ? {1'b0, multiple[0]} : '0;
+      magnitude = booth_two[j] ? {multiple, 1'b0} : booth_one[j] ? {1'b0, multiple} : '0;
       tree_rows[j] = ACC_W'({!booth_negative[j], magnitude ^ {131{booth_negative[j]}}}) << (2 * j);
       if (j > 0) begin
         tree_rows[j][2 * j - 2] = booth_negative[j - 1];
       end
     end
-    tree_rows[GROUPS] = booth_top ? ACC_W'(multiple[0]) << DIGIT_W : '0;
+    tree_rows[GROUPS] = booth_top ? ACC_W'(multiple) << DIGIT_W : '0;
     tree_rows[GROUPS][DIGIT_W - 2] = booth_negative[GROUPS - 1];
     tree_rows[GROUPS + 1] = ACC_W'(BIAS_CANCEL);
     for (int row = 0; row < 3; row++) begin
-      tree_rows[GROUPS + 2 + row] = ACC_W'(acc[row][129:0]);
-      tree_rows[GROUPS + 5 + 2 * row] = ACC_W'(acc[row][ACC_W-1:130]);
-      tree_rows[GROUPS + 6 + 2 * row] = ACC_W'({acc[row][ACC_W-1:130], 2'b00});
+      acc_kept[row] = acc_clear ? '0 : acc[row];
+      tree_rows[GROUPS + 2 + row] = ACC_W'(acc_kept[row][129:0]);
+      tree_rows[GROUPS + 5 + 2 * row] = ACC_W'(acc_kept[row][ACC_W-1:130]);
+      tree_rows[GROUPS + 6 + 2 * row] = ACC_W'({acc_kept[row][ACC_W-1:130], 2'b00});
     end
   end
 
@@ -316,11 +354,11 @@ module qpe_poly1305 (
   );
 
   // The sum is loaded every cycle. Between blocks the digit is zero, so the tree only folds the sum, which
-  // keeps its value mod p while h waits for the tag. The resolve cycle takes the sum and clears it.
+  // keeps its value mod p while h waits for the tag. The resolve cycle takes the sum, and the tree drops it
+  // in the cycle after, which keeps the clear off the end of the loop.
   always_ff @(posedge gated_clk) begin
-    for (int row = 0; row < 3; row++) begin
-      acc[row] <= resolve ? '0 : tree_out[row];
-    end
+    acc <= tree_out;
+    acc_clear <= resolve;
   end
 
   qpe_poly1305_final u_final (
