@@ -39,16 +39,20 @@ module qpe_poly1305 (
   logic                                flush;
   logic                                resolve;
   logic                                resolve_sum;
-  logic                                key_full;
+  logic                                next_r_full;
+  logic                                next_s_full;
   logic                                key_accept;
   logic                                key_clk;
   logic [R_W-1:0]                      next_r;
   logic [127:0]                        next_s;
   logic                                key_load;
-  logic                                message_clk;
+  logic                                message_r_clk;
   logic [R_W-1:0]                      message_r;
   logic [123:0]                        r;
-  logic [127:0]                        key_s;
+  logic                                s_move;
+  logic                                message_s_clk;
+  logic                                message_s_full;
+  logic [127:0]                        message_s;
   logic [127:0]                        block;
   logic [2:0]                          block_words;
   logic                                block_last;
@@ -78,8 +82,9 @@ module qpe_poly1305 (
   logic                                upper_carry_in;
   logic [DIGIT_W-1:0]                  upper_digit;
   logic                                upper_carry_out;
-  logic                                final_ready;
-  logic                                final_busy;
+  logic                                check_ready;
+  logic                                check_busy;
+  logic                                check_done;
 
   // r without its clamped bits
   function automatic logic [R_W-1:0] pack_r(input logic [127:0] value);
@@ -91,8 +96,8 @@ module qpe_poly1305 (
   endfunction
 
   // clock gate, forced on in reset
-  assign clock_enable = key_valid || key_full || msg_valid || block_words != 3'd0 || phase != 2'd0 || h_pending
-                     || final_busy || result_valid || !rst_n || !gate_enable;
+  assign clock_enable = key_valid || next_s_full || msg_valid || block_words != 3'd0 || phase != 2'd0 || h_pending
+                     || check_busy || result_valid || !rst_n || !gate_enable;
 
   qpe_clock_gate u_clock_gate (
     .clk         (clk),
@@ -132,8 +137,9 @@ module qpe_poly1305 (
   // A block takes a resolve cycle (phase 0) and three digit cycles. The h of a finished message is resolved
   // for the tag in the resolve cycle of the next message's first block, whose digits come straight from the
   // block register, so a message costs no cycle beyond its blocks.
-  assign resolve_ready = phase == 2'd0 && (!h_pending || final_ready);
-  assign start_block = resolve_ready && block_full && (!first_block || key_full);
+  assign check_ready = tag_valid && message_s_full && !check_busy;
+  assign resolve_ready = phase == 2'd0 && (!h_pending || check_ready);
+  assign start_block = resolve_ready && block_full && (!first_block || next_r_full);
   assign flush = resolve_ready && h_pending;
   assign resolve = start_block || flush;
   assign resolve_sum = flush || (start_block && !first_block);
@@ -166,16 +172,32 @@ module qpe_poly1305 (
   end
 
   // key buffer for the next message
-  assign key_ready = !key_full;
-  assign key_accept = key_valid && !key_full;
+  // With messages back to back the next message's first block follows the last one at once, while the
+  // check still reads s for three cycles. r therefore leaves the buffer at the message start and s only
+  // once the previous check is done, and the buffer takes a key only when both have left.
+  assign key_ready = !next_r_full && !next_s_full;
+  assign key_accept = key_valid && key_ready;
+  assign s_move = next_s_full && (!message_s_full || check_done);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      key_full <= 1'b0;
-    end else if (key_accept) begin
-      key_full <= 1'b1;
-    end else if (key_load) begin
-      key_full <= 1'b0;
+      next_r_full <= 1'b0;
+      next_s_full <= 1'b0;
+      message_s_full <= 1'b0;
+    end else begin
+      if (key_accept) begin
+        next_r_full <= 1'b1;
+        next_s_full <= 1'b1;
+      end
+      if (key_load) begin
+        next_r_full <= 1'b0;
+      end
+      if (s_move) begin
+        next_s_full <= 1'b0;
+        message_s_full <= 1'b1;
+      end else if (check_done) begin
+        message_s_full <= 1'b0;
+      end
     end
   end
 
@@ -192,16 +214,26 @@ module qpe_poly1305 (
   end
 
   // key of the running message
-  qpe_clock_gate u_message_gate (
+  qpe_clock_gate u_message_r_gate (
     .clk         (clk),
     .enable      (key_load),
     .test_enable (scan_en),
-    .gated_clk   (message_clk)
+    .gated_clk   (message_r_clk)
   );
 
-  always_ff @(posedge message_clk) begin
+  always_ff @(posedge message_r_clk) begin
     message_r <= next_r;
-    key_s <= next_s;
+  end
+
+  qpe_clock_gate u_message_s_gate (
+    .clk         (clk),
+    .enable      (s_move),
+    .test_enable (scan_en),
+    .gated_clk   (message_s_clk)
+  );
+
+  always_ff @(posedge message_s_clk) begin
+    message_s <= next_s;
   end
 
   assign r = unpack_r(message_r);
@@ -365,12 +397,11 @@ module qpe_poly1305 (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .start        (flush),
-    .ready        (final_ready),
-    .busy         (final_busy),
+    .busy         (check_busy),
+    .done         (check_done),
     .first_digit  (low_digit),
     .next_digit   (upper_digit),
-    .s            (key_s),
-    .tag_valid    (tag_valid),
+    .s            (message_s),
     .tag_ready    (tag_ready),
     .tag          (tag),
     .result_valid (result_valid),

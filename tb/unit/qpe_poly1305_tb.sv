@@ -179,20 +179,25 @@ module qpe_poly1305_tb;
 
     // RFC 8439 section 2.5.2 key, first two blocks; then back to back, one word a cycle with no stall
     // between messages
+    // A message of one block can wait a cycle for its key, because the buffer frees only when the check
+    // before it is done.
     run_messages(0, 19);
     begin
-      longint expected_cycles;
+      longint least_cycles;
+      longint most_cycles;
       longint cycles;
       int blocks;
-      expected_cycles = 0;
+      least_cycles = 0;
+      most_cycles = 0;
       blocks = 0;
       for (int message = 2; message < 20; message++) begin
-        expected_cycles += 4 * block_count(message);
+        least_cycles += 4 * block_count(message);
+        most_cycles += block_count(message) == 1 ? 5 : 4 * block_count(message);
         blocks += block_count(message);
       end
       cycles = last_word_cycle[19] - last_word_cycle[1];
-      if (cycles != expected_cycles) begin
-        $display("ERROR: messages 2 to 19 took %0d cycles, expected %0d", cycles, expected_cycles);
+      if (cycles < least_cycles || cycles > most_cycles) begin
+        $display("ERROR: messages 2 to 19 took %0d cycles, expected %0d to %0d", cycles, least_cycles, most_cycles);
         errors++;
       end
       $display("back to back: 18 messages, %0d blocks in %0d cycles", blocks, cycles);
