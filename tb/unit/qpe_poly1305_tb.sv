@@ -2,8 +2,11 @@
 
 module qpe_poly1305_tb;
 
-  localparam int MESSAGES = 47;
-  localparam int LINES = 400;
+  localparam int MESSAGES = 73;
+  localparam int LINES = 640;
+  localparam int LINE_RATE_FIRST = 47;
+  localparam int LINE_RATE_LAST = 54;
+  localparam int FLIP_BITS [7] = '{0, 4, 43, 44, 87, 88, 127};
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -31,6 +34,11 @@ module qpe_poly1305_tb;
   int           stall_percent = 0;
   int           tag_delay = 0;
   bit           corrupt [MESSAGES];
+  logic [127:0] tag_sent [MESSAGES];
+  int           corrupt_count = 0;
+  int           checks_in_block = 0;
+  int           h_above_p = 0;
+  int           quotient_two = 0;
   longint       cycle = 0;
   longint       first_word_cycle [MESSAGES];
   longint       last_word_cycle [MESSAGES];
@@ -75,6 +83,16 @@ module qpe_poly1305_tb;
       if (msg_last) begin
         word_message++;
       end
+    end
+    // checks that overlap a block, h in [p, 2^130) and q = 2
+    if (dut.check_busy && dut.phase != 2'd0) begin
+      checks_in_block++;
+    end
+    if (dut.check_done && dut.u_final.quotient == 2'd1 && dut.u_final.above_130 == 2'd0) begin
+      h_above_p++;
+    end
+    if (dut.check_done && dut.u_final.quotient == 2'd2) begin
+      quotient_two++;
     end
     if (result_valid) begin
       if (results >= tag_accepts) begin
@@ -137,7 +155,7 @@ module qpe_poly1305_tb;
       int target = tag_accepts + 1;
       repeat ($urandom_range(tag_delay)) tick();
       tag_valid = 1'b1;
-      tag = lines[first_line[message] + 1][127:0] ^ {127'd0, corrupt[message]};
+      tag = tag_sent[message];
       do begin
         tick();
       end while (tag_accepts < target);
@@ -169,8 +187,23 @@ module qpe_poly1305_tb;
     for (int message = 0; message < MESSAGES; message++) begin
       first_line[message] = line;
       line += 2 + int'(lines[line + 1][159:128]);
-      corrupt[message] = message % 7 == 3;
       last_word_cycle[message] = -1;
+    end
+
+    // wrong tags: one bit flipped in each digit, or off by 5 as an unreduced h would give
+    for (int message = 0; message < MESSAGES; message++) begin
+      logic [127:0] expected;
+      expected = lines[first_line[message] + 1][127:0];
+      tag_sent[message] = expected;
+      corrupt[message] = message % 7 == 3 || message >= LINE_RATE_FIRST && message % 2 == 0;
+      if (corrupt[message]) begin
+        case (corrupt_count % 9)
+          7: tag_sent[message] = expected + 128'd5;
+          8: tag_sent[message] = expected - 128'd5;
+          default: tag_sent[message] = expected ^ (128'd1 << FLIP_BITS[corrupt_count % 9]);
+        endcase
+        corrupt_count++;
+      end
     end
 
     repeat (4) tick();
@@ -208,7 +241,33 @@ module qpe_poly1305_tb;
     tag_delay = 120;
     run_messages(20, 31);
     gate_enable = 1'b0;
-    run_messages(32, MESSAGES - 1);
+    run_messages(32, LINE_RATE_FIRST - 1);
+
+    // line rate: messages of 18 blocks back to back, so that every check runs in the next message's
+    // first block
+    stall_percent = 0;
+    tag_delay = 0;
+    gate_enable = 1'b1;
+    run_messages(LINE_RATE_FIRST, LINE_RATE_LAST);
+    begin
+      longint cycles;
+      cycles = last_word_cycle[LINE_RATE_LAST] - last_word_cycle[LINE_RATE_FIRST];
+      if (cycles != 72 * (LINE_RATE_LAST - LINE_RATE_FIRST)) begin
+        $display("ERROR: line rate: %0d cycles for %0d messages", cycles, LINE_RATE_LAST - LINE_RATE_FIRST);
+        errors++;
+      end
+      $display("line rate: %0d messages of 18 blocks in %0d cycles", LINE_RATE_LAST - LINE_RATE_FIRST, cycles);
+    end
+
+    // h at the edges of the final reduction, all-ones keys, back to back
+    run_messages(LINE_RATE_LAST + 1, MESSAGES - 1);
+
+    $display("checks in a block: %0d cycles, h in [p, 2^130): %0d, q = 2: %0d", checks_in_block, h_above_p,
+             quotient_two);
+    if (checks_in_block == 0 || h_above_p == 0) begin
+      $display("ERROR: no check overlapped a block, or no h lay in [p, 2^130)");
+      errors++;
+    end
 
     if (errors != 0) begin
       $fatal(1, "qpe_poly1305_tb: %0d errors", errors);
