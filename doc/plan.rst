@@ -100,9 +100,10 @@ Trial synthesis showed that the Poly1305 loop does not close with one 32-bit lim
 The core now splits h + m into three 44-bit digits and multiplies one digit a cycle by r times 2^(44k) mod p into a
 carry-save sum whose bits above 130 are folded back times five, as the ChaCha20-Poly1305 hardware notes give in
 section Modulo 2^130-5. Each digit is resolved from the carry-save form in the cycle before its multiply, so no cycle
-holds a carry of more than 44 bits. The two multiples of r beyond r itself are made while the key waits in its
-buffer, a message ahead, and the finalization resolves the tag one digit a cycle while the next message runs. A
-message of n blocks takes 4n cycles, so a 256-byte payload takes 72.
+holds a carry of more than 44 bits. The multiples r times 2^44 and r times 2^88 mod p are formed from the running
+message's r in the cycle before their digit, and the tag is checked one digit a cycle while the next message runs. A
+message of n blocks takes 4n cycles, so a 256-byte payload takes 72. Back to back, a message of one block takes 5,
+because the key buffer frees only when the check before it is done.
 
 Throughput and latency
 ----------------------
