@@ -94,7 +94,7 @@ module qpe_poly1305_tb;
     if (dut.check_done && dut.u_final.quotient == 2'd2) begin
       quotient_two++;
     end
-    if (result_valid) begin
+    if (result_valid && rst_n) begin
       if (results >= tag_accepts) begin
         $display("ERROR: result %0d before its tag", results);
         errors++;
