@@ -2,18 +2,19 @@
 --
 -- Rule "clk_core edge" advances every clk_core register at once. pclk side
 -- actions, the power manager and the resets fire between edges, since their
--- clocks are asynchronous. Sizes are those of the message model, with two
--- words for each key slot (key, IV with half of the connection ID). FAULT
--- selects one broken rule for the self-check of the make target and is 0 in
--- the checked model.
+-- clocks are asynchronous. Each key slot has two words (key, IV with half of
+-- the connection ID). The engines are not modelled: in every cycle one may
+-- or may not be free, and a mask may or may not have returned. FAULT selects
+-- one broken rule for the self-check of the make target and is 0 in the
+-- checked model.
 
 const
   FAULT: 0;
   MAX_NUMBER: 2;
   MAX_KEY: 4;
   MAX_GENERATION: 1;
-  MAX_OPERATIONS: 2;
-  ENTRIES: 2;
+  MAX_OPERATIONS: 1;
+  ENTRIES: 4;
   INSTALL_WRITES: 4;
 
 type
@@ -37,9 +38,13 @@ type
 
   -- LOOKUP: lookup_valid out of the partition, SRAMs read at the end of the cycle
   -- RESPONSE: SRAM outputs at the partition's pins
-  -- HELD: context queue and packet information
+  -- CHECK: front stage, ID check done, mask request low
+  -- REQUEST: front stage, mask request high
+  -- MIDDLE: mask job issued, nonce not yet formed
+  -- BACK: nonce formed, last job not yet issued
+  -- EGRESS: packet information only, waiting for the tag result
   -- OFFERED: writeback_valid high
-  entry_stage_t: enum { FREE, LOOKUP, RESPONSE, HELD, OFFERED };
+  entry_stage_t: enum { FREE, LOOKUP, RESPONSE, CHECK, REQUEST, MIDDLE, BACK, EGRESS, OFFERED };
 
   entry_t: record
     stage: entry_stage_t;
@@ -80,7 +85,6 @@ var
 
   -- partition
   entry: array [entry_index_t] of entry_t;
-  head: entry_index_t;
   cancel_in: boolean;
   cancel_pending: boolean;
   cancel_done: boolean;
@@ -153,6 +157,31 @@ begin
   return !request_sync[0] & !request_sync[1];
 end;
 
+function in_stage(stage: entry_stage_t): boolean;
+begin
+  return exists e: entry_index_t do entry[e].stage = stage end;
+end;
+
+function entries_taken(): 0..ENTRIES;
+var
+  count: 0..ENTRIES;
+begin
+  count := 0;
+  for e: entry_index_t do
+    if entry[e].stage != FREE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- choices that change nothing are not offered, to keep the rule count down
+function lookup_possible(): boolean;
+begin
+  return !sw_rst & sequencer = RUN & sender_number <= MAX_NUMBER & entries_taken() < ENTRIES
+    & !in_stage(LOOKUP) & !in_stage(RESPONSE) & !in_stage(CHECK) & !in_stage(REQUEST);
+end;
+
 function entries_free(): boolean;
 begin
   return forall e: entry_index_t do entry[e].stage = FREE end;
@@ -169,6 +198,35 @@ begin
   undefine entry[e].generation;
 end;
 
+-- Fields that a packet without a write-back never uses again are undefined,
+-- so that such packets differ only in their stage.
+procedure forget_packet(e: entry_index_t);
+begin
+  undefine entry[e].cancelled;
+  undefine entry[e].id;
+  undefine entry[e].number;
+  undefine entry[e].phase;
+  undefine entry[e].generation;
+end;
+
+procedure cancel_entry(e: entry_index_t);
+begin
+  forget_packet(e);
+  entry[e].cancelled := true;
+end;
+
+-- The packet information is kept as a queue with the oldest packet in entry
+-- 0, because the slot that holds a packet makes no difference at one index.
+procedure retire_head();
+begin
+  for e: entry_index_t do
+    if e < ENTRIES - 1 then
+      entry[e] := entry[e + 1];
+    end;
+  end;
+  free_entry(ENTRIES - 1);
+end;
+
 procedure empty_writeback(var w: writeback_t);
 begin
   w.full := false;
@@ -183,7 +241,6 @@ begin
   for e: entry_index_t do
     free_entry(e);
   end;
-  head := 0;
   cancel_in := false;
   cancel_pending := false;
   cancel_done := false;
@@ -295,13 +352,24 @@ end;
 
 -- clk_core
 
-ruleset start_lookup: boolean; finish_packet: boolean do
+-- The mask job, the nonce and the last job exclude one another in a cycle,
+-- so one choice stands for both a free engine and a returned mask.
+ruleset start_lookup: boolean; advance: boolean; finish_packet: boolean do
   rule "clk_core edge"
-    true
+    (!start_lookup | lookup_possible())
+    & (!advance | !sw_rst & (in_stage(REQUEST) | in_stage(MIDDLE) | in_stage(BACK)))
+    & (!finish_packet | !sw_rst & entry[0].stage = EGRESS)
   ==>
   var
     in_reset: boolean;
     lookup: boolean;
+    front_full: boolean;
+    middle_full: boolean;
+    back_full: boolean;
+    mask_issued: boolean;
+    nonce_formed: boolean;
+    last_issued: boolean;
+    marked: boolean;
     offered: boolean;
     accepted: boolean;
     done_seen: boolean;
@@ -310,14 +378,17 @@ ruleset start_lookup: boolean; finish_packet: boolean do
     was_waiting: boolean;
     match: boolean;
     intact: boolean;
-    tail: entry_index_t;
+    tail: 0..ENTRIES;
     next_cancel_out: boolean;
     next_cancel_done: boolean;
   begin
     -- signals of this cycle, from the registers before the edge
     in_reset := sw_rst;
-    lookup := !iso_en & exists e: entry_index_t do entry[e].stage = LOOKUP end;
-    offered := !iso_en & !in_reset & entry[head].stage = OFFERED;
+    lookup := !iso_en & in_stage(LOOKUP);
+    front_full := in_stage(LOOKUP) | in_stage(RESPONSE) | in_stage(CHECK) | in_stage(REQUEST);
+    middle_full := in_stage(MIDDLE);
+    back_full := in_stage(BACK);
+    offered := !iso_en & !in_reset & entry[0].stage = OFFERED;
     accepted := offered & !writeback.full;
     done_seen := !iso_en & cancel_done;
     command_seen := request_sync[1] & !command_taken & !acknowledge;
@@ -424,7 +495,26 @@ ruleset start_lookup: boolean; finish_packet: boolean do
         cancel_pending := false;
       end;
 
+      -- While the mask request is raised, the job select shows the mask job
+      -- and no other job is granted. The request is raised only when the middle
+      -- stage is free or frees in that cycle, because the mask job cannot be
+      -- granted into a full middle stage.
+      nonce_formed := advance & middle_full & !back_full;
+      mask_issued := advance & in_stage(REQUEST) & !middle_full;
+      last_issued := advance & !in_stage(REQUEST) & back_full;
+
       for e: entry_index_t do
+        marked := cancel_in & FAULT != 1
+          & entry[e].stage != FREE & entry[e].stage != LOOKUP & entry[e].stage != OFFERED;
+        if FAULT = 9 then
+          marked := marked & entry[e].stage != RESPONSE & entry[e].stage != CHECK & entry[e].stage != REQUEST;
+        end;
+        if marked then
+          if entry[e].hit then
+            cancel_entry(e);
+          end;
+        end;
+
         switch entry[e].stage
         case LOOKUP:
           if lookup then
@@ -439,13 +529,31 @@ ruleset start_lookup: boolean; finish_packet: boolean do
               end;
               entry[e].hit := intact;
             end;
+            if entry[e].hit then
+              entry[e].cancelled := false;
+            else
+              forget_packet(e);
+            end;
           end;
         case RESPONSE:
-          entry[e].stage := HELD;
-          entry[e].cancelled := cancel_in & FAULT != 1;
-        case HELD:
-          if cancel_in & FAULT != 1 then
-            entry[e].cancelled := true;
+          entry[e].stage := CHECK;
+        case CHECK:
+          if !entry[e].hit then
+            entry[e].stage := EGRESS;
+          elsif (!middle_full | nonce_formed | FAULT = 10) & entries_taken() < ENTRIES then
+            entry[e].stage := REQUEST;
+          end;
+        case REQUEST:
+          if mask_issued then
+            entry[e].stage := MIDDLE;
+          end;
+        case MIDDLE:
+          if nonce_formed then
+            entry[e].stage := BACK;
+          end;
+        case BACK:
+          if last_issued then
+            entry[e].stage := EGRESS;
           end;
         else
         end;
@@ -459,39 +567,33 @@ ruleset start_lookup: boolean; finish_packet: boolean do
 
       if accepted then
         writeback.full := true;
-        writeback.id := entry[head].id;
-        writeback.number := entry[head].number;
-        writeback.phase := entry[head].phase;
-        writeback.generation := entry[head].generation;
-        free_entry(head);
-        head := 1 - head;
-      elsif finish_packet & entry[head].stage = HELD then
-        if entry[head].hit & !entry[head].cancelled then
-          entry[head].stage := OFFERED;
-          undefine entry[head].hit;
-          undefine entry[head].cancelled;
-        else
-          free_entry(head);
-          head := 1 - head;
+        writeback.id := entry[0].id;
+        writeback.number := entry[0].number;
+        writeback.phase := entry[0].phase;
+        writeback.generation := entry[0].generation;
+        retire_head();
+      elsif finish_packet & entry[0].stage = EGRESS then
+        if entry[0].hit then
+          if !entry[0].cancelled then
+            entry[0].stage := OFFERED;
+            undefine entry[0].hit;
+            undefine entry[0].cancelled;
+          end;
+        end;
+        if entry[0].stage = EGRESS then
+          retire_head();
         end;
       end;
 
-      if start_lookup & sequencer = RUN & sender_number <= MAX_NUMBER
-         & exists e: entry_index_t do entry[e].stage = FREE end then
-        if entry[head].stage = FREE then
-          tail := head;
-        else
-          tail := 1 - head;
-        end;
+      tail := entries_taken();
+      if start_lookup & sequencer = RUN & sender_number <= MAX_NUMBER & !front_full
+         & tail < ENTRIES then
         entry[tail].stage := LOOKUP;
         entry[tail].id := sender_id;
         entry[tail].number := sender_number;
         entry[tail].phase := sender_phase;
         entry[tail].generation := sender_generation;
         sender_number := sender_number + 1;
-      end;
-      if entries_free() then
-        head := 0;
       end;
 
       cancel_in := cancel_out;
@@ -642,25 +744,24 @@ begin
   write_word(last_installed_slot, 0, sender_id);
 end;
 
-ruleset chosen: connection_t do
-  rule "context words written"
-    !busy & !isundefined(command.kind) & command.kind = CLEAR_VALID & software = CLEARING & request_settled()
-  ==>
-  begin
-    software := INSTALLING;
-    software_step := 0;
-    new_id := chosen;
-    new_key[0] := next_key;
-    new_key[1] := next_key + 1;
-    next_key := next_key + 2;
-    sender_id := new_id;
-    sender_generation := sender_generation + 1;
-    sender_phase := 0;
-    sender_number := 1;
-    sender_key[0] := new_key[0];
-    sender_key[1] := new_key[1];
-    write_word(0, 0, new_id);
-  end;
+-- A reinstall keeps the connection ID, the case in which only the cancel
+-- keeps old write-backs away from the new connection.
+rule "context words written"
+  !busy & !isundefined(command.kind) & command.kind = CLEAR_VALID & software = CLEARING & request_settled()
+==>
+begin
+  software := INSTALLING;
+  software_step := 0;
+  new_id := sender_id;
+  new_key[0] := next_key;
+  new_key[1] := next_key + 1;
+  next_key := next_key + 2;
+  sender_generation := sender_generation + 1;
+  sender_phase := 0;
+  sender_number := 1;
+  sender_key[0] := new_key[0];
+  sender_key[1] := new_key[1];
+  write_word(0, 0, new_id);
 end;
 
 rule "next word written"
@@ -750,6 +851,20 @@ end;
 
 -- properties
 
+function live_in(stage: entry_stage_t): boolean;
+begin
+  for e: entry_index_t do
+    if entry[e].stage = stage then
+      if entry[e].hit then
+        if !entry[e].cancelled then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 invariant "no update lost"
   context.largest = expected_largest;
 
@@ -758,3 +873,12 @@ liveness "every command completes, CLEAR_VALID included"
 
 liveness "packets drain"
   entries_free();
+
+cover "cancel meets a packet in the front stage"
+  cancel_in & !sw_rst & (live_in(CHECK) | live_in(REQUEST));
+
+cover "cancel meets a packet in the middle stage"
+  cancel_in & !sw_rst & live_in(MIDDLE);
+
+cover "cancel meets a packet in the back stage"
+  cancel_in & !sw_rst & live_in(BACK);

@@ -4,7 +4,7 @@ MODEL_THREADS ?= 8
 
 # fault numbers that each model must catch
 MODEL_MESSAGE_FAULTS := 1 2 3 4 5 6 7 8
-MODEL_PIPELINE_FAULTS := 1 3 4 6 7 8
+MODEL_PIPELINE_FAULTS := 1 3 4 6 7 8 9 10
 
 .PHONY: model model-messages model-pipeline
 

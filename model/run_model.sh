@@ -55,6 +55,7 @@ if [ "$status" != 0 ]; then
   exit 1
 fi
 echo "$name: pass, $(summary 0)"
+grep -E '^[[:space:]]*cover ".*" hit' "$build/${name}_fault0.log" | sed "s/^[[:space:]]*/$name: /" || true
 
 for fault in "$@"; do
   status=0
