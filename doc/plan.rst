@@ -376,7 +376,20 @@ Model checking
 Two Murphi models in model/ check the rules above with the model checker Rumur. ``make model`` runs both outside CI
 (``model/model.mk``, five minutes at most for each run, eight threads). Each model first runs as written and must
 pass, then once with each fault of its list injected through its FAULT constant, and every fault must be reported.
-The faults are numbered as in the FAULT tests of each model file and named in the rules above.
+The faults are numbered as in the FAULT tests of each model file and named in the rules above and in the table of
+the pipeline model below.
+
+The message model treats every message as atomic and delivers write-backs in any order. The pipeline model follows
+release 1.1's context queue (Storage and size by unit) one clk_core cycle at a time. A packet takes its
+packet-information entry at lookup, in packet order, and its context is registered in the front stage two cycles
+later, where the ID check is made in the first cycle. A miss leaves the front stage at the end of that cycle and
+keeps only its entry. A hit raises the mask request at the end of a cycle in which the middle stage is free or forms
+its nonce and an entry is free, and moves to the middle stage when an engine is granted to it. While the request is
+raised no other job is granted. The nonce moves the packet to the back stage, which must be empty at the start of
+that cycle, and the last job issue leaves only its entry. Entries wait in packet order for their tag results and
+then offer their write-backs. The cancel marks the entry of every packet whose lookup has read the SRAMs, in
+whichever stage it is. The model leaves free the cycles in which an engine frees, a mask returns and a tag result arrives, so it
+checks every order of these events that the stages allow.
 
 .. list-table::
    :header-rows: 1
@@ -392,37 +405,65 @@ The faults are numbered as in the FAULT tests of each model file and named in th
      - 318,926
      - 1 s
    * - ctx_pipeline.m
-     - the same index and IDs, packet numbers 0 to 2, two key slots of two words, every clk_core cycle of the
-       lookup (address, SRAM read, response register), the two-entry context queue and packet information, the
-       write-back offer, the engine's read, hold and write with lookup priority, the cancel and cancel_done
+     - one index and connection ID, packet numbers 0 to 2 of each connection, two key slots of two words, one
+       software operation (a reinstall with the same ID, or a key update), every clk_core cycle of the lookup
+       (address, SRAM read, response register), the front, middle and back stages, four packet-information entries,
+       the write-back offer, the engine's read, hold and write with lookup priority, the cancel and cancel_done
        registers, the APB request and acknowledge with their synchronizers, the sequencer, rst_core_n and presetn
-     - 8,967,982
-     - about 150 s
+     - 3,347,950
+     - about 125 s
 
 Both check that the stored largest number never decreases while valid is set, that no write-back reaches a
 connection installed after its lookup (same ID included), that no update is lost, that a packet of the installed
 connection reads only a key whose words come from one install, that every command (CLEAR_VALID included) completes
 from every reachable state, with or without VDD_SW, and that the packets drain. The message model also flags every
 message that its receiver does not expect. The pipeline model adds order: write-backs are carried out in packet
-order, and every acknowledge answers its own request.
+order, and every acknowledge answers its own request. It also counts the states in which the cancel reaches an
+unmarked packet of the installed connection in the front, middle and back stage, and fails if any of the three is
+never reached.
+
+The pipeline model checks two rules of the context queue that release 1.0 did not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - fault caught without it
+   * - The cancel marks the entry of a packet in the front stage, from the cycle after its lookup, as well as the
+       entries of packets in the middle and back stages and at the egress.
+     - a hit waiting in the front stage for the middle stage or an engine is not marked, and its write-back reaches
+       the connection reinstalled with the same ID (pipeline 9)
+   * - The mask request is raised only when the middle stage is free or frees in that cycle.
+     - with a packet in each stage, the request blocks the back stage's last job, the back stage blocks the nonce and
+       the middle stage blocks the mask job, so the packets never drain (pipeline 10)
 
 In the pipeline model an offered write-back is always taken within a few cycles, ahead of the next command, so the
 cancel_done rule is not needed there (the fault is not reported). It is kept because the timing of commands against
 write-backs in the context store is a choice of the RTL, not of the interface.
 
-The pipeline model leaves out the following. It holds two packets in flight, while the partition can hold more, so
-the cancel must cover every packet of the index that the RTL holds, which the testbench checks. It has one index, so
-an engine that used SRAM outputs replaced by a lookup of another index would go unseen, which is why the hold
-register rule above is stated. The sequencer's power-up and power-down steps take one cycle each. Packet numbers run to 2 and key slots have two
-words, because the full sizes of the
-message model took more than five minutes here. The APB side raises its requests at any time, but software writes
-the next command only after the clk_core side has seen the previous request fall. That rests on clk_core running at
-least eight times faster than pclk, since an APB write takes at least two pclk cycles. The model checks a crossing
-whose acknowledge carries the tag of its request. The APB block instead holds each request until the clk_core side
-reports idle, which relies on the same clock ratio and on the length of presetn, so it is covered by the testbench
-and not by the model.
+Three points of timing that the plan leaves open are fixed in the model as follows. A lookup is issued only when the
+front stage was already empty at the start of the cycle, and the nonce only when the back stage was. The mask request
+also waits for a free entry, although the front packet took its own at lookup, so with four packets in flight the
+mask job waits for the oldest packet to leave the egress. None of the three adds a deadlock.
 
-Each fault that a model reported was turned into a testbench case.
+The pipeline model leaves out the following. Each run has one software operation and a reinstall keeps the
+connection ID, so a reinstall with another ID and sequences of two operations (a key update before or after a
+reinstall, two key updates) are checked only by the message model. With both of these the model grew to about 8.4
+million states, and its liveness proof had settled about a quarter of its constraints after two and a half minutes. Each connection sends
+two packets, so at most four packets are in flight and the four entries never run out before the sender does. The
+engines, the keystream slots and the issue limit of five blocks are not modelled, so the model says nothing about
+throughput, and the order of jobs within the back stage is not checked. The packet number and phase travel with the
+packet from its lookup, so the model does not check that packet control writes them into the right entry at the
+nonce. With one index, an engine that used SRAM outputs replaced by a lookup of another index would go unseen, which
+is why the hold register rule above is stated. The sequencer's power-up and power-down steps take one cycle each.
+The APB side raises its requests at any time, but software writes the next command only after the clk_core side has
+seen the previous request fall. That rests on clk_core running at least eight times faster than pclk, since an APB
+write takes at least two pclk cycles. The model checks a crossing whose acknowledge carries the tag of its request.
+The APB block instead holds each request until the clk_core side reports idle, which relies on the same clock ratio
+and on the length of presetn, so it is covered by the testbench and not by the model. The cancel must cover every
+packet of the index that the RTL holds, which the testbench checks.
+
+Each fault that a model reports is turned into a testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +509,16 @@ Each fault that a model reported was turned into a testbench case.
      - rst_core_n is pulsed while the acknowledge of a WRITE crosses to pclk, and a WRITE of another word follows.
        READ shows both words.
      - pipeline 8
+   * - reinstall
+     - CLEAR_VALID is started so that its cancel reaches a lone packet of connection A in the front, the middle and
+       the back stage in turn, and once while egress back-pressure holds A packets in all three stages. B is
+       installed with the same ID after each start. The A packets change nothing, B's packets pass, and word 8
+       holds B's largest number.
+     - pipeline 9
+   * - backpressure
+     - 256-byte packets at the 79-cycle spacing with m_axis_tready low for 600 cycles, then toggling every cycle.
+       Every packet leaves and passes, and a power-down requested afterwards completes.
+     - pipeline 10
 
 Floorplan
 ---------
