@@ -262,9 +262,11 @@ budgets. The plan was fixed as below before the RTL was changed.
        mask (middle stage full) nor A's job can be granted, and the traffic stops. Letting the previous packet's
        jobs go first instead gives 92 cycles a packet (21.5 Gb/s).
      - high
-     - The mask request is raised only when the front packet has passed its check, the middle stage is free or
-       frees in that cycle and a packet-information entry is free, and it has priority over the back stage.
-     - ``+test=workload`` (FIGURE gbps), ``+test=backpressure``, ``+test=power``, ``+test=apbtraffic``
+     - The mask request is raised only when the front packet has passed its check and the middle stage is free or
+       frees in that cycle, and it has priority over the back stage. The packet holds its packet-information entry
+       from its lookup.
+     - ``+test=workload`` (FIGURE gbps), ``+test=backpressure``, ``+test=power``, ``+test=apbtraffic``, ``make
+       model`` (pipeline model, fault 10)
    * - S2
      - The middle and back stages keep no index, stored ID or cancel mark. A CLEAR_VALID while a packet sits in
        the middle stage finds nothing to mark, and a miss behind a hit would take its status entry first.

@@ -384,7 +384,7 @@ release 1.1's context queue (Storage and size by unit) one clk_core cycle at a t
 packet-information entry at lookup, in packet order, and its context is registered in the front stage two cycles
 later, where the ID check is made in the first cycle. A miss leaves the front stage at the end of that cycle and
 keeps only its entry. A hit raises the mask request at the end of a cycle in which the middle stage is free or forms
-its nonce and an entry is free, and moves to the middle stage when an engine is granted to it. While the request is
+its nonce, and moves to the middle stage when an engine is granted to it. While the request is
 raised no other job is granted. The nonce moves the packet to the back stage, which must be empty at the start of
 that cycle, and the last job issue leaves only its entry. Entries wait in packet order for their tag results and
 then offer their write-backs. The cancel marks the entry of every packet whose lookup has read the SRAMs, in
@@ -410,8 +410,8 @@ checks every order of these events that the stages allow.
        (address, SRAM read, response register), the front, middle and back stages, four packet-information entries,
        the write-back offer, the engine's read, hold and write with lookup priority, the cancel and cancel_done
        registers, the APB request and acknowledge with their synchronizers, the sequencer, rst_core_n and presetn
-     - 3,347,950
-     - about 125 s
+     - 3,411,814
+     - about 130 s
 
 Both check that the stored largest number never decreases while valid is set, that no write-back reaches a
 connection installed after its lookup (same ID included), that no update is lost, that a packet of the installed
@@ -941,8 +941,8 @@ Release 1.1 passes each packet through three stages of falling width, one packet
      - last job issued
 
 Each stage loads in one cycle from the stage in front and stands behind its own clock gate. The mask request is
-raised only when the front packet has passed its ID check, the middle stage is free or frees in that cycle, and a
-packet-information entry of the egress is free. A miss or a failed ID check frees the front stage one cycle after
+raised only when the front packet has passed its ID check and the middle stage is free or frees in that cycle. The
+packet already holds its packet-information entry from its lookup. A miss or a failed ID check frees the front stage one cycle after
 the check and never enters the middle stage.
 
 The index, the stored ID and the cancel mark do not travel through the middle and back stages. As in release 1.0,

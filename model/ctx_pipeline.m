@@ -540,7 +540,7 @@ ruleset start_lookup: boolean; advance: boolean; finish_packet: boolean do
         case CHECK:
           if !entry[e].hit then
             entry[e].stage := EGRESS;
-          elsif (!middle_full | nonce_formed | FAULT = 10) & entries_taken() < ENTRIES then
+          elsif !middle_full | nonce_formed | FAULT = 10 then
             entry[e].stage := REQUEST;
           end;
         case REQUEST:
