@@ -2,7 +2,8 @@
 # with an even number of columns over it, so that VDD_SW and VSS alternate on
 # six bumps there. In y it is centred on the die. Elsewhere the bumps carry
 # VDD_AO and VSS. The east strip has no column of its own and takes VDD_AO
-# from the supply ring. A bump closer to the die's edge than half a pad is
+# from the supply ring. A bump over the channel north of the partition takes
+# the top's straps there. A bump closer to the die's edge than half a pad is
 # left out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -73,7 +74,8 @@ for {set x $first_x} {$x < $die_width} {set x [expr {$x + $pitch}]} {
       if {$y < $strap_ly || $y > $strap_uy || abs($strap_x - $x) > $pad / 2.0} {
         continue
       }
-      if {$over_partition != ($strap_x > $sw_lx && $strap_x < $sw_ux)} {
+      set strap_y [expr {($strap_ly + $strap_uy) / 2.0}]
+      if {$over_partition != ($strap_x > $sw_lx && $strap_x < $sw_ux && $strap_y > $sw_ly && $strap_y < $sw_uy)} {
         continue
       }
       lappend touched $strap_x

@@ -10,6 +10,7 @@ set sw_margin 1.08
 set east_strip 17.28
 set row_halo_x 2.16
 set row_halo_y 1.08
+set channel_rows 8
 
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
@@ -93,10 +94,15 @@ set bank_width [expr {$south_pairs * $pair_width}]
 set south_top [expr {$m + $sram_height + $row_halo_y}]
 set north_bottom [expr {$south_top + $row_halo_y + $state_height}]
 
-# partition at full core height
+# partition
 # It takes the width that the bank, a 2 um gap and the east strip leave. Its
 # own starting utilization is then above the die's 54%, and the top's below.
-set sw_die_height $core_height
+# It stops short of the core's north edge by a channel of always-on rows
+# beyond its row halo, through which the clock tree reaches the east strip
+# from the root in the north-west. Without it the strip's clock ran round the
+# partition in the margin, which has no rows for the tree's buffers.
+set north_channel [expr {$row_halo_y + $channel_rows * $row}]
+set sw_die_height [expr {$core_height - $north_channel}]
 set sw_core_height [expr {$sw_die_height - 2.0 * $sw_margin}]
 set free_width [expr {$core_width - $bank_width - 2.0 - $east_strip}]
 set sw_core_width [expr {floor(($free_width - 2.0 * $sw_margin) / $site + 1e-9) * $site}]
@@ -122,7 +128,7 @@ close $file
 set file [open $out_dir/sizes.tcl w]
 foreach name {utilization sw_cells sw_macros sw_count top_cells top_macros top_count
     die_width die_height core_width core_height top_margin
-    sw_die_width sw_die_height sw_core_width sw_core_height sw_margin sw_x sw_y east_strip
+    sw_die_width sw_die_height sw_core_width sw_core_height sw_margin sw_x sw_y east_strip north_channel
     sw_utilization south_pairs south_top north_bottom} {
   puts $file [format "set ::floorplan(%s) %.6g" $name [set $name]]
 }

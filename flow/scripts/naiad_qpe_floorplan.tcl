@@ -30,12 +30,13 @@ if {$partition eq "" || [llength $context_macros] != 8 || [llength $state_macros
 set context_macros [lsort -dictionary $context_macros]
 
 # partition
-# The partition stands at the east at full core height, with a strip of the
-# top's logic between it and the east edge for the egress clamps. Its origin
-# is taken down to a multiple of 0.192 um, the common multiple of the M4 to M7
-# track pitches (48 and 64 nm), so that its pins lie on the top's tracks: at
-# the sizing's (135.054, 6.48) um, 250 of them had no access point. It then
-# reaches 0.144 um below the core, into the margin that holds no rows.
+# The partition stands at the east on the core's south edge, with a strip of
+# the top's logic between it and the east edge for the egress clamps and a
+# channel of always-on rows along its north edge. Its origin is taken down to
+# a multiple of 0.192 um, the common multiple of the M4 to M7 track pitches
+# (48 and 64 nm), so that its pins lie on the top's tracks: at the sizing's
+# (135.054, 6.48) um, 250 of them had no access point. It then reaches
+# 0.144 um below the core, into the margin that holds no rows.
 set lattice [expr {round(0.192 * $dbu)}]
 set ::floorplan(sw_x) [expr {(round($::floorplan(sw_x) * $dbu) / $lattice) * $lattice / double($dbu)}]
 set ::floorplan(sw_y) [expr {(round($::floorplan(sw_y) * $dbu) / $lattice) * $lattice / double($dbu)}]

@@ -13,14 +13,31 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD_AO VSS}
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD_AO VSS}
+
+# The M6 pairs are moved by whole rows so that one of them runs along the
+# channel north of the partition. Without it the channel's rows would draw
+# their current through the followpins alone, from the west region and the
+# east strip.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_ly [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set core_uy [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set channel_ly [expr {[[[$block findInst u_sw] getBBox] yMax] / double($dbu) + $::env(MACRO_ROWS_HALO_Y)}]
+set m6_pitch 5.4
+set m6_pair [expr {2 * 0.288 + 0.096}]
+set rows [expr {round((($channel_ly + $core_uy - $m6_pair) / 2.0 - $core_ly - 0.513) / $row_height)}]
+set m6_offset [format %.3f [expr {fmod(0.513 + $rows * $row_height, $m6_pitch)}]]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset -nets {VDD_AO VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -offset 2.0 -nets {VDD_AO VSS}
 
-# The ring in the die margin joins the east strip's VDD_AO straps to the rest
-# without crossing the partition, which spans the core's full height. A 1 um
-# wire on M8 or M9 needs 1 um to its neighbours, so the inner loop stands
-# 1.2 um off the core. At 0.3 um it lay 0.2 um from the partition's grid and
-# was cut along it, which left the east strip's VDD_AO an island.
+# The ring in the die margin joins the east strip's VDD_AO straps of M8 and
+# M9 to the rest, since the channel north of the partition is too low for a
+# strap of M8. A 1 um wire on M8 or M9 needs 1 um to its neighbours, so the
+# inner loop stands 1.2 um off the core. At 0.3 um it lay 0.2 um from the
+# partition's grid and was cut along it, which left the east strip's VDD_AO
+# an island.
 add_pdn_ring -grid core -layers {M8 M9} -widths {1.0 1.0} -spacings {1.0 1.0} -core_offsets {1.2 1.2} -nets {VDD_AO VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -nets {VDD_AO VSS} -extend_to_core_ring
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -nets {VDD_AO VSS} -extend_to_core_ring
