@@ -151,7 +151,7 @@ top-place: top-floorplan
 		$(call orfs,naiad_qpe) do-place,$(call results,naiad_qpe)/3_place.def)
 
 top-cts: top-place
-	$(call stage,naiad_qpe,cts,$(call stamp,naiad_qpe,place) $(call scripts,pre_cts.tcl post_cts.tcl naiad_qpe_post_cts.tcl report_stage.tcl cell_padding.tcl), \
+	$(call stage,naiad_qpe,cts,$(call stamp,naiad_qpe,place) $(call scripts,pre_cts.tcl post_cts.tcl report_stage.tcl cell_padding.tcl), \
 		$(call orfs,naiad_qpe) do-cts,$(call results,naiad_qpe)/4_cts.odb)
 
 top-grt: top-cts
@@ -170,13 +170,11 @@ top-final: top-route
 top_eco_results = $(BUILD)/naiad_qpe/results/asap7/naiad_qpe/eco
 top-eco: top-final
 	$(call stage,naiad_qpe,eco,$(call stamp,naiad_qpe,final) $(sort $(wildcard $(dir $(NAIAD_QPE_SDC))naiad_qpe.*.sdc)) \
-		$(call scripts,naiad_qpe_strip_balance.tcl eco.tcl cell_padding.tcl report_stage.tcl report_final.tcl), \
+		$(call scripts,eco.tcl cell_padding.tcl report_stage.tcl report_final.tcl), \
 		mkdir -p $(top_eco_results) && \
 		cp $(call results,naiad_qpe)/6_final.odb $(top_eco_results)/5_eco.odb && \
 		cp $(call results,naiad_qpe)/6_final.spef $(top_eco_results)/5_eco.spef && \
 		echo "source $(NAIAD_QPE_SDC)" > $(top_eco_results)/5_eco.sdc && \
-		$(call orfs,naiad_qpe) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/naiad_qpe_strip_balance.tcl \
-			RUN_LOG_NAME_STEM=6_strip_balance && \
 		$(call orfs,naiad_qpe) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 		$(call orfs,naiad_qpe) FLOW_VARIANT=eco do-6_report && \
 		$(call orfs,naiad_qpe) FLOW_VARIANT=eco do-gds && \

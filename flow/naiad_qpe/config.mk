@@ -28,14 +28,10 @@ export SCAN_CHAIN_SIDE = bottom
 # placement
 export PLACE_DENSITY = 0.60
 export EAST_STRIP_INSTANCES = u_pwr_seq.egress_iso_en* u_counters.egress_* u_iso_m_axis_* u_egress_reset_sync.*
-
-# clock tree
-# The east strip's clock (naiad_qpe_post_cts.tcl).
-export STRIP_CLOCK_DRIVER = BUFx24_ASAP7_75t_L
-export STRIP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export LEVEL_POST_CTS_TCL = $(NAIAD_SCRIPTS)/naiad_qpe_post_cts.tcl
 export POST_GLOBAL_PLACE_TCL = $(NAIAD_SCRIPTS)/naiad_qpe_strip_release.tcl
-export PWR_NETS_VOLTAGES = VDD_AO $(VOLTAGE)
 
 # ECO
 export ECO_SETUP_MARGIN = 10
+
+# reports
+export PWR_NETS_VOLTAGES = VDD_AO $(VOLTAGE)
