@@ -141,10 +141,16 @@ top-synth: floorplan-size sw-views
 		echo "source $(NAIAD_QPE_SDC)" > $(call results,naiad_qpe)/1_2_yosys.sdc && \
 		$(call orfs,naiad_qpe) do-1_synth,$(call results,naiad_qpe)/1_synth.odb)
 
+# The sign-off configurations carry the supply sources as written from the
+# bumps, so a floorplan whose bumps or partition feeds moved stops here until
+# scripts/power_sources.py has written them again.
 top-floorplan: top-synth
 	$(call stage,naiad_qpe,floorplan,$(call stamp,naiad_qpe,synth) $(BUILD)/floorplan/naiad_qpe.mk \
 		$(BUILD)/floorplan/sizes.tcl $(call scripts,naiad_qpe_floorplan.tcl scan_swap.tcl naiad_qpe_pdn.tcl naiad_qpe_post_pdn.tcl bumps.tcl), \
-		$(call orfs,naiad_qpe) do-floorplan,$(call results,naiad_qpe)/2_floorplan.odb)
+		$(call orfs,naiad_qpe) do-floorplan && \
+		python3 scripts/power_sources.py --check $(call results,naiad_qpe)/bumps.toml \
+			$(call results,naiad_qpe)/partition_feeds.toml signoff/naiad_qpe.toml signoff/naiad_sw.toml, \
+		$(call results,naiad_qpe)/2_floorplan.odb)
 
 top-place: top-floorplan
 	$(call stage,naiad_qpe,place,$(call stamp,naiad_qpe,floorplan) $(call scripts,scan_stitch.tcl place_checks.tcl cell_padding.tcl naiad_qpe_strip_release.tcl), \

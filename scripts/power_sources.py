@@ -4,12 +4,14 @@
 The top's floorplan stage (flow/scripts/bumps.tcl) places the bumps and writes them, and the points where the top's
 M8 straps cross the partition's M7 pins, as TOML lines. This script replaces the sources.NET arrays in the [power]
 table of each configuration by those lines, so that the sign-off's drop analysis is fed where the layout is. It fails
-when a file, a net or the [power] table is missing.
+when a file, a net or the [power] table is missing. With --check it changes nothing and fails where a configuration's
+sources are not those of the floorplan, as after a change of the outline.
 
-Usage: power_sources.py BUMPS_TOML FEEDS_TOML TOP_CONFIG PARTITION_CONFIG
+Usage: power_sources.py [--check] BUMPS_TOML FEEDS_TOML TOP_CONFIG PARTITION_CONFIG
 """
 import re
 import sys
+import tomllib
 
 MARK = "# sources written by scripts/power_sources.py from the top's floorplan"
 
@@ -79,14 +81,41 @@ def rewrite(config, sources, nets):
         handle.write("\n".join(lines[:start + 1] + new_body + lines[end:]))
 
 
+def differs(config, sources, nets):
+    with open(config, "rb") as handle:
+        given = tomllib.load(handle).get("power", {}).get("sources", {})
+    stale = []
+    for net in nets:
+        wanted = sorted((layer, round(float(x), 3), round(float(y), 3)) for layer, x, y in sources.get(net, []))
+        found = sorted((layer, round(float(x), 3), round(float(y), 3)) for layer, x, y in given.get(net, []))
+        if wanted != found:
+            stale.append(net)
+    return stale
+
+
 def main():
-    if len(sys.argv) != 5:
+    check = "--check" in sys.argv[1:]
+    paths = [arg for arg in sys.argv[1:] if arg != "--check"]
+    if len(paths) != 4:
         sys.exit(__doc__)
-    bumps = read_sources(sys.argv[1])
-    feeds = read_sources(sys.argv[2])
-    rewrite(sys.argv[3], bumps, ["VDD_AO", "VDD_SW", "VSS"])
-    rewrite(sys.argv[4], feeds, ["VDD_SW", "VSS"])
-    print("power_sources: %s and %s rewritten" % (sys.argv[3], sys.argv[4]))
+    bumps = read_sources(paths[0])
+    feeds = read_sources(paths[1])
+    levels = [(paths[2], bumps, ["VDD_AO", "VDD_SW", "VSS"]), (paths[3], feeds, ["VDD_SW", "VSS"])]
+    if check:
+        failed = False
+        for config, sources, nets in levels:
+            stale = differs(config, sources, nets)
+            if stale:
+                failed = True
+                print("power_sources: FAIL: the sources of %s in %s are not the floorplan's; run scripts/power_sources.py"
+                      % (", ".join(stale), config))
+        if failed:
+            sys.exit(1)
+        print("power_sources: both configurations have the floorplan's sources")
+        return
+    for config, sources, nets in levels:
+        rewrite(config, sources, nets)
+    print("power_sources: %s and %s rewritten" % (paths[2], paths[3]))
 
 
 if __name__ == "__main__":
