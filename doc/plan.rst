@@ -548,18 +548,23 @@ netlists of the layout run route_both_levels.
 At 54% the core needs A = 50,818 um2. With a margin m of 6.48 um on every side (24 rows, which hold the supply ring)
 and a die twice as wide as high, the core is h high and 2h + 2m wide, so h = (-2m + sqrt(4m^2 + 8A)) / 4 = 156.1 um,
 rounded up to whole rows. The die is 338.58 x 169.29 um and the core 325.62 x 156.33 um, and the die starts at 53.9%.
+The partition stands on the core's south edge and stops below its north edge by a channel of the partition's row halo
+and eight rows of VDD_AO cells (1.08 + 8 x 0.27 = 3.24 um), so it is 156.33 - 3.24 = 153.09 um high.
 
 .. code-block:: text
 
     north: APB, pm_*, clk_core, rst_core_n, pclk, presetn
    +-------+------------------------------+--------------------------+--+
-   | state | top logic: APB, context      | u_sw (VDD_SW)            |e |
-   | SRAM  | store, sequencer, counters,  | 155.25 x 156.33 um       |a |
-   +-------+ clock root                   | context queue and parser |s |
-  W|                                      | at the west edge,        |t |E
-   +--------------------------------------+ engines in the middle,   |  |
-   | south tier: four mirrored pairs of   | Poly1305 and egress at   |s |
-   | 256x128, 84 um high, 151.0 um wide   | the east                 |t |
+   | state | top logic: APB, context      | north channel, 3.24 um   |e |
+   | SRAM  | store, sequencer, counters,  +--------------------------+a |
+   |       | clock root                   | u_sw (VDD_SW)            |s |
+   |       |                              | 155.25 x 153.09 um       |t |
+   +-------+                              | context queue and parser |  |
+  W|                                      | at the west edge,        |s |E
+   +--------------------------------------+ engines in the middle,   |t |
+   | south tier: four mirrored pairs of   | Poly1305 and egress at   |r |
+   | 256x128, 84 um high, 151.0 um wide   | the east                 |i |
+   |                                      |                          |p |
    +--------------------------------------+--------------------------+--+
     south: scan
 
@@ -567,9 +572,9 @@ A turned 256x128 has its pins on a horizontal edge. M4, on which the pins lie, r
 them there, and a via's landing lies inside the macro's M4 obstruction, so no pin of the two turned macros of an
 earlier floorplan had an access point (534 pins, run route_both_levels). Every SRAM therefore stands upright: the
 eight 256x128 macros in one south tier, the 256x64 above the westmost pair. The bank needs 151.0 um of the core's
-width, so the partition takes the width that the bank, a 2 um gap and the east strip leave, and starts at 62.6%
-utilization against the die's 54% (the top's own share starts at 47.5%). The partition routed at that density
-with no overflow beyond free tracks and no router fault.
+width, so the partition takes the width that the bank, a 2 um gap and the east strip leave, and starts at 64.0%
+utilization against the die's 54% (the top's own share starts at 46.7%). The partition routed at that density
+with no overflow beyond free tracks and no router fault (run strip_clock_channel).
 
 .. list-table:: Sizes and margins
    :header-rows: 1
@@ -578,9 +583,14 @@ with no overflow beyond free tracks and no router fault.
      - size (um)
      - reason
    * - partition
-     - 155.25 x 156.33, at (159.552, 6.336), full core height
-     - the width the bank leaves; its origin is a multiple of 0.192 um, the common multiple of the M4 to M7 track
-       pitches, so that its pins lie on the top's tracks, and it reaches 0.144 um into the margin below the core
+     - 155.25 x 153.09, at (159.552, 6.336)
+     - the width the bank leaves and the core's height less the north channel; its origin is a multiple of 0.192 um,
+       the common multiple of the M4 to M7 track pitches, so that its pins lie on the top's tracks, and it reaches
+       0.144 um into the margin below the core
+   * - north channel
+     - 3.24 high
+     - the partition's row halo and eight VDD_AO rows from the west region to the east strip, which hold the clock
+       tree's branch to the strip and one VDD_AO and VSS pair of M6 straps
    * - east strip
      - 17.3 wide
      - egress clamps, their enable register, the egress reset synchronizer, the counters' egress sample registers
@@ -609,7 +619,14 @@ strip, with their own copy of the clamp-enable register, their reset synchronize
 the event counters. The strip is a placement region until global placement has put its cells there, and is then
 released, so that port and repair buffers may also stand in it (flow/scripts/naiad_qpe_strip_release.tcl).
 
-.. list-table:: Pins of the partition's west edge (156.3 um)
+The clock root stands on the north edge just west of the partition, so the strip's registers are reached east along
+the north channel and south through the strip, which is no longer than the straight line that the tree builder
+assumes. The tree is built over the channel's rows like the rest and needs no balancing of its own. The strip's
+registers arrive within 22 ps of the mean arrival of the top's registers at SS, TT and FF (run strip_clock_channel).
+The channel is too low for an M8 strap, so its rows are fed by the M6 pair along it, which the top's grid puts there
+by moving its M6 straps by whole rows.
+
+.. list-table:: Pins of the partition's west edge (153.1 um)
    :header-rows: 1
 
    * - band
@@ -621,9 +638,9 @@ released, so that port and repair buffers may also stand in it (flow/scripts/nai
    * - context bits 1087:1024, level with the 256x64 SRAM (102.3 to 128.2 um)
      - 64
      - 269 + 202
-   * - ingress, write-back, lookup, cancel, control, clock (128.2 to 155.3 um)
+   * - ingress, write-back, lookup, cancel, control, clock (128.2 to 152.1 um)
      - 203
-     - 283 + 212
+     - 249 + 187
 
 Pins stand two tracks apart (M4 at 48 nm, M6 at 64 nm); the sites are counted over each band's height, before the
 supply straps take theirs. An ordered pin group must lie on one layer, and only M4 has no straps to break it, so the

@@ -60,3 +60,9 @@ release_1_0,2026-12-26,43754e9,naiad_qpe,release,60.5,,21.8,,0,1510,12430,signof
 release_1_0,2026-12-26,43754e9,naiad_sw,release,23.7,,11.5,,0,15430,105223,signoff run --release on the clean checkout's layout; SIGNOFF PASS with 28 checks in 6215 s; record compared 19 of 19
 area_analysis,2026-12-26,bb6b445,naiad_sw,synthesis,,,,,,13536.2,90240,release 1.0 RTL counted by unit; storage with polarity inverters and hold multiplexers is most of the excess; prototypes decided the release 1.1 plan
 plan_review_1_1,2026-12-26,b8145f3,naiad_sw,review,,,,,,,,review of the release 1.1 storage plan; four high faults (deadlock of the mask request and others) fixed in the plan before RTL; design review rows S1 to S10
+strip_clock_channel,2026-12-26,c670c7f,naiad_sw,eco,32.7,0.0,10.8,,0,15633,108488,partition 155.25 x 153.09 um at 64.0% start below the north channel; 5 gcell edges over the adjusted capacity with free tracks at global route
+strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,clock tree,34.4,0.0,-19.9,,,1106,10328,east strip's branch buffered by the tree through the north channel (BUFx24 at 227.9 160.9 um); hold repaired at global route
+strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,global route,100.8,0.0,10.2,6,,1562,14484,6 gcell edges over the adjusted capacity with free tracks
+strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,eco,109.5,0.0,10.8,,0,1594,14916,no tap search on the routed top; 1009 nets routed again
+strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,sign-off,130.7,,20.1,,,,,slack and clocks only (chk_strip); port skew 21.9 13.1 9.7 ps at SS TT FF; strip registers -6.7 -4.2 -3.3 ps from the port registers' mean (own sessions; +14.2 +31.2 +40.1 on release 1.0)
+strip_clock_channel,2026-12-26,c670c7f,naiad_sw,sign-off,42.5,,10.6,,,,,slack only (chk_strip_sw); 36 items passed
