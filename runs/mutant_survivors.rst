@@ -234,3 +234,41 @@ The survivors were rebuilt by hand from the check's descriptions for the trials 
 from the check's in detail. The reasons given for the four that stay are arguments from the RTL and from the trials,
 not proofs. The coverage and gate-level checks were not run again, nor after the idle tails were added. The idle
 clock check has run only on RTL.
+
+Release 1.1 RTL
+---------------
+
+The RTL of release 1.1 (commit de5b218, with the keystream store, egress, context queue, packet control, scheduler
+and Poly1305 changes) was run through sign-off's lock, design, bench, coverage and mutants checks at both levels
+(runs fn_sw and fn_qpe, six jobs). Both passed their bars, the bench and its cases unchanged::
+
+   sw    PASS  coverage     4 of 4 items passed
+   sw    PASS  mutants      2 of 2 items passed
+   top   PASS  coverage     6 of 6 items passed
+   top   PASS  mutants      2 of 2 items passed
+   sw    survivor 1 (all): rtl/qpe_ks_store.sv:66: u_ks_store.keys_waiting[0] inverted in 'keys_waiting != 2'd0', in the logic of u_ks_store.clock_enable
+   sw    survivor 14 (all): rtl/qpe_clock_gate.sv:8: u_engine[0].u_chacha.u_clock_gate.clk inverted at pin CLK of u_tx.g_info[0].u_header_gate.u_icg
+   sw    survivor 101 (control): rtl/qpe_poly1305.sv:99: u_poly.msg_valid stuck at 1 in 'key_valid || next_s_full || msg_valid', in the logic of u_poly.clock_enable
+   top   survivor 13 (all): rtl/qpe_counters.sv:84: bit 12 of 'count[1]' stuck at 0, in the logic of u_counters.snapshot_counts
+   top   survivor 91 (control): rtl/qpe_poly1305.sv:99: 'key_valid || next_s_full' stuck at 1 in 'key_valid || next_s_full || msg_valid', in the logic of u_sw.u_poly.clock_enable
+
+The top testbench is locked while release 1.1 is made, so no survivor got a new case in it. Each stays listed here.
+
+**Partition 1, clock enable of the keystream store.** keys_waiting only counts Poly1305 keys that wait in their
+engines, and while one waits, out_valid of that engine is high too, so the inverted bit changes the enable only in
+cycles where no register of the store would load. The mutant only costs clock power. Rebuilt by hand in a copy of
+the RTL, it was caught by the idle clock check (``make check-idle-clocks``) in the workload and latency runs::
+
+   ERROR: tb/naiad_qpe_tb.sv:602: workload: gated clock still running 16 to 48 cycles after the traffic drained at naiad_qpe_tb.dut.u_sw.u_ks_store.u_clock_gate.u_icg (32 edges)
+
+**Partition 101 and top 91, clock enable of Poly1305.** A stuck enable keeps the unit's clock running and changes
+no register, so only power sees it. Rebuilt by hand with the enable held at 1, it was caught by the idle clock check
+in the same runs, at naiad_qpe_tb.dut.u_sw.u_poly.u_clock_gate.u_icg.
+
+**Partition 14, clock of the first packet-information header gate.** The inverted clock makes the gate and the
+header registers of entry 0 load on the falling edge. Their data come from packet control's registers, which hold
+for the whole cycle, so the RTL loads the same values half a cycle later, and only timing analysis of a netlist
+would see the half-cycle path. It needs a test that no zero-delay simulation gives, and it stays.
+
+**Top 13, TAG_FAIL count in the snapshot.** As before: the bit is seen only after 4,096 TAG_FAIL packets, more than
+one run's time.
