@@ -35,16 +35,35 @@ place_macro -macro_name [lindex $buffer_macros 0] -location [list $pair_x $pair_
 place_macro -macro_name [lindex $buffer_macros 1] \
   -location [list [expr {$pair_x + $macro_width + $channel}] $pair_y] -orientation R0
 
-# The mirrored macro is moved by a few nm in x, so that its pins meet the M5
-# tracks as the other macro's do, mirrored: the nearest track lies just
-# outside the pin's outer edge. With a track inside its pins the router
-# left over 300 spacing and end-of-line faults between the pins and the
-# macro's own M4 supply bars, which end 24 nm from them.
+# Both macros are moved by the same few nm in x, so that the upright macro's
+# west edge lies midway between two M5 tracks. With the edge 4 nm from a track
+# the router left 603 spacing and end-of-line faults between the pins and the
+# macros' own M4 supply bars (run area_layout_first), where release 1.0's
+# edge lay 26 nm from its nearest track and routed clean.
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 lassign [$grid getGridPatternX 0] track_origin track_count track_pitch
 set mirrored [$block findInst [lindex $buffer_macros 0]]
 set upright [$block findInst [lindex $buffer_macros 1]]
 set upright_edge [[$upright getBBox] xMin]
+set pair_shift [expr {($track_origin + $track_pitch / 2 - $upright_edge) % $track_pitch}]
+if {$pair_shift > $track_pitch / 2} {
+  set pair_shift [expr {$pair_shift - $track_pitch}]
+}
+foreach inst [list $mirrored $upright] {
+  lassign [$inst getLocation] inst_x inst_y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$inst_x + $pair_shift}] $inst_y
+  $inst setPlacementStatus $status
+}
+utl::info FLW 903 "packet buffer macros moved by $pair_shift nm to put the upright edge between M5 tracks"
+set upright_edge [[$upright getBBox] xMin]
+
+# The mirrored macro is moved by a few nm in x, so that its pins meet the M5
+# tracks as the other macro's do, mirrored: the nearest track lies just
+# outside the pin's outer edge. With a track inside its pins the router
+# left over 300 spacing and end-of-line faults between the pins and the
+# macro's own M4 supply bars, which end 24 nm from them.
 set outside [expr {($upright_edge - $track_origin) % $track_pitch}]
 set mirrored_edge [[$mirrored getBBox] xMax]
 set shift [expr {($track_origin - $outside - $mirrored_edge) % $track_pitch}]
