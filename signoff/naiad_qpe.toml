@@ -58,50 +58,47 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # sources written by scripts/power_sources.py from the top's floorplan
 sources.VDD_AO = [
-  ["M9", 4.780, 27.645], ["M9", 4.780, 31.145], ["M9", 4.780, 34.645], ["M9", 4.780, 38.145],
-  ["M9", 4.780, 41.645], ["M9", 8.480, 27.645], ["M9", 8.480, 31.145], ["M9", 8.480, 34.645],
-  ["M9", 8.480, 38.145], ["M9", 8.480, 41.645], ["M9", 18.480, 27.645], ["M9", 18.480, 31.145],
-  ["M9", 18.480, 34.645], ["M9", 18.480, 38.145], ["M9", 18.480, 41.645], ["M9", 4.780, 127.645],
-  ["M9", 4.780, 131.145], ["M9", 4.780, 134.645], ["M9", 4.780, 138.145], ["M9", 4.780, 141.645],
-  ["M9", 8.480, 127.645], ["M9", 8.480, 131.145], ["M9", 8.480, 134.645], ["M9", 8.480, 138.145],
-  ["M9", 8.480, 141.645], ["M9", 18.480, 127.645], ["M9", 18.480, 131.145], ["M9", 18.480, 134.645],
-  ["M9", 18.480, 138.145], ["M9", 18.480, 141.645], ["M9", 58.480, 77.645], ["M9", 58.480, 81.145],
-  ["M9", 58.480, 84.645], ["M9", 58.480, 88.145], ["M9", 58.480, 91.645], ["M9", 68.480, 77.645],
-  ["M9", 68.480, 81.145], ["M9", 68.480, 84.645], ["M9", 68.480, 88.145], ["M9", 68.480, 91.645],
-  ["M9", 108.480, 27.645], ["M9", 108.480, 31.145], ["M9", 108.480, 34.645], ["M9", 108.480, 38.145],
-  ["M9", 108.480, 41.645], ["M9", 118.480, 27.645], ["M9", 118.480, 31.145], ["M9", 118.480, 34.645],
-  ["M9", 118.480, 38.145], ["M9", 118.480, 41.645], ["M9", 108.480, 127.645], ["M9", 108.480, 131.145],
-  ["M9", 108.480, 134.645], ["M9", 108.480, 138.145], ["M9", 108.480, 141.645], ["M9", 118.480, 127.645],
-  ["M9", 118.480, 131.145], ["M9", 118.480, 134.645], ["M9", 118.480, 138.145], ["M9", 118.480, 141.645]
+  ["M9", 48.480, 21.975], ["M9", 48.480, 25.475], ["M9", 48.480, 28.975], ["M9", 48.480, 32.475],
+  ["M9", 48.480, 35.975], ["M9", 58.480, 21.975], ["M9", 58.480, 25.475], ["M9", 58.480, 28.975],
+  ["M9", 58.480, 32.475], ["M9", 58.480, 35.975], ["M9", 48.480, 121.975], ["M9", 48.480, 125.475],
+  ["M9", 48.480, 128.975], ["M9", 48.480, 132.475], ["M9", 48.480, 135.975], ["M9", 58.480, 121.975],
+  ["M9", 58.480, 125.475], ["M9", 58.480, 128.975], ["M9", 58.480, 132.475], ["M9", 58.480, 135.975],
+  ["M9", 98.480, 71.975], ["M9", 98.480, 75.475], ["M9", 98.480, 78.975], ["M9", 98.480, 82.475],
+  ["M9", 98.480, 85.975], ["M9", 108.480, 71.975], ["M9", 108.480, 75.475], ["M9", 108.480, 78.975],
+  ["M9", 108.480, 82.475], ["M9", 108.480, 85.975], ["M9", 148.480, 21.975], ["M9", 148.480, 25.475],
+  ["M9", 148.480, 28.975], ["M9", 148.480, 32.475], ["M9", 148.480, 35.975], ["M9", 148.480, 121.975],
+  ["M9", 148.480, 125.475], ["M9", 148.480, 128.975], ["M9", 148.480, 132.475], ["M9", 148.480, 135.975],
+  ["M9", 298.480, 71.975], ["M9", 298.480, 75.475], ["M9", 298.480, 78.975], ["M9", 298.480, 82.475],
+  ["M9", 298.480, 85.975]
 ]
 sources.VDD_SW = [
-  ["M9", 166.552, 77.645], ["M9", 166.552, 81.145], ["M9", 166.552, 84.645], ["M9", 166.552, 88.145],
-  ["M9", 166.552, 91.645], ["M9", 206.552, 27.645], ["M9", 206.552, 31.145], ["M9", 206.552, 34.645],
-  ["M9", 206.552, 38.145], ["M9", 206.552, 41.645], ["M9", 216.552, 27.645], ["M9", 216.552, 31.145],
-  ["M9", 216.552, 34.645], ["M9", 216.552, 38.145], ["M9", 216.552, 41.645], ["M9", 206.552, 127.645],
-  ["M9", 206.552, 131.145], ["M9", 206.552, 134.645], ["M9", 206.552, 138.145], ["M9", 206.552, 141.645],
-  ["M9", 216.552, 127.645], ["M9", 216.552, 131.145], ["M9", 216.552, 134.645], ["M9", 216.552, 138.145],
-  ["M9", 216.552, 141.645], ["M9", 256.552, 77.645], ["M9", 256.552, 81.145], ["M9", 256.552, 84.645],
-  ["M9", 256.552, 88.145], ["M9", 256.552, 91.645], ["M9", 266.552, 77.645], ["M9", 266.552, 81.145],
-  ["M9", 266.552, 84.645], ["M9", 266.552, 88.145], ["M9", 266.552, 91.645], ["M9", 306.552, 27.645],
-  ["M9", 306.552, 31.145], ["M9", 306.552, 34.645], ["M9", 306.552, 38.145], ["M9", 306.552, 41.645],
-  ["M9", 306.552, 127.645], ["M9", 306.552, 131.145], ["M9", 306.552, 134.645], ["M9", 306.552, 138.145],
-  ["M9", 306.552, 141.645]
+  ["M9", 196.552, 71.975], ["M9", 196.552, 75.475], ["M9", 196.552, 78.975], ["M9", 196.552, 82.475],
+  ["M9", 196.552, 85.975], ["M9", 206.552, 71.975], ["M9", 206.552, 75.475], ["M9", 206.552, 78.975],
+  ["M9", 206.552, 82.475], ["M9", 206.552, 85.975], ["M9", 246.552, 21.975], ["M9", 246.552, 25.475],
+  ["M9", 246.552, 28.975], ["M9", 246.552, 32.475], ["M9", 246.552, 35.975], ["M9", 256.552, 21.975],
+  ["M9", 256.552, 25.475], ["M9", 256.552, 28.975], ["M9", 256.552, 32.475], ["M9", 256.552, 35.975],
+  ["M9", 246.552, 121.975], ["M9", 246.552, 125.475], ["M9", 246.552, 128.975], ["M9", 246.552, 132.475],
+  ["M9", 246.552, 135.975], ["M9", 256.552, 121.975], ["M9", 256.552, 125.475], ["M9", 256.552, 128.975],
+  ["M9", 256.552, 132.475], ["M9", 256.552, 135.975]
 ]
 sources.VSS = [
-  ["M9", 13.480, 77.645], ["M9", 13.480, 81.145], ["M9", 13.480, 84.645], ["M9", 13.480, 88.145],
-  ["M9", 13.480, 91.645], ["M9", 63.480, 27.645], ["M9", 63.480, 31.145], ["M9", 63.480, 34.645],
-  ["M9", 63.480, 38.145], ["M9", 63.480, 41.645], ["M9", 63.480, 127.645], ["M9", 63.480, 131.145],
-  ["M9", 63.480, 134.645], ["M9", 63.480, 138.145], ["M9", 63.480, 141.645], ["M9", 113.480, 77.645],
-  ["M9", 113.480, 81.145], ["M9", 113.480, 84.645], ["M9", 113.480, 88.145], ["M9", 113.480, 91.645],
-  ["M9", 161.552, 27.645], ["M9", 161.552, 31.145], ["M9", 161.552, 34.645], ["M9", 161.552, 38.145],
-  ["M9", 161.552, 41.645], ["M9", 161.552, 127.645], ["M9", 161.552, 131.145], ["M9", 161.552, 134.645],
-  ["M9", 161.552, 138.145], ["M9", 161.552, 141.645], ["M9", 211.552, 77.645], ["M9", 211.552, 81.145],
-  ["M9", 211.552, 84.645], ["M9", 211.552, 88.145], ["M9", 211.552, 91.645], ["M9", 261.552, 27.645],
-  ["M9", 261.552, 31.145], ["M9", 261.552, 34.645], ["M9", 261.552, 38.145], ["M9", 261.552, 41.645],
-  ["M9", 261.552, 127.645], ["M9", 261.552, 131.145], ["M9", 261.552, 134.645], ["M9", 261.552, 138.145],
-  ["M9", 261.552, 141.645], ["M9", 311.552, 77.645], ["M9", 311.552, 81.145], ["M9", 311.552, 84.645],
-  ["M9", 311.552, 88.145], ["M9", 311.552, 91.645]
+  ["M9", 43.480, 71.975], ["M9", 43.480, 75.475], ["M9", 43.480, 78.975], ["M9", 43.480, 82.475],
+  ["M9", 43.480, 85.975], ["M9", 53.480, 71.975], ["M9", 53.480, 75.475], ["M9", 53.480, 78.975],
+  ["M9", 53.480, 82.475], ["M9", 53.480, 85.975], ["M9", 93.480, 21.975], ["M9", 93.480, 25.475],
+  ["M9", 93.480, 28.975], ["M9", 93.480, 32.475], ["M9", 93.480, 35.975], ["M9", 103.480, 21.975],
+  ["M9", 103.480, 25.475], ["M9", 103.480, 28.975], ["M9", 103.480, 32.475], ["M9", 103.480, 35.975],
+  ["M9", 93.480, 121.975], ["M9", 93.480, 125.475], ["M9", 93.480, 128.975], ["M9", 93.480, 132.475],
+  ["M9", 93.480, 135.975], ["M9", 103.480, 121.975], ["M9", 103.480, 125.475], ["M9", 103.480, 128.975],
+  ["M9", 103.480, 132.475], ["M9", 103.480, 135.975], ["M9", 143.480, 71.975], ["M9", 143.480, 75.475],
+  ["M9", 143.480, 78.975], ["M9", 143.480, 82.475], ["M9", 143.480, 85.975], ["M9", 153.480, 71.975],
+  ["M9", 153.480, 75.475], ["M9", 153.480, 78.975], ["M9", 153.480, 82.475], ["M9", 153.480, 85.975],
+  ["M9", 201.552, 21.975], ["M9", 201.552, 25.475], ["M9", 201.552, 28.975], ["M9", 201.552, 32.475],
+  ["M9", 201.552, 35.975], ["M9", 201.552, 121.975], ["M9", 201.552, 125.475], ["M9", 201.552, 128.975],
+  ["M9", 201.552, 132.475], ["M9", 201.552, 135.975], ["M9", 251.552, 71.975], ["M9", 251.552, 75.475],
+  ["M9", 251.552, 78.975], ["M9", 251.552, 82.475], ["M9", 251.552, 85.975], ["M9", 303.480, 21.975],
+  ["M9", 303.480, 25.475], ["M9", 303.480, 28.975], ["M9", 303.480, 32.475], ["M9", 303.480, 35.975],
+  ["M9", 303.480, 121.975], ["M9", 303.480, 125.475], ["M9", 303.480, 128.975], ["M9", 303.480, 132.475],
+  ["M9", 303.480, 135.975]
 ]
 
 [[coverage.exclude]]
