@@ -157,7 +157,7 @@ top-place: top-floorplan
 		$(call orfs,naiad_qpe) do-place,$(call results,naiad_qpe)/3_place.def)
 
 top-cts: top-place
-	$(call stage,naiad_qpe,cts,$(call stamp,naiad_qpe,place) $(call scripts,pre_cts.tcl post_cts.tcl report_stage.tcl cell_padding.tcl), \
+	$(call stage,naiad_qpe,cts,$(call stamp,naiad_qpe,place) $(call scripts,pre_cts.tcl post_cts.tcl naiad_qpe_post_cts.tcl report_stage.tcl cell_padding.tcl), \
 		$(call orfs,naiad_qpe) do-cts,$(call results,naiad_qpe)/4_cts.odb)
 
 top-grt: top-cts

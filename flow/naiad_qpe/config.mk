@@ -30,6 +30,10 @@ export PLACE_DENSITY = 0.60
 export EAST_STRIP_INSTANCES = u_pwr_seq.egress_iso_en* u_counters.egress_* u_iso_m_axis_* u_egress_reset_sync.*
 export POST_GLOBAL_PLACE_TCL = $(NAIAD_SCRIPTS)/naiad_qpe_strip_release.tcl
 
+# clock tree
+export LEVEL_POST_CTS_TCL = $(NAIAD_SCRIPTS)/naiad_qpe_post_cts.tcl
+export CLOCK_PORT_BUFFERS = clk_core BUFx12f_ASAP7_75t_R pclk BUFx6f_ASAP7_75t_R
+
 # ECO
 export ECO_SETUP_MARGIN = 10
 
