@@ -525,31 +525,39 @@ Floorplan
 
 The die is twice as wide as high, with a starting utilization of 54% counting standard cells and SRAMs over the core.
 The outline is computed from both synthesized netlists, with every flop taken at the size of its scan twin
-(flow/scripts/floorplan_size.tcl). The plan's first estimate (7,500 um2 of cells, a core of about 272 x 136 um) did
-not hold, because the partition synthesized to about twice its planned cells. The figures below are those of the
-netlists of the layout run route_both_levels.
+(flow/scripts/floorplan_size.tcl), so it follows the RTL. Release 1.0's outline was derived from the netlists of the
+RTL frozen at 41bf01a. Release 1.1's is derived in the same way from the netlists of its smaller partition (Storage
+and size by unit), whose RTL freeze is named in the README. The first plan's estimate (7,500 um2 of cells, a core of
+about 272 x 136 um) did not hold for either.
 
-.. list-table:: Areas at synthesis
+.. list-table:: Areas at synthesis (um2)
    :header-rows: 1
 
    * - item
-     - area (um2)
+     - release 1.0
+     - release 1.1
    * - partition cells
      - 14,221
+     - 10,496
    * - packet buffer SRAMs, 2 x 8.36 x 33.6 um
+     - 562
      - 562
    * - top cells
      - 721
+     - 723
    * - context SRAMs, 8 x 16.72 x 84 um and 16.72 x 42 um
+     - 11,938
      - 11,938
    * - total
      - 27,442
+     - 23,718
 
-At 54% the core needs A = 50,818 um2. With a margin m of 6.48 um on every side (24 rows, which hold the supply ring)
-and a die twice as wide as high, the core is h high and 2h + 2m wide, so h = (-2m + sqrt(4m^2 + 8A)) / 4 = 156.1 um,
-rounded up to whole rows. The die is 338.58 x 169.29 um and the core 325.62 x 156.33 um, and the die starts at 53.9%.
-The partition stands on the core's south edge and stops below its north edge by a channel of the partition's row halo
-and eight rows of VDD_AO cells (1.08 + 8 x 0.27 = 3.24 um), so it is 156.33 - 3.24 = 153.09 um high.
+At 54% the core of release 1.1 needs A = 43,923 um2. With a margin m of 6.48 um on every side (24 rows, which hold
+the supply ring) and a die twice as wide as high, the core is h high and 2h + 2m wide, so
+h = (-2m + sqrt(4m^2 + 8A)) / 4 = 145.0 um, rounded up to whole rows. The die is 315.90 x 157.95 um (49,896 um2,
+release 1.0 338.58 x 169.29 um) and the core 302.94 x 144.99 um, and the die starts at 54.0%. The partition stands
+on the core's south edge and stops below its north edge by a channel of the partition's row halo and eight rows of
+VDD_AO cells (1.08 + 8 x 0.27 = 3.24 um), so it is 144.99 - 3.24 = 141.75 um high.
 
 .. code-block:: text
 
@@ -558,7 +566,7 @@ and eight rows of VDD_AO cells (1.08 + 8 x 0.27 = 3.24 um), so it is 156.33 - 3.
    | state | top logic: APB, context      | north channel, 3.24 um   |e |
    | SRAM  | store, sequencer, counters,  +--------------------------+a |
    |       | clock root                   | u_sw (VDD_SW)            |s |
-   |       |                              | 155.25 x 153.09 um       |t |
+   |       |                              | 132.57 x 141.75 um       |t |
    +-------+                              | context queue and parser |  |
   W|                                      | at the west edge,        |s |E
    +--------------------------------------+ engines in the middle,   |t |
@@ -572,9 +580,9 @@ A turned 256x128 has its pins on a horizontal edge. M4, on which the pins lie, r
 them there, and a via's landing lies inside the macro's M4 obstruction, so no pin of the two turned macros of an
 earlier floorplan had an access point (534 pins, run route_both_levels). Every SRAM therefore stands upright: the
 eight 256x128 macros in one south tier, the 256x64 above the westmost pair. The bank needs 151.0 um of the core's
-width, so the partition takes the width that the bank, a 2 um gap and the east strip leave, and starts at 64.0%
-utilization against the die's 54% (the top's own share starts at 46.7%). The partition routed at that density
-with no overflow beyond free tracks and no router fault (run strip_clock_channel).
+width, so the partition takes the width that the bank, a 2 um gap and the east strip leave, and starts at 60.7%
+utilization against the die's 54% (the top's own share starts at 50.4%). The partition routed at that density
+with no overflow beyond free tracks and no router fault (run area_layout_first).
 
 .. list-table:: Sizes and margins
    :header-rows: 1
@@ -583,7 +591,7 @@ with no overflow beyond free tracks and no router fault (run strip_clock_channel
      - size (um)
      - reason
    * - partition
-     - 155.25 x 153.09, at (159.552, 6.336)
+     - 132.57 x 141.75, at (159.552, 6.336)
      - the width the bank leaves and the core's height less the north channel; its origin is a multiple of 0.192 um,
        the common multiple of the M4 to M7 track pitches, so that its pins lie on the top's tracks, and it reaches
        0.144 um into the margin below the core
@@ -605,7 +613,7 @@ with no overflow beyond free tracks and no router fault (run strip_clock_channel
      - 16.72 x 42.0
      - upright above the westmost pair, pins facing east towards the top's logic
    * - top logic north of the bank
-     - 134.0 x 71.3
+     - 134.0 x 59.9
      - the band east of the state SRAM and north of the tier
    * - pin channel between mirrored SRAMs
      - 4.32
@@ -626,7 +634,7 @@ registers arrive within 22 ps of the mean arrival of the top's registers at SS, 
 The channel is too low for an M8 strap, so its rows are fed by the M6 pair along it, which the top's grid puts there
 by moving its M6 straps by whole rows.
 
-.. list-table:: Pins of the partition's west edge (153.1 um)
+.. list-table:: Pins of the partition's west edge (141.75 um)
    :header-rows: 1
 
    * - band
@@ -638,9 +646,9 @@ by moving its M6 straps by whole rows.
    * - context bits 1087:1024, level with the 256x64 SRAM (102.3 to 128.2 um)
      - 64
      - 269 + 202
-   * - ingress, write-back, lookup, cancel, control, clock (128.2 to 152.1 um)
+   * - ingress, write-back, lookup, cancel, control, clock (128.2 to 140.7 um)
      - 203
-     - 249 + 187
+     - 130 + 97
 
 Pins stand two tracks apart (M4 at 48 nm, M6 at 64 nm); the sites are counted over each band's height, before the
 supply straps take theirs. An ordered pin group must lie on one layer, and only M4 has no straps to break it, so the

@@ -66,3 +66,4 @@ strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,global route,100.8,0.0,10.2,6,,
 strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,eco,109.5,0.0,10.8,,0,1594,14916,no tap search on the routed top; 1009 nets routed again
 strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,sign-off,130.7,,20.1,,,,,slack and clocks only (chk_strip); port skew 21.9 13.1 9.7 ps at SS TT FF; strip registers -6.7 -4.2 -3.3 ps from the port registers' mean (own sessions; +14.2 +31.2 +40.1 on release 1.0)
 strip_clock_channel,2026-12-26,c670c7f,naiad_sw,sign-off,42.5,,10.6,,,,,slack only (chk_strip_sw); 36 items passed
+area_recovery,2026-12-26,7e5f36c,naiad_sw,synthesis,-32,,,,,10116.4,63384,release 1.1 RTL freeze; Booth Poly1305, two-slot keystream store, three-stage context queue, smaller egress; bench 26.26 Gb/s, latency 71; estimate misses 32 ps at the egress output multiplexer

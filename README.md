@@ -10,18 +10,32 @@ the isolation clamps. The block is built in ASAP7 at 875 MHz.
 
 ![routed top](doc/images/naiad_qpe_routed.png)
 
-*The routed top (run signoff_release): the partition at the east, the eight upright context SRAMs in one tier at
-the south-west with the state SRAM above them, the east strip of egress clamps at the right edge.*
+*The routed top of the release 1.1 layout (run area_layout_third, not yet signed off): the partition at the east
+with the north channel above it, the eight upright context SRAMs in one tier at the south-west with the state SRAM
+above them, the east strip of egress clamps at the right edge. The die is 315.90 x 157.95 um.*
 
-**Release 1.0 is commit 43754e9.** Both levels are **signed off**: one `make signoff` in a clean checkout of commit
-f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave SIGNOFF PASS at the partition and
-at the top, and every own script passed. Sign-off's release runs (`signoff run --release`) at 43754e9 passed at both
-levels with nothing open: 31 checks at the top and 28 at the partition (runs/release_1_0.rst). 
+| release | commit | state | what changed |
+|---|---|---|---|
+| 1.0 | 43754e9 | signed off at both levels, release runs passed (runs/release_1_0.rst) | first release, 338.58 x 169.29 um |
+| 1.1 | not yet | RTL frozen at 7e5f36c, both levels routed, not signed off | partition 63,384 cells at synthesis (90,240 in 1.0), die 315.90 x 157.95 um, east strip clocked through a north channel |
 
-**Main is newer than release 1.0 and is not signed off.** Work towards release 1.1, which recovers area and power
-in the partition and shrinks the outline, lands on main step by step from commit 4424101 on. Until release 1.1 is
-signed off, release 1.0 at commit 43754e9 is the signed-off release, and the figures below are its own. The specification is doc/plan.rst and doc/interface.rst, the review of the plan
-doc/design_review.rst, and the notes for the chip that takes the block doc/integration.rst.
+**Release 1.0 is commit 43754e9 and is the signed-off release.** Both levels are **signed off**: one `make signoff`
+in a clean checkout of commit f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave
+SIGNOFF PASS at the partition and at the top, and every own script passed. Sign-off's release runs
+(`signoff run --release`) at 43754e9 passed at both levels with nothing open: 31 checks at the top and 28 at the
+partition (runs/release_1_0.rst). The figures of the table below are release 1.0's.
+
+**Main is newer than release 1.0 and is not signed off.** Release 1.1 recovers area and power in the partition
+without cutting function, throughput or any target (doc/plan.rst, Storage and size by unit, reviewed in
+doc/design_review.rst, rows S1 to S10). Its RTL is frozen at commit 7e5f36c and passes the locked top testbench
+(26.26 Gb/s, latency 71 cycles) with the coverage and mutant bars met at both levels (runs fn_sw and fn_qpe). The
+partition synthesizes to 63,384 cells against the goal of at most 76,700 (runs/area_recovery.rst). Both levels are
+routed on the smaller outline with no router fault (runs/area_layout.rst), but no whole sign-off run has been made
+on them yet. `make release` makes release 1.1 from one clean checkout at one commit: `make signoff`, then sign-off's
+release runs of both levels on the same layout.
+
+The specification is doc/plan.rst and doc/interface.rst, the review of the plan doc/design_review.rst, and the notes
+for the chip that takes the block doc/integration.rst.
 
 ## Targets and results
 
@@ -61,9 +75,25 @@ estimates. Unless named otherwise, the run is signoff_release at commit f36ad71.
 ## Closed and open
 
 The figures above come from the clean checkout's `make signoff` (run signoff_release, commit f36ad71, views of
-8ce5ed2). The RTL has not changed since commit 41bf01a. signoff/pending is empty.
+8ce5ed2), which built release 1.0 from the RTL frozen at 41bf01a. signoff/pending is empty.
 
-Closed in this round (each with its record):
+Closed for release 1.1, on main and not yet signed off (each with its record):
+
+* Area: the partition synthesizes to 63,384 cells and 12,752 flops, against 90,240 and 16,943 in release 1.0 and the
+  goal of at most 76,700 (runs/area_analysis.rst, runs/plan_review_1_1.rst, runs/area_recovery.rst). The keystream
+  store keeps two slots, the context queue three stages of falling width, the scheduler no job register, the
+  egress smaller queue entries and a two-entry output stage that m_axis_tready reaches at three flops, and Poly1305
+  Booth-recoded digits with one multiple register and a digit-serial tag check.
+* The east strip's clock: the partition leaves a channel of eight always-on rows along its north edge, the tree
+  builder buffers the strip's branch there like the rest, and the hand-built buffer pair, its double-width rule and
+  the routed tap search are retired. The strip gains 3.4 ps on the port registers' mean from SS to FF, against
+  25.9 ps before, and the top's port skew is 21.9, 13.1 and 9.7 ps at SS, TT and FF (runs/strip_clock_channel.rst,
+  on release 1.0's RTL).
+* `make release` runs make signoff and then sign-off's release runs of both levels on the same layout, and fails if
+  the checkout moves or changes during the run.
+* The reserved bits of the first byte are checked by make check-reserved (design review S4).
+
+Closed for release 1.0 (each with its record):
 
 * The top's port skew at the east strip: the strip's long net has double width, and its tap is chosen against the
   mean of the port registers at SS and FF together (runs/strip_clock_two_corners.rst). 34.4 ps at FF, from 64.8.
@@ -90,21 +120,25 @@ Open, and weaknesses:
   corrected to the synthesized counts; the locked cell limits are met.
 * The SRAM timing views are typical only, with 10% derates, and the packet buffer SRAM's Liberty gives 4.86 mW at
   the workload against the specification's 2 mW, so the SRAM paths, the power and the drop are estimates.
-* Mutant survivors: partition 0 and 9 (clock enables of the keystream store and the context queue stuck at 1) are
-  caught by the idle clock check of the bench, which sign-off's bench cannot build, since it binds to the clock
-  gate cells; it runs on RTL only (make check-idle-clocks). Top 13, top 103 and partition 110 stay with their
-  reasons (runs/mutant_survivors.rst).
+* Mutant survivors of release 1.1's RTL: partition 1 and 101 and top 91 (clock enables of the keystream store and
+  Poly1305) are caught by the idle clock check of the bench, which sign-off's bench cannot build, since it binds to
+  the clock gate cells; it runs on RTL only (make check-idle-clocks). Partition 14 (an inverted clock at one header
+  gate of the egress, seen only by timing) and top 13 (a count bit reached after 4,096 packets) stay with their
+  reasons (runs/mutant_survivors.rst, Release 1.1 RTL).
 * The hand-off models cannot hold the resets' bound, which ignores clock latency; the resets must be timed on the
   netlists (runs/handoff_views.rst). Only the LEF and the func models at SS and FF are committed, as the others
   are over 1 MB.
-* The strip's branch still gains 29 ps on the port mean from SS to FF, because its long net round the partition
-  has no rows for repeaters.
+* Release 1.1 is not signed off. No whole sign-off run, DRC, LVS, IR drop, power, flat timing or hand-off views
+  check has been made on its layout yet; the record (runs/signoff.csv) is still release 1.0's.
+* The locked top testbench has no case for the pipeline model's faults 9 and 10 (a cancel meeting a packet in each
+  stage of the context queue, and a long stall at the 79-cycle spacing); the model checks both
+  (doc/plan.rst, Model checking).
 
-RTL freeze: the RTL is frozen at commit 41bf01a (rtl/ is unchanged since). At synthesis the partition has 14,221 um2
-of cells, counting each flop at the size of its scan twin, and 562 um2 of SRAM; the top has 721 um2 of cells and
-11,938 um2 of SRAM. At 54% starting utilization and a 2:1 aspect these give a core of 325.62 x 156.33 um in a die of
-338.58 x 169.29 um (doc/plan.rst, Floorplan). After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test.
+RTL freeze: release 1.1's RTL is frozen at commit 7e5f36c (release 1.0's was 41bf01a). At synthesis the partition
+has 10,496 um2 of cells, counting each flop at the size of its scan twin, and 562 um2 of SRAM; the top has 723 um2 of
+cells and 11,938 um2 of SRAM. At 54% starting utilization and a 2:1 aspect these give a core of 302.94 x 144.99 um
+in a die of 315.90 x 157.95 um (doc/plan.rst, Floorplan), against release 1.0's 338.58 x 169.29 um. After the freeze
+an RTL change needs a reason from a report, a review finding or a failing test.
 
 
 ## Layout of the repository
