@@ -1,12 +1,12 @@
 Naiad-QPE integration notes
 ===========================
 
-naiad_qpe is delivered to the chip as one hard block of 338.58 x 169.29 um in ASAP7, clocked at 875 MHz. Its crypto
-datapath is the partition naiad_sw (instance u_sw), which stands at the east of the block at full height on the
-switched supply VDD_SW. The chip's power manager turns VDD_SW off with a package load switch after a request and
-acknowledge handshake. The rest of the block, with the context SRAMs, the APB registers, the power sequencer and the
-clamps, is on VDD_AO. What is seen at the ports and registers is specified in the interface specification
-(doc/interface.rst), and the design is described in the plan (doc/plan.rst).
+naiad_qpe is delivered to the chip as one hard block in ASAP7, clocked at 875 MHz: 338.58 x 169.29 um in release 1.0
+and 315.90 x 157.95 um in release 1.1. Its crypto datapath is the partition naiad_sw (instance u_sw), which stands at
+the east of the block on the switched supply VDD_SW. The chip's power manager turns VDD_SW off with a package load
+switch after a request and acknowledge handshake. The rest of the block, with the context SRAMs, the APB registers,
+the power sequencer and the clamps, is on VDD_AO. What is seen at the ports and registers is specified in the
+interface specification (doc/interface.rst), and the design is described in the plan (doc/plan.rst).
 
 The block is signed off. Run signoff_release is ``make signoff`` in a clean checkout of commit f36ad71, whose
 committed views were replaced by those of its own build (commit 8ce5ed2) before the top's run
@@ -17,6 +17,74 @@ four-state reset, the four-state power cycle and the scan shift. So did the hand
 Release 1.0 is commit 43754e9, and sign-off's release runs passed on it at both levels (runs/release_1_0.rst).
 The estimates under Estimates and open items remain. Each figure below names the run that made it, as recorded in
 runs/.
+
+Changes for the chip in release 1.1
+-----------------------------------
+
+Release 1.1 is not signed off yet. Its layout is that of runs area_layout_third (both levels routed with no router
+fault) and the figures of this section come from it. The rest of this document describes release 1.0 unless a
+figure says otherwise, and its power and drop figures are release 1.0's until release 1.1's sign-off runs have
+measured them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - outline
+     - 338.58 x 169.29 um
+     - 315.90 x 157.95 um, 2:1
+   * - partition
+     - 155.25 x 156.33 um at (159.552, 6.336), full core height
+     - 132.57 x 141.75 um at (159.552, 6.336), with a 3.24 um channel of VDD_AO rows above it
+   * - signal pins
+     - 220, west ingress, east egress, north APB, clocks and handshake, south scan
+     - the same names, directions, layers and sides, at new positions along the shorter edges
+   * - bumps
+     - 7 x 3 lattice, six over the partition (three VDD_SW)
+     - 6 x 3 lattice, six over the partition (three VDD_SW), table below
+   * - function at the ports
+     - as the interface specification states
+     - unchanged; the latency of an uncontended packet is 71 cycles (73 in release 1.0)
+   * - cells at synthesis, partition and top
+     - 90,238 and 4,458
+     - 63,384 and 4,468
+
+.. list-table:: Release 1.1 bump nets by centre (um, die's lower left corner)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 50.84
+     - 100.84
+     - 150.84
+     - 200.84
+     - 250.84
+     - 300.84
+   * - 128.98
+     - VDD_AO
+     - VSS
+     - VDD_AO
+     - VSS
+     - VDD_SW
+     - VSS
+   * - 78.98
+     - VSS
+     - VDD_AO
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_AO
+   * - 28.98
+     - VDD_AO
+     - VSS
+     - VDD_AO
+     - VSS
+     - VDD_SW
+     - VSS
+
+Columns 200.84 and 250.84 lie over the partition (x from 159.55 to 292.12 um), and no VDD_SW bump lies outside it.
 
 Supplies
 --------
