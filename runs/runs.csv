@@ -67,7 +67,7 @@ strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,eco,109.5,0.0,10.8,,0,1594,1491
 strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,sign-off,130.7,,20.1,,,,,slack and clocks only (chk_strip); port skew 21.9 13.1 9.7 ps at SS TT FF; strip registers -6.7 -4.2 -3.3 ps from the port registers' mean (own sessions; +14.2 +31.2 +40.1 on release 1.0)
 strip_clock_channel,2026-12-26,c670c7f,naiad_sw,sign-off,42.5,,10.6,,,,,slack only (chk_strip_sw); 36 items passed
 area_recovery,2026-12-26,7e5f36c,naiad_sw,synthesis,-32,,,,,10116.4,63384,release 1.1 RTL freeze; Booth Poly1305, two-slot keystream store, three-stage context queue, smaller egress; bench 26.26 Gb/s, latency 71; estimate misses 32 ps at the egress output multiplexer
-area_layout_first,2026-12-26,7e5f36c,naiad_sw,route,7.0,0,9.5,46,603,12204,83188,release 1.1 RTL on the smaller outline; detailed routing stopped with 603 M4 faults at the packet buffer SRAM pins (upright edge 4 nm from an M5 track); WNS and hold at the clock tree stage
+area_layout_first,2026-12-26,e701515,naiad_sw,route,7.0,0,9.5,46,603,12204,83188,release 1.1 RTL on the smaller outline; detailed routing stopped with 603 M4 faults at the packet buffer SRAM pins (upright edge 4 nm from an M5 track); WNS and hold at the clock tree stage
 area_layout_second,2026-12-26,72d3b9e,naiad_sw,eco,13.5,0.0,10.3,4,0,11826,81047,SRAMs moved midway between M5 tracks; routed clean; constant tuser bits 7:6 failed sign-off structure until allowed
 area_layout_second,2026-12-26,4dc6b59,naiad_qpe,eco,75.2,0.0,10.6,8,0,1630,15086,supply sources written again from the new bumps; routed clean; sign-off port_buffers failed at clk_core and pclk
 area_layout_third,2026-12-26,ccc4b84,naiad_qpe,eco,84.0,0.0,10.0,4,0,1634,15100,clock ports buffered after the tree; routed clean; die 315.90 x 157.95 um
