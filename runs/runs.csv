@@ -71,3 +71,4 @@ area_layout_first,2026-12-26,e701515,naiad_sw,route,7.0,0,9.5,46,603,12204,83188
 area_layout_second,2026-12-26,72d3b9e,naiad_sw,eco,13.5,0.0,10.3,4,0,11826,81047,SRAMs moved midway between M5 tracks; routed clean; constant tuser bits 7:6 failed sign-off structure until allowed
 area_layout_second,2026-12-26,4dc6b59,naiad_qpe,eco,75.2,0.0,10.6,8,0,1630,15086,supply sources written again from the new bumps; routed clean; sign-off port_buffers failed at clk_core and pclk
 area_layout_third,2026-12-26,ccc4b84,naiad_qpe,eco,84.0,0.0,10.0,4,0,1634,15100,clock ports buffered after the tree; routed clean; die 315.90 x 157.95 um
+strip_clock_channel,2026-12-26,0f59213,naiad_qpe,sign-off,,,,,,,,release 1.1 layout (area_layout_third): strip within 3.6 ps of the port mean at SS TT FF; port skew 6.8 4.2 3.9 ps (q_qpe3 clocks and parasitics only)

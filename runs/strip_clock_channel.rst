@@ -148,3 +148,42 @@ flat timing across the boundary and the hand-off views, and the partition's cloc
 25 minutes. The top's registers now lead the partition's clock pin by
 about 30 ps more than in release 1.0 against the partition's insertion delay, which sign-off times only through the
 partition's view. Sign-off does not accept ``--only port_skew``, because port skew is an item of the clocks check.
+
+On the release 1.1 layout
+-------------------------
+
+The same measurement (scripts/strip_arrivals.tcl, one openroad session a corner, with the func constraints, the
+partition's views and sign-off's extraction of run q_qpe3) on the layout of run area_layout_third, with the release
+1.1 RTL and outline, gives for the strip register ``u_pwr_seq.egress_iso_en_reg``::
+
+   arrivals SS: tree 787 registers mean 480.9 ps, port registers 23 mean 477.4 ps
+   strip SS u_pwr_seq.egress_iso_en_reg$_SDFF_PP1_/CLK 478.2 ps, +0.8 from the port mean, -2.8 from the tree mean, port register
+   strip TT u_pwr_seq.egress_iso_en_reg$_SDFF_PP1_/CLK 337.3 ps, +2.7 from the port mean, +0.5 from the tree mean, port register
+   strip FF u_pwr_seq.egress_iso_en_reg$_SDFF_PP1_/CLK 257.3 ps, +3.6 from the port mean, +2.0 from the tree mean, port register
+
+.. list-table:: Arrivals (ps) on the release 1.1 layout
+   :header-rows: 1
+
+   * - corner
+     - strip
+     - port mean
+     - tree mean
+   * - SS
+     - 478.2
+     - 477.4 (+0.8)
+     - 480.9 (-2.8)
+   * - TT
+     - 337.3
+     - 334.6 (+2.7)
+     - 336.9 (+0.5)
+   * - FF
+     - 257.3
+     - 253.7 (+3.6)
+     - 255.3 (+2.0)
+
+From SS to FF the strip gains 2.8 ps on the port mean and 4.8 ps on the tree mean (25.9 and 37.9 ps in release 1.0).
+All eight registers east of the partition lie within 0.2 ps of each other. Sign-off's clocks check on this layout
+(run q_qpe3) passed its 21 items, with the clk_core port skew in func at 6.8, 4.2 and 3.9 ps at SS, TT and FF
+(21.9, 13.1 and 9.7 on release 1.0's RTL with the channel, 24.2, 21.2 and 34.4 in release 1.0)::
+
+   port_skew/func/FF/clk_core: 0.0038573 ns (at most 0.05714), u_pwr_seq.state[0]$_SDFFE_PP0P_/CLK at 0.2515, mean 0.2553; 0 of 21 port registers over
