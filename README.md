@@ -87,9 +87,9 @@ Closed for release 1.1, on main and not yet signed off (each with its record):
   Booth-recoded digits with one multiple register and a digit-serial tag check.
 * The east strip's clock: the partition leaves a channel of eight always-on rows along its north edge, the tree
   builder buffers the strip's branch there like the rest, and the hand-built buffer pair, its double-width rule and
-  the routed tap search are retired. The strip gains 3.4 ps on the port registers' mean from SS to FF, against
-  25.9 ps before, and the top's port skew is 21.9, 13.1 and 9.7 ps at SS, TT and FF (runs/strip_clock_channel.rst,
-  on release 1.0's RTL).
+  the routed tap search are retired. On the release 1.1 layout the strip's registers lie within 3.6 ps of the port
+  registers' mean at SS, TT and FF (release 1.0: up to 40.1 ps at FF), and the top's port skew is 6.8, 4.2 and
+  3.9 ps (release 1.0: 24.2, 21.2 and 34.4; runs/strip_clock_channel.rst, runs q_qpe3).
 * `make release` runs make signoff and then sign-off's release runs of both levels on the same layout, and fails if
   the checkout moves or changes during the run.
 * The reserved bits of the first byte are checked by make check-reserved (design review S4).
