@@ -169,7 +169,7 @@ latest_def = $(firstword $(wildcard $(BUILD)/$(1)/results/asap7/$(1)/eco/6_final
 	$(addprefix $(BUILD)/$(1)/results/asap7/$(1)/base/,6_final.def 5_1_grt.def 3_place.def)))
 PREVIEW_SW_DEF ?= $(call latest_def,naiad_sw)
 PREVIEW_QPE_DEF ?= $(call latest_def,naiad_qpe)
-PREVIEW_SW_LEF ?= $(BUILD)/naiad_sw/results/asap7/naiad_sw/base/naiad_sw.lef
+PREVIEW_SW_LEF ?= $(BUILD)/naiad_sw/views/naiad_sw.lef
 
 # $(1) level, $(2) DEF, $(3) extra LEF files
 define level_estimate
