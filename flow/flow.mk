@@ -237,7 +237,7 @@ sw-checks: sw-place
 	$(call place_checks,naiad_sw)
 
 top-checks: top-place
-	$(call place_checks,naiad_qpe,$(call results,naiad_sw)/naiad_sw.lef)
+	$(call place_checks,naiad_qpe,$(BUILD)/naiad_sw/views/naiad_sw.lef)
 
 # CI takes the partition through global placement.
 ci-place: sw-checks
