@@ -28,9 +28,10 @@ NETLIST_SIM_FLAGS = $(if $(filter netlist,$(CHECK_SOURCE)),-nospecify)
 
 SIM_RUN = $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 
-.PHONY: checks check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-cells check-reserved
+.PHONY: checks check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-cells check-reserved \
+	check-pipeline-cases
 
-checks: check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-reserved
+checks: check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-reserved check-pipeline-cases
 
 # The kit models only the RVT cells. The LVT and SLVT cells share their
 # functions, so run-time copies are made under the other names.
@@ -160,3 +161,45 @@ check-reserved:
 		if ! grep -q "^latency: $$packets packets out" sim.log; then \
 			echo "reserved: FAIL (not all of $$packets packets out)"; exit 1; fi; \
 		echo "reserved: PASS ($$packets packets)"
+
+# The top bench's reinstall and backpressure runs on generated cases that hold packets in each stage of the
+# context queue and stall the egress, on RTL. Each set (set:run) is a case folder of its own and runs in that
+# folder, like the reserved-bit cases.
+PIPELINE_DIR = $(abspath $(CHECK_DIR)/pipeline)
+PIPELINE_SETS = front_middle:reinstall back_full:reinstall stall:reinstall random_ready:backpressure
+
+check-pipeline-cases:
+	@rm -rf $(PIPELINE_DIR)
+	@mkdir -p $(PIPELINE_DIR)
+	$(PYTHON) tests/pipeline/gen_pipeline.py $(PIPELINE_DIR)
+	@for file in $(RTL_SIM_FILES) tb/naiad_qpe_tb.sv; do test -f $$file \
+		|| { echo "pipeline: FAIL: missing $$file"; exit 1; }; done
+	@printf '%s\n' $(abspath $(RTL_SIM_FILES) tb/naiad_qpe_tb.sv) > $(PIPELINE_DIR)/files.f
+	@failed=""; \
+	for entry in $(PIPELINE_SETS); do \
+		set=$${entry%%:*}; run=$${entry#*:}; \
+		folder=$(PIPELINE_DIR)/$$set; \
+		cases=$$folder/tests/cases/top/$$run; \
+		missing=""; \
+		for file in plan contexts packets ingress egress reads; do \
+			test -s $$cases/$$file.hex || missing="$$missing $$file.hex"; done; \
+		if [ -n "$$missing" ]; then \
+			echo "pipeline $$set: FAIL (missing$$missing in $$cases)"; failed="$$failed $$set"; continue; fi; \
+		packets=$$(grep -vc '^//' $$cases/packets.hex); \
+		log=$$folder/sim.log; \
+		(cd $$folder && timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f $(PIPELINE_DIR)/files.f --top naiad_qpe_tb \
+			+test=$$run > $$log 2>&1); \
+		status=$$?; \
+		grep "^ERROR" $$log | head -10; \
+		if [ $$status -ne 0 ]; then \
+			echo "pipeline $$set: FAIL (exit $$status, log $$log)"; failed="$$failed $$set"; \
+		elif ! grep -q "^BENCH PASS" $$log; then \
+			echo "pipeline $$set: FAIL (no pass line, log $$log)"; failed="$$failed $$set"; \
+		elif ! grep -q "^$$run: $$packets packets out" $$log; then \
+			echo "pipeline $$set: FAIL (not all of $$packets packets out, log $$log)"; failed="$$failed $$set"; \
+		else \
+			echo "pipeline $$set: PASS ($$run run, $$packets packets)"; \
+		fi; \
+	done; \
+	test -z "$$failed" || { echo "pipeline: FAIL:$$failed"; exit 1; }; \
+	echo "pipeline: PASS"
