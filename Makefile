@@ -150,10 +150,11 @@ ci-summary:
 ci-model:
 	$(call ci_step,model,,$(MAKE) model-test)
 
-# unit benches and the top bench's reserved-bit run, both on RTL
+# unit benches and the top bench's reserved-bit and context queue cases, all on RTL
 ci-unit-bench:
 	$(call ci_step,unit-bench,,status=0; OUT=$(CI_DIR)/unit tb/unit/run.sh || status=1; \
-		$(MAKE) --no-print-directory check-reserved CHECK_DIR=$(CI_DIR)/checks || status=1; exit $$status)
+		$(MAKE) --no-print-directory check-reserved CHECK_DIR=$(CI_DIR)/checks || status=1; \
+		$(MAKE) --no-print-directory check-pipeline-cases CHECK_DIR=$(CI_DIR)/checks || status=1; exit $$status)
 
 # bench, mutants and the design description of each level
 ci-function-top:

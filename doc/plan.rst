@@ -509,15 +509,18 @@ Each fault that a model reports is turned into a testbench case.
      - rst_core_n is pulsed while the acknowledge of a WRITE crosses to pclk, and a WRITE of another word follows.
        READ shows both words.
      - pipeline 8
-   * - reinstall
-     - CLEAR_VALID is started so that its cancel reaches a lone packet of connection A in the front, the middle and
-       the back stage in turn, and once while egress back-pressure holds A packets in all three stages. B is
-       installed with the same ID after each start. The A packets change nothing, B's packets pass, and word 8
-       holds B's largest number.
+   * - reinstall, in make check-pipeline-cases
+     - Egress back-pressure holds a lone packet of connection A in the front, the middle and the back stage in
+       turn, and once A packets in all three stages, while CLEAR_VALID and a reinstall of B with the same ID are
+       carried out. The A packets leave with PASS and change nothing, word 8 holds B's largest number, and B's
+       packets pass. The testbench cannot start a command at a chosen cycle, so the stages are held rather than
+       met on the timeline at line rate.
      - pipeline 9
-   * - backpressure
-     - 256-byte packets at the 79-cycle spacing with m_axis_tready low for 600 cycles, then toggling every cycle.
-       Every packet leaves and passes, and a power-down requested afterwards completes.
+   * - reinstall and backpressure, in make check-pipeline-cases
+     - 256-byte packets at the 79-cycle spacing with m_axis_tready low for about 580 and 660 cycles with all three
+       stages full, then high, and 256-byte packets against random m_axis_tready. Every packet leaves and passes.
+       The testbench has no m_axis_tready that toggles every cycle, and its power run takes no packet after the
+       power-down request, so a power-down after a stall with all three stages full is not run.
      - pipeline 10
 
 Floorplan

@@ -93,6 +93,9 @@ Closed for release 1.1, on main and not yet signed off (each with its record):
 * `make release` runs make signoff and then sign-off's release runs of both levels on the same layout, and fails if
   the checkout moves or changes during the run.
 * The reserved bits of the first byte are checked by make check-reserved (design review S4).
+* The pipeline model's faults 9 and 10 (a cancel meeting a packet in each stage of the context queue, and a long
+  stall at the 79-cycle spacing) are checked by make check-pipeline-cases, which runs the locked top testbench
+  on generated cases in CI's unit-bench step.
 
 Closed for release 1.0 (each with its record):
 
@@ -131,9 +134,8 @@ Open, and weaknesses:
   are over 1 MB.
 * Release 1.1 is not signed off. No whole sign-off run, DRC, LVS, IR drop, power, flat timing or hand-off views
   check has been made on its layout yet; the record (runs/signoff.csv) is still release 1.0's.
-* The locked top testbench has no case for the pipeline model's faults 9 and 10 (a cancel meeting a packet in each
-  stage of the context queue, and a long stall at the 79-cycle spacing); the model checks both
-  (doc/plan.rst, Model checking).
+* The cases of the pipeline model's faults 9 and 10 run without a power-down after the stall and without an
+  m_axis_tready that toggles every cycle, which the locked top testbench cannot give (the plan, Model checking).
 
 RTL freeze: release 1.1's RTL is frozen at commit 7e5f36c (release 1.0's was 41bf01a). At synthesis the partition
 has 10,496 um2 of cells, counting each flop at the size of its scan twin, and 562 um2 of SRAM; the top has 723 um2 of
