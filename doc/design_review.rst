@@ -266,14 +266,15 @@ budgets. The plan was fixed as below before the RTL was changed.
        frees in that cycle, and it has priority over the back stage. The packet holds its packet-information entry
        from its lookup.
      - ``+test=workload`` (FIGURE gbps), ``+test=backpressure``, ``+test=power``, ``+test=apbtraffic``, ``make
-       model`` (pipeline model, fault 10)
+       model`` (pipeline model, fault 10), ``make check-pipeline-cases`` (stall and random_ready)
    * - S2
      - The middle and back stages keep no index, stored ID or cancel mark. A CLEAR_VALID while a packet sits in
        the middle stage finds nothing to mark, and a miss behind a hit would take its status entry first.
      - high
      - The packet information stays taken at lookup, in packet order, with four entries, and holds index, stored
        ID, hit and cancel mark. Packet control adds the first byte, the number bytes and the number.
-     - ``+test=reinstall``, ``+test=misses``, ``+test=apbtraffic``, ``make model`` (pipeline model)
+     - ``+test=reinstall``, ``+test=misses``, ``+test=apbtraffic``, ``make model`` (pipeline model, fault 9),
+       ``make check-pipeline-cases`` (a cancel meeting a packet in each stage)
    * - S3
      - Poly1305 with one copy of s and messages back to back (72 cycles each): the next message's key load
        overwrites s before the previous compare, so every packet fails its tag.
