@@ -172,7 +172,7 @@ sign-off command `signoff`. Only a run of `signoff` that ends in SIGNOFF PASS si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit benches and the reserved-bit run of the top bench, sign-off's function checks of both levels (bench, coverage, mutants), the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
+| `make ci` | the test command: model self-test, unit benches and the reserved-bit and context-queue runs of the top bench, sign-off's function checks of both levels (bench, coverage, mutants), the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make -f flow/flow.mk top-eco` | both levels from synthesis to GDS, the partition's views and both timing ECOs |
 | `make signoff` | the above, both sign-off runs, the hand-off views and their check, and the own scripts (outside CI); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
