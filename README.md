@@ -32,7 +32,7 @@ doc/design_review.rst, rows S1 to S10). Its RTL is frozen at commit 7e5f36c and 
 partition synthesizes to 63,384 cells against the goal of at most 76,700 (runs/area_recovery.rst). Both levels are
 routed on the smaller outline with no router fault (runs/area_layout.rst), but no whole sign-off run has been made
 on them yet. `make release` makes release 1.1 from one clean checkout at one commit: `make signoff`, then sign-off's
-release runs of both levels on the same layout. CI (.ci/run in a fresh clone of commit 0f59213, with an empty
+release runs of both levels on the same layout. CI (.ci/run in a fresh clone of commit 4ca56d7, with an empty
 HOME) passed: 11 passed, 0 failed, in about 11 minutes.
 
 The specification is doc/plan.rst and doc/interface.rst, the review of the plan doc/design_review.rst, and the notes
