@@ -42,7 +42,7 @@ area_layout_third
 The top's clock tree stage now buffers each clock port whose net has no buffer (flow/scripts/naiad_qpe_post_cts.tcl,
 ``FLW-0970 clk_core buffered by BUFx12f_ASAP7_75t_R at (155.9, 150.5)``). Both levels route with no violation.
 
-.. list-table:: Flow figures after the ECO stage
+.. list-table:: Flow figures after the ECO stage (the flow's own final reports, release 1.0 from the clean checkout's build of f36ad71)
    :header-rows: 1
 
    * - figure
@@ -50,25 +50,25 @@ The top's clock tree stage now buffers each clock port whose net has no buffer (
      - partition, release 1.1
      - top, release 1.0
      - top, release 1.1
-   * - setup slack (ps, SS, flow's estimate)
-     - 23.7 (sign-off)
+   * - setup slack (ps, SS)
+     - 10.9
      - 13.5
-     - 60.5 (sign-off)
+     - 43.3
      - 84.0
    * - hold slack (ps)
-     - 11.5 (sign-off)
+     - 11.6
      - 10.3
-     - 21.8 (sign-off)
+     - 9.9
      - 10.0
-   * - placed cells
-     - 105,223
+   * - cells
+     - 108,215
      - 81,047
-     - 12,430
+     - 14,830
      - 15,100
    * - cell area (um2)
-     - 15,430
+     - 15,517
      - 11,826
-     - 1,510
+     - 1,580
      - 1,634
    * - gcell edges over the adjusted capacity, all with free tracks
      -
@@ -81,9 +81,9 @@ The top's clock tree stage now buffers each clock port whose net has no buffer (
      - 0
      - 0
 
-The top's placed cells rise from 12,430 to 15,100 and its cell area by 8%; the cause has not been analysed. The
-figures of this table are the flow's own
-reports and not sign-off's, except where marked.
+The partition loses 25% of its placed cells and 24% of its cell area. The top gains 270 cells, most of them buffers
+(BUFx6f 191 to 442, BUFx2 3,919 to 4,107 in the final DEF), and 3.4% of cell area; which paths they serve was not
+analysed.
 
 Not run
 -------
