@@ -829,8 +829,9 @@ the operand and next-state muxes) and the Poly1305 digit loop are the longest pa
 and some SLVT on the carry paths. If placed timing shows that the engine cannot close, it falls back to one add a
 cycle with two blocks interleaved, which keeps 44 cycles a block at about 900 more flops an engine. The SLVT share
 (at most 35% of cells) is planned per unit and measured at each synthesis. Every partition port is registered inside
-the partition, so top paths run flop to flop or SRAM to flop, and the top's clock tree is balanced to the
-partition's insertion delay from its timing view.
+the partition, except m_axis_*, which in release 1.1 leave through a 2-to-1 multiplexer of two registers with a
+registered select (Storage and size by unit, Egress). Top paths therefore run flop to flop or SRAM to flop, and the
+top's clock tree is balanced to the partition's insertion delay from its timing view.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
