@@ -57,6 +57,24 @@ set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
+# constant outputs of the partition
+# The partition's view gives an output that no register drives (tuser bits 7:6)
+# its constant and no arc. The flat design carries that constant through the
+# clamp, so the model takes it as a case value too, or it would give the port
+# the clamp enable's arc although the port never changes.
+set stream [open $::env(HANDOFF_PARTITION_LIB)]
+set view [read $stream]
+close $stream
+set constant_pins [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*same_signal : "([01])";} $view]
+foreach {match name value} $constant_pins {
+  foreach pin [get_pins -of_objects [get_cells u_sw]] {
+    if {[get_full_name $pin] eq "u_sw/$name"} {
+      set_case_analysis $value $pin
+    }
+  }
+}
+puts "handoff_model: $mode $corner: [expr {[llength $constant_pins] / 3}] constant outputs of the partition"
+
 # mean clock arrival at the registers, by which the hand-off SDC's port
 # budgets stand apart from sign-off's
 if {[info commands mean_clock_arrival] eq ""} {
