@@ -72,3 +72,5 @@ area_layout_second,2026-12-26,72d3b9e,naiad_sw,eco,13.5,0.0,10.3,4,0,11826,81047
 area_layout_second,2026-12-26,4dc6b59,naiad_qpe,eco,75.2,0.0,10.6,8,0,1630,15086,supply sources written again from the new bumps; routed clean; sign-off port_buffers failed at clk_core and pclk
 area_layout_third,2026-12-26,ccc4b84,naiad_qpe,eco,84.0,0.0,10.0,4,0,1634,15100,clock ports buffered after the tree; routed clean; die 315.90 x 157.95 um
 strip_clock_channel,2026-12-26,0f59213,naiad_qpe,sign-off,,,,,,,,release 1.1 layout (area_layout_third): strip within 3.6 ps of the port mean at SS TT FF; port skew 6.8 4.2 3.9 ps (q_qpe3 clocks and parasitics only)
+signoff_record_1_1,2026-12-26,0f59213,naiad_sw,sign-off,29.9,,9.8,,0,11754,78585,make signoff --record in a clean checkout; SIGNOFF PASS with 28 checks in 4717 s; power 41.48 mW; drop 0.539%
+signoff_record_1_1,2026-12-26,0f59213,naiad_qpe,sign-off,98.2,,18.1,,0,1572,12977,SIGNOFF FAIL on crossings and constrained (constant tuser 7:6), views check failed on the same bits; fixed in f216109 and checked on this layout (fix_qpe); block 44.38 mW; own scripts passed
