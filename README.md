@@ -17,7 +17,7 @@ above them, the east strip of egress clamps at the right edge. The die is 315.90
 | release | commit | state | what changed |
 |---|---|---|---|
 | 1.0 | 43754e9 | signed off at both levels, release runs passed (runs/release_1_0.rst) | first release, 338.58 x 169.29 um |
-| 1.1 | not yet | RTL frozen at 7e5f36c, both levels routed, not signed off | partition 63,384 cells at synthesis (90,240 in 1.0), die 315.90 x 157.95 um, east strip clocked through a north channel |
+| 1.1 | not yet | RTL frozen at 7e5f36c; partition SIGNOFF PASS, top not yet signed off (run signoff_record_1_1) | partition 63,382 cells at synthesis (90,238 in 1.0), die 315.90 x 157.95 um, 44.38 mW (59.11 in 1.0), east strip clocked through a north channel |
 
 **Release 1.0 is commit 43754e9 and is the signed-off release.** Both levels are **signed off**: one `make signoff`
 in a clean checkout of commit f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave
@@ -30,8 +30,13 @@ without cutting function, throughput or any target (doc/plan.rst, Storage and si
 doc/design_review.rst, rows S1 to S10). Its RTL is frozen at commit 7e5f36c and passes the locked top testbench
 (26.26 Gb/s, latency 71 cycles) with the coverage and mutant bars met at both levels (runs fn_sw and fn_qpe). The
 partition synthesizes to 63,384 cells against the goal of at most 76,700 (runs/area_recovery.rst). Both levels are
-routed on the smaller outline with no router fault (runs/area_layout.rst), but no whole sign-off run has been made
-on them yet. `make release` makes release 1.1 from one clean checkout at one commit: `make signoff`, then sign-off's
+routed on the smaller outline with no router fault (runs/area_layout.rst). `make signoff --record` in a clean
+checkout of 0f59213 (run signoff_record_1_1) gave SIGNOFF PASS at the partition (28 checks) and passed every own
+script, and it wrote the record that release 1.1's release runs compare with. The top passed 28 checks and failed
+two, crossings and constrained, and the views check failed, all on the partition's constant tuser bits 7:6. Commit
+f216109 mends the three, and on the same layout the views check and both checks then passed, but the top's whole run
+has not been repeated, so the top is not signed off. Block power at the workload is 44.38 mW against release 1.0's
+59.11 mW, of which 11.3 mW is the SRAMs' estimate. `make release` makes release 1.1 from one clean checkout at one commit: `make signoff`, then sign-off's
 release runs of both levels on the same layout. CI (.ci/run in a fresh clone of commit 4ca56d7, with an empty
 HOME) passed: 11 passed, 0 failed, in about 11 minutes.
 
@@ -132,8 +137,9 @@ Open, and weaknesses:
 * The hand-off models cannot hold the resets' bound, which ignores clock latency; the resets must be timed on the
   netlists (runs/handoff_views.rst). Only the LEF and the func models at SS and FF are committed, as the others
   are over 1 MB.
-* Release 1.1 is not signed off. No whole sign-off run, DRC, LVS, IR drop, power, flat timing or hand-off views
-  check has been made on its layout yet; the record (runs/signoff.csv) is still release 1.0's.
+* Release 1.1 is not signed off. Its partition passed a whole sign-off run and every own script passed, but the
+  top's whole run after commit f216109 and sign-off's release runs of both levels (`make release` in a clean
+  checkout, about five hours) are still to be made. runs/signoff.csv is the record of run signoff_record_1_1.
 * The cases of the pipeline model's faults 9 and 10 run without a power-down after the stall and without an
   m_axis_tready that toggles every cycle, which the locked top testbench cannot give (the plan, Model checking).
 
