@@ -37,7 +37,7 @@ two, crossings and constrained, and the views check failed, all on the partition
 f216109 mends the three, and on the same layout the views check and both checks then passed, but the top's whole run
 has not been repeated, so the top is not signed off. Block power at the workload is 44.38 mW against release 1.0's
 59.11 mW, of which 11.3 mW is the SRAMs' estimate. `make release` makes release 1.1 from one clean checkout at one commit: `make signoff`, then sign-off's
-release runs of both levels on the same layout. CI (.ci/run in a fresh clone of commit 4ca56d7, with an empty
+release runs of both levels on the same layout. CI (.ci/run in a fresh clone of commit 29d757d, with an empty
 HOME) passed: 11 passed, 0 failed, in about 11 minutes.
 
 The specification is doc/plan.rst and doc/interface.rst, the review of the plan doc/design_review.rst, and the notes
