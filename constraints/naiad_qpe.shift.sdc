@@ -18,10 +18,6 @@ set_case_analysis 0 $functional_inputs
 # that launches it, so that it stays timed without a budget.
 set functional_outputs [get_ports {s_axis_* m_axis_* pm_sw_off_ack apb_*} -filter "direction == output"]
 set_max_delay 10000 -to $functional_outputs
-# tuser bits 7:6 are tied to 0 in the partition and reach the ports as constants, since test_mode opens their
-# clamps, so the bound above times nothing there. They get an output delay of 0 against scan_clk, so that every
-# output carries a constraint.
-set_output_delay 0 -clock scan_clk [get_ports {m_axis_tuser[6] m_axis_tuser[7]}]
 
 source $constraints/naiad_qpe.boundary.sdc
 source $constraints/naiad_qpe.tester.sdc
