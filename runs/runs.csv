@@ -74,3 +74,4 @@ area_layout_third,2026-12-26,ccc4b84,naiad_qpe,eco,84.0,0.0,10.0,4,0,1634,15100,
 strip_clock_channel,2026-12-26,0f59213,naiad_qpe,sign-off,,,,,,,,release 1.1 layout (area_layout_third): strip within 3.6 ps of the port mean at SS TT FF; port skew 6.8 4.2 3.9 ps (q_qpe3 clocks and parasitics only)
 signoff_record_1_1,2026-12-26,0f59213,naiad_sw,sign-off,29.9,,9.8,,0,11754,78585,make signoff --record in a clean checkout; SIGNOFF PASS with 28 checks in 4717 s; power 41.48 mW; drop 0.539%
 signoff_record_1_1,2026-12-26,0f59213,naiad_qpe,sign-off,98.2,,18.1,,0,1572,12977,SIGNOFF FAIL on crossings and constrained (constant tuser 7:6), views check failed on the same bits; fixed in f216109 and checked on this layout (fix_qpe); block 44.38 mW; own scripts passed
+top_fix,2026-12-26,f216109,naiad_qpe,sign-off,98.2,,18.1,,0,1572,12977,whole top run on the record layout after the tuser fix; SIGNOFF FAIL on sdc (shift output delay of the constant bits; taken back and listed pending) and on levels and record (build folder given by -D)

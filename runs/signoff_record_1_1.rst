@@ -48,13 +48,25 @@ Release 1.1's egress ties tuser bits 7:6, which the interface specification defi
 them. The partition's view gives them as constants without an arc, so sign-off saw an unclocked signal meeting the
 clk_core clamp enable at the top. In shift the clamps are open, the ports are constant, and the bound on functional
 outputs times nothing there. The hand-off model writer did not carry the constant through the clamp and gave the
-ports the clamp enable's arc, which the flat design does not have. Commit f216109 mends all three: the model writer
-sets the partition's constant outputs as case values, the shift constraints give the two ports an output delay
-against scan_clk, and the top's configuration lists the crossing as static with the specification's reason. On the
-same layout, with those files, the views check passed, and sign-off's crossings (14 of 14) and constrained (26 of 26)
-checks passed (run fix_qpe). The flow's constraints do not read the shift file, so synthesis and layout take the same
-inputs as before, although the top's stages will run again, since their hash covers every constraint file of the
-level. That the rebuilt top is the same was not checked here.
+ports the clamp enable's arc, which the flat design does not have. Commit f216109 sets the partition's constant
+outputs as case values in the model writer, gives the two ports an output delay against scan_clk in the shift
+constraints, and lists the crossing as static with the specification's reason. On the same layout, with those files,
+the views check passed, and sign-off's crossings (14 of 14) and constrained (26 of 26) checks passed (run fix_qpe).
+
+A whole run of the top on the same layout with those files (run top_fix, ``signoff run signoff/naiad_qpe.toml -D
+build=...`` from the main checkout against the clean checkout's build) then failed three checks::
+
+   fail output_delay/shift: m_axis_tuser[6], m_axis_tuser[7]: no [[timing.port]] gives output_ns (the SDC has [0.6354, 0.6354] ns against the mean clock arrival at SS)
+   fail naiad_sw: no run of its own has judged this GDS; see 'signoff help levels'
+   fail power_mw: 2.902, recorded as 44.379 (within 0.888)
+   SIGNOFF FAIL naiad_qpe (not signed off): 28 passed; failed: sdc, levels, record
+
+The first is the new output delay, which the sdc check holds to a port budget that the locked limits do not give in
+shift. The output delay was taken back, and the constrained item that it was to close stands in signoff/pending with
+its cause: the two bits must be registered in the egress, as in release 1.0, which changes the frozen RTL. The levels
+and record failures are most likely the run's own doing: with the build folder given by -D the partition's report
+names its GDS by another path, so the top took the partition's power as missing (2.902 mW is the top's own share).
+The top's run inside make signoff passed levels. This was not confirmed by another run.
 
 Own scripts
 -----------
@@ -136,5 +148,5 @@ activity. The SRAM rows rest on the fake SRAMs' Liberty and are estimates, and s
 Not run
 -------
 
-No release run was made; sign-off's record check compares only in a release run. The top's whole run was not
-repeated after the fix, only its two failed checks and the views check on the same layout.
+No release run was made. The top's whole run after the fix (top_fix) was made against the clean checkout's build
+from another checkout, not inside make signoff.
