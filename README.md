@@ -17,7 +17,7 @@ above them, the east strip of egress clamps at the right edge. The die is 315.90
 | release | commit | state | what changed |
 |---|---|---|---|
 | 1.0 | 43754e9 | signed off at both levels, release runs passed (runs/release_1_0.rst) | first release, 338.58 x 169.29 um |
-| 1.1 | not yet | RTL frozen at 7e5f36c; partition SIGNOFF PASS, top not yet signed off (run signoff_record_1_1) | partition 63,382 cells at synthesis (90,238 in 1.0), die 315.90 x 157.95 um, 44.38 mW (59.11 in 1.0), east strip clocked through a north channel |
+| 1.1 | not yet | RTL frozen at 7e5f36c; partition SIGNOFF PASS, top one item pending (run signoff_record_1_1) | partition 63,382 cells at synthesis (90,238 in 1.0), die 315.90 x 157.95 um, 44.38 mW (59.11 in 1.0), east strip clocked through a north channel |
 
 **Release 1.0 is commit 43754e9 and is the signed-off release.** Both levels are **signed off**: one `make signoff`
 in a clean checkout of commit f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave
@@ -33,9 +33,11 @@ partition synthesizes to 63,384 cells against the goal of at most 76,700 (runs/a
 routed on the smaller outline with no router fault (runs/area_layout.rst). `make signoff --record` in a clean
 checkout of 0f59213 (run signoff_record_1_1) gave SIGNOFF PASS at the partition (28 checks) and passed every own
 script, and it wrote the record that release 1.1's release runs compare with. The top passed 28 checks and failed
-two, crossings and constrained, and the views check failed, all on the partition's constant tuser bits 7:6. Commit
-f216109 mends the three, and on the same layout the views check and both checks then passed, but the top's whole run
-has not been repeated, so the top is not signed off. Block power at the workload is 44.38 mW against release 1.0's
+two, crossings and constrained, and the views check failed, all on the partition's constant tuser bits 7:6. The
+views and crossings are mended (commit f216109). The constrained item (no output delay on the two constant ports in
+shift) stays open in signoff/pending: an output delay for them failed the sdc check instead (run top_fix), and the
+fix is to register both bits in the egress as release 1.0 did, a change to the frozen RTL that needs a new layout and
+record. The top is not signed off. Block power at the workload is 44.38 mW against release 1.0's
 59.11 mW, of which 11.3 mW is the SRAMs' estimate. `make release` makes release 1.1 from one clean checkout at one commit: `make signoff`, then sign-off's
 release runs of both levels on the same layout. CI (.ci/run in a fresh clone of commit 29d757d, with an empty
 HOME) passed: 11 passed, 0 failed, in about 11 minutes.
@@ -81,7 +83,7 @@ estimates. Unless named otherwise, the run is signoff_release at commit f36ad71.
 ## Closed and open
 
 The figures above come from the clean checkout's `make signoff` (run signoff_release, commit f36ad71, views of
-8ce5ed2), which built release 1.0 from the RTL frozen at 41bf01a. signoff/pending is empty.
+8ce5ed2), which built release 1.0 from the RTL frozen at 41bf01a. signoff/pending holds one row of release 1.1 (below).
 
 Closed for release 1.1, on main and not yet signed off (each with its record):
 
@@ -137,9 +139,10 @@ Open, and weaknesses:
 * The hand-off models cannot hold the resets' bound, which ignores clock latency; the resets must be timed on the
   netlists (runs/handoff_views.rst). Only the LEF and the func models at SS and FF are committed, as the others
   are over 1 MB.
-* Release 1.1 is not signed off. Its partition passed a whole sign-off run and every own script passed, but the
-  top's whole run after commit f216109 and sign-off's release runs of both levels (`make release` in a clean
-  checkout, about five hours) are still to be made. runs/signoff.csv is the record of run signoff_record_1_1.
+* Release 1.1 is not signed off. Its partition passed a whole sign-off run and every own script passed. The top
+  has one pending item (naiad_qpe:constrained:output_delay/shift, the constant tuser bits 7:6), whose fix is an RTL
+  change in the egress, and after it a new layout, a new record and `make release` in a clean checkout (about five
+  hours) are still to be made. runs/signoff.csv is the record of run signoff_record_1_1.
 * The cases of the pipeline model's faults 9 and 10 run without a power-down after the stall and without an
   m_axis_tready that toggles every cycle, which the locked top testbench cannot give (the plan, Model checking).
 
