@@ -39,7 +39,7 @@ shift) stays open in signoff/pending: an output delay for them failed the sdc ch
 fix is to register both bits in the egress as release 1.0 did, a change to the frozen RTL that needs a new layout and
 record. The top is not signed off. Block power at the workload is 44.38 mW against release 1.0's
 59.11 mW, of which 11.3 mW is the SRAMs' estimate. `make release` makes release 1.1 from one clean checkout at one commit: `make signoff`, then sign-off's
-release runs of both levels on the same layout. CI (.ci/run in a fresh clone of commit 29d757d, with an empty
+release runs of both levels on the same layout. CI (.ci/run in a fresh clone of commit 7f9f4a2, with an empty
 HOME) passed: 11 passed, 0 failed, in about 11 minutes.
 
 The specification is doc/plan.rst and doc/interface.rst, the review of the plan doc/design_review.rst, and the notes
