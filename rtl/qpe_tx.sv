@@ -65,8 +65,8 @@ module qpe_tx (
   localparam int WORD_DEPTH = 8;
   localparam int LIMB_DEPTH = 4;
   localparam int RESULT_DEPTH = 4;
-  localparam int SHOW_BITS = 51;
-  localparam int SHOW_GROUPS = 13;
+  localparam int SHOW_BITS = 53;
+  localparam int SHOW_GROUPS = 14;
 
   localparam logic [1:0] MODE_MALFORMED = 2'd0;
   localparam logic [1:0] MODE_MISS = 2'd1;
@@ -798,8 +798,7 @@ module qpe_tx (
     );
 
     always_ff @(posedge clock) begin
-      word <= {head_last, head_user[15:8], head_user[5:0], out_fifo_keep[out_read[3:0]],
-               out_fifo_data[out_read[3:0]]};
+      word <= {head_last, head_user, out_fifo_keep[out_read[3:0]], out_fifo_data[out_read[3:0]]};
     end
 
     assign show_word[e] = word;
@@ -813,8 +812,11 @@ module qpe_tx (
 
   // tlast is a control output, so it is held low with tvalid
   assign m_axis_tvalid = show_valid[show_pointer];
-  assign m_axis_tlast = m_axis_tvalid && show_out[50];
-  assign m_axis_tuser = {show_out[49:42], 2'b00, show_out[41:36]};
+  assign m_axis_tlast = m_axis_tvalid && show_out[52];
+  // Every tuser bit leaves from a register, bits 7:6 too, although they are always 0 (the interface
+  // specification, Egress stream): a tied port would have no launching clock, and neither the crossing
+  // from the switched partition nor the scan-mode bound on the functional outputs would then time it.
+  assign m_axis_tuser = show_out[51:36];
   assign m_axis_tkeep = show_out[35:32];
   assign m_axis_tdata = show_out[31:0];
 

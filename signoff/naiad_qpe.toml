@@ -138,11 +138,6 @@ to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_egress_reset_sy
 reason = "rst_core_n is asynchronous; it is asserted at once and released through two-stage clk_core reset synchronizers, one for the core and one for the egress clamps in the east strip."
 
 [[crossing]]
-scheme = "static"
-from = ["u_sw.m_axis_tuser"]
-reason = "Only tuser bits 7:6 cross here. They are 0 by definition (the interface specification, Egress stream, tuser on the last word), so the partition ties them to 0 and they reach the ports through their clamps as constants. Every other bit is launched by a clk_core register of the egress."
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["pm_sw_off_req"]
 to = ["u_apb.g_status_sync[*].u_sync.stage1"]

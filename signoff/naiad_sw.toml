@@ -246,11 +246,6 @@ text = ["end else if (out_ready) begin"]
 reason = "The scheduler hands out at most one job a cycle and every block takes the same 44 cycles, so no two engines reach OUTPUT in the same cycle. The keystream store takes each block in its first OUTPUT cycle, so an engine never waits there for out_ready."
 
 [[allow]]
-what = "constant_output"
-names = ["m_axis_tuser[6]", "m_axis_tuser[7]"]
-reason = "tuser bits 7:6 of the last word are 0 by definition (the interface specification, Egress stream, tuser on the last word), so the egress drives them from no register."
-
-[[allow]]
 what = "unread_input"
 names = ["response_context[1086]"]
 reason = "Bit 1086 is the stored key phase of the state word (bit 62). The partition takes the key slot from the packet's own phase bit and recovers the packet number from the stored largest number alone; the stored phase is used only by the context store's write-back at the top."

@@ -58,8 +58,9 @@ read_spef $::env(HANDOFF_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
 # constant outputs of the partition
-# The partition's view gives an output that no register drives (tuser bits 7:6)
-# its constant and no arc. The flat design carries that constant through the
+# The partition's view gives an output that no register drives its constant
+# and no arc (release 1.1's first layout tied tuser bits 7:6; the egress now
+# registers them, so the list is expected to be empty). The flat design carries that constant through the
 # clamp, so the model takes it as a case value too, or it would give the port
 # the clamp enable's arc although the port never changes.
 set stream [open $::env(HANDOFF_PARTITION_LIB)]
