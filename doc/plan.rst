@@ -541,7 +541,7 @@ about 272 x 136 um) did not hold for either.
      - release 1.1
    * - partition cells
      - 14,221
-     - 10,496
+     - 10,561
    * - packet buffer SRAMs, 2 x 8.36 x 33.6 um
      - 562
      - 562
@@ -553,14 +553,14 @@ about 272 x 136 um) did not hold for either.
      - 11,938
    * - total
      - 27,442
-     - 23,718
+     - 23,784
 
-At 54% the core of release 1.1 needs A = 43,923 um2. With a margin m of 6.48 um on every side (24 rows, which hold
+At 54% the core of release 1.1 needs A = 44,044 um2. With a margin m of 6.48 um on every side (24 rows, which hold
 the supply ring) and a die twice as wide as high, the core is h high and 2h + 2m wide, so
-h = (-2m + sqrt(4m^2 + 8A)) / 4 = 145.0 um, rounded up to whole rows. The die is 315.90 x 157.95 um (49,896 um2,
-release 1.0 338.58 x 169.29 um) and the core 302.94 x 144.99 um, and the die starts at 54.0%. The partition stands
+h = (-2m + sqrt(4m^2 + 8A)) / 4 = 145.2 um, rounded up to whole rows. The die is 316.44 x 158.22 um (50,067 um2,
+release 1.0 338.58 x 169.29 um) and the core 303.48 x 145.26 um, and the die starts at 54.0%. The partition stands
 on the core's south edge and stops below its north edge by a channel of the partition's row halo and eight rows of
-VDD_AO cells (1.08 + 8 x 0.27 = 3.24 um), so it is 144.99 - 3.24 = 141.75 um high.
+VDD_AO cells (1.08 + 8 x 0.27 = 3.24 um), so it is 145.26 - 3.24 = 142.02 um high.
 
 .. code-block:: text
 
@@ -569,7 +569,7 @@ VDD_AO cells (1.08 + 8 x 0.27 = 3.24 um), so it is 144.99 - 3.24 = 141.75 um hig
    | state | top logic: APB, context      | north channel, 3.24 um   |e |
    | SRAM  | store, sequencer, counters,  +--------------------------+a |
    |       | clock root                   | u_sw (VDD_SW)            |s |
-   |       |                              | 132.57 x 141.75 um       |t |
+   |       |                              | 133.11 x 142.02 um       |t |
    +-------+                              | context queue and parser |  |
   W|                                      | at the west edge,        |s |E
    +--------------------------------------+ engines in the middle,   |t |
@@ -584,7 +584,7 @@ them there, and a via's landing lies inside the macro's M4 obstruction, so no pi
 earlier floorplan had an access point (534 pins, run route_both_levels). Every SRAM therefore stands upright: the
 eight 256x128 macros in one south tier, the 256x64 above the westmost pair. The bank needs 151.0 um of the core's
 width, so the partition takes the width that the bank, a 2 um gap and the east strip leave, and starts at 60.7%
-utilization against the die's 54% (the top's own share starts at 50.4%). The partition routed at that density
+utilization against the die's 54% (the top's own share starts at 50.3%). The partition routed at that density
 with no overflow beyond free tracks and no router fault (run area_layout_first).
 
 .. list-table:: Sizes and margins
@@ -594,7 +594,7 @@ with no overflow beyond free tracks and no router fault (run area_layout_first).
      - size (um)
      - reason
    * - partition
-     - 132.57 x 141.75, at (159.552, 6.336)
+     - 133.11 x 142.02, at (159.552, 6.336)
      - the width the bank leaves and the core's height less the north channel; its origin is a multiple of 0.192 um,
        the common multiple of the M4 to M7 track pitches, so that its pins lie on the top's tracks, and it reaches
        0.144 um into the margin below the core
@@ -637,7 +637,7 @@ registers arrive within 22 ps of the mean arrival of the top's registers at SS, 
 The channel is too low for an M8 strap, so its rows are fed by the M6 pair along it, which the top's grid puts there
 by moving its M6 straps by whole rows.
 
-.. list-table:: Pins of the partition's west edge (141.75 um)
+.. list-table:: Pins of the partition's west edge (142.02 um)
    :header-rows: 1
 
    * - band
@@ -1119,7 +1119,10 @@ Budgets of release 1.1
 The budgets leave 5,400 cells below the 76,700 of release 1.1 for the spread between synthesis runs and for changes
 that the tests may still ask for. The RTL frozen at 7e5f36c synthesizes to 63,384 cells and 12,752 flops, with every
 unit within its budget (runs/area_recovery.rst). The engines did not change, and their count moves with the
-synthesis run.
+synthesis run. The freeze was lifted once, for the egress alone: commit 62291f1 registers tuser bits 7:6 in the
+output stage (u_tx 7,342 to 7,366 cells, 2,698 to 2,703 flops), so that every partition output leaves from a
+register (runs/tuser_layout.rst). The partition then synthesized to 63,953 cells, of which 447 more in the unchanged
+engines and 4,051 between the units, 51 over that budget; the 76,700 stands with 12,700 to spare.
 
 Verification
 ------------

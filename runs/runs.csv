@@ -75,3 +75,8 @@ strip_clock_channel,2026-12-26,0f59213,naiad_qpe,sign-off,,,,,,,,release 1.1 lay
 signoff_record_1_1,2026-12-26,0f59213,naiad_sw,sign-off,29.9,,9.8,,0,11754,78585,make signoff --record in a clean checkout; SIGNOFF PASS with 28 checks in 4717 s; power 41.48 mW; drop 0.539%
 signoff_record_1_1,2026-12-26,0f59213,naiad_qpe,sign-off,98.2,,18.1,,0,1572,12977,SIGNOFF FAIL on crossings and constrained (constant tuser 7:6), views check failed on the same bits; fixed in f216109 and checked on this layout (fix_qpe); block 44.38 mW; own scripts passed
 top_fix,2026-12-26,f216109,naiad_qpe,sign-off,98.2,,18.1,,0,1572,12977,whole top run on the record layout after the tuser fix; SIGNOFF FAIL on sdc (shift output delay of the constant bits; taken back and listed pending) and on levels and record (build folder given by -D)
+bench_tuser,2026-12-26,62291f1,naiad_qpe,sign-off,,,,,,,,locked bench on the registered tuser bits 7:6: 16 of 16; 26.26 Gb/s; 71 cycles; partition 63953 cells at synthesis
+tuser_layout_first,2026-12-26,62291f1,naiad_sw,route,,,,12,30,,,outline 316.44 x 158.22 um from the new netlists; 30 M4 faults at the packet buffer SRAM pins (3 nm from an M3 track; core straps in the pin channel); final report stopped (RCX-0577)
+tuser_layout_second,2026-12-26,62291f1,naiad_sw,route,,,,,70,,,SRAM grid halo widened to the rows' halo; straps out of the pin channel; 70 M4 faults at the same pins
+tuser_layout_third,2026-12-26,62291f1,naiad_sw,eco,24.1,0.0,10.1,12,0,11877,81739,SRAM pair shifted 52 nm (24 nm past an M5 track; 15 nm past an M3 track); routed clean; quick sign-off q_sw4 passed structure electrical slack routing (+37.2 / +9.7 ps)
+tuser_layout_third,2026-12-26,62291f1,naiad_qpe,eco,35.8,0.0,9.9,9,0,1604,15052,supply sources written again; routed clean; quick sign-off q_qpe4 passed all but the pending row's own check (+53.3 / +20.0 ps); views: PASS

@@ -58,47 +58,48 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # sources written by scripts/power_sources.py from the top's floorplan
 sources.VDD_AO = [
-  ["M9", 48.480, 21.975], ["M9", 48.480, 25.475], ["M9", 48.480, 28.975], ["M9", 48.480, 32.475],
-  ["M9", 48.480, 35.975], ["M9", 58.480, 21.975], ["M9", 58.480, 25.475], ["M9", 58.480, 28.975],
-  ["M9", 58.480, 32.475], ["M9", 58.480, 35.975], ["M9", 48.480, 121.975], ["M9", 48.480, 125.475],
-  ["M9", 48.480, 128.975], ["M9", 48.480, 132.475], ["M9", 48.480, 135.975], ["M9", 58.480, 121.975],
-  ["M9", 58.480, 125.475], ["M9", 58.480, 128.975], ["M9", 58.480, 132.475], ["M9", 58.480, 135.975],
-  ["M9", 98.480, 71.975], ["M9", 98.480, 75.475], ["M9", 98.480, 78.975], ["M9", 98.480, 82.475],
-  ["M9", 98.480, 85.975], ["M9", 108.480, 71.975], ["M9", 108.480, 75.475], ["M9", 108.480, 78.975],
-  ["M9", 108.480, 82.475], ["M9", 108.480, 85.975], ["M9", 148.480, 21.975], ["M9", 148.480, 25.475],
-  ["M9", 148.480, 28.975], ["M9", 148.480, 32.475], ["M9", 148.480, 35.975], ["M9", 148.480, 121.975],
-  ["M9", 148.480, 125.475], ["M9", 148.480, 128.975], ["M9", 148.480, 132.475], ["M9", 148.480, 135.975],
-  ["M9", 298.480, 71.975], ["M9", 298.480, 75.475], ["M9", 298.480, 78.975], ["M9", 298.480, 82.475],
-  ["M9", 298.480, 85.975]
+  ["M9", 48.480, 22.110], ["M9", 48.480, 25.610], ["M9", 48.480, 29.110], ["M9", 48.480, 32.610],
+  ["M9", 48.480, 36.110], ["M9", 58.480, 22.110], ["M9", 58.480, 25.610], ["M9", 58.480, 29.110],
+  ["M9", 58.480, 32.610], ["M9", 58.480, 36.110], ["M9", 48.480, 122.110], ["M9", 48.480, 125.610],
+  ["M9", 48.480, 129.110], ["M9", 48.480, 132.610], ["M9", 48.480, 136.110], ["M9", 58.480, 122.110],
+  ["M9", 58.480, 125.610], ["M9", 58.480, 129.110], ["M9", 58.480, 132.610], ["M9", 58.480, 136.110],
+  ["M9", 98.480, 72.110], ["M9", 98.480, 75.610], ["M9", 98.480, 79.110], ["M9", 98.480, 82.610],
+  ["M9", 98.480, 86.110], ["M9", 108.480, 72.110], ["M9", 108.480, 75.610], ["M9", 108.480, 79.110],
+  ["M9", 108.480, 82.610], ["M9", 108.480, 86.110], ["M9", 148.480, 22.110], ["M9", 148.480, 25.610],
+  ["M9", 148.480, 29.110], ["M9", 148.480, 32.610], ["M9", 148.480, 36.110], ["M9", 148.480, 122.110],
+  ["M9", 148.480, 125.610], ["M9", 148.480, 129.110], ["M9", 148.480, 132.610], ["M9", 148.480, 136.110],
+  ["M9", 298.480, 72.110], ["M9", 298.480, 75.610], ["M9", 298.480, 79.110], ["M9", 298.480, 82.610],
+  ["M9", 298.480, 86.110], ["M9", 308.480, 72.110], ["M9", 308.480, 75.610], ["M9", 308.480, 79.110],
+  ["M9", 308.480, 82.610], ["M9", 308.480, 86.110]
 ]
 sources.VDD_SW = [
-  ["M9", 196.552, 71.975], ["M9", 196.552, 75.475], ["M9", 196.552, 78.975], ["M9", 196.552, 82.475],
-  ["M9", 196.552, 85.975], ["M9", 206.552, 71.975], ["M9", 206.552, 75.475], ["M9", 206.552, 78.975],
-  ["M9", 206.552, 82.475], ["M9", 206.552, 85.975], ["M9", 246.552, 21.975], ["M9", 246.552, 25.475],
-  ["M9", 246.552, 28.975], ["M9", 246.552, 32.475], ["M9", 246.552, 35.975], ["M9", 256.552, 21.975],
-  ["M9", 256.552, 25.475], ["M9", 256.552, 28.975], ["M9", 256.552, 32.475], ["M9", 256.552, 35.975],
-  ["M9", 246.552, 121.975], ["M9", 246.552, 125.475], ["M9", 246.552, 128.975], ["M9", 246.552, 132.475],
-  ["M9", 246.552, 135.975], ["M9", 256.552, 121.975], ["M9", 256.552, 125.475], ["M9", 256.552, 128.975],
-  ["M9", 256.552, 132.475], ["M9", 256.552, 135.975]
+  ["M9", 196.552, 72.110], ["M9", 196.552, 75.610], ["M9", 196.552, 79.110], ["M9", 196.552, 82.610],
+  ["M9", 196.552, 86.110], ["M9", 206.552, 72.110], ["M9", 206.552, 75.610], ["M9", 206.552, 79.110],
+  ["M9", 206.552, 82.610], ["M9", 206.552, 86.110], ["M9", 246.552, 22.110], ["M9", 246.552, 25.610],
+  ["M9", 246.552, 29.110], ["M9", 246.552, 32.610], ["M9", 246.552, 36.110], ["M9", 256.552, 22.110],
+  ["M9", 256.552, 25.610], ["M9", 256.552, 29.110], ["M9", 256.552, 32.610], ["M9", 256.552, 36.110],
+  ["M9", 246.552, 122.110], ["M9", 246.552, 125.610], ["M9", 246.552, 129.110], ["M9", 246.552, 132.610],
+  ["M9", 246.552, 136.110], ["M9", 256.552, 122.110], ["M9", 256.552, 125.610], ["M9", 256.552, 129.110],
+  ["M9", 256.552, 132.610], ["M9", 256.552, 136.110]
 ]
 sources.VSS = [
-  ["M9", 43.480, 71.975], ["M9", 43.480, 75.475], ["M9", 43.480, 78.975], ["M9", 43.480, 82.475],
-  ["M9", 43.480, 85.975], ["M9", 53.480, 71.975], ["M9", 53.480, 75.475], ["M9", 53.480, 78.975],
-  ["M9", 53.480, 82.475], ["M9", 53.480, 85.975], ["M9", 93.480, 21.975], ["M9", 93.480, 25.475],
-  ["M9", 93.480, 28.975], ["M9", 93.480, 32.475], ["M9", 93.480, 35.975], ["M9", 103.480, 21.975],
-  ["M9", 103.480, 25.475], ["M9", 103.480, 28.975], ["M9", 103.480, 32.475], ["M9", 103.480, 35.975],
-  ["M9", 93.480, 121.975], ["M9", 93.480, 125.475], ["M9", 93.480, 128.975], ["M9", 93.480, 132.475],
-  ["M9", 93.480, 135.975], ["M9", 103.480, 121.975], ["M9", 103.480, 125.475], ["M9", 103.480, 128.975],
-  ["M9", 103.480, 132.475], ["M9", 103.480, 135.975], ["M9", 143.480, 71.975], ["M9", 143.480, 75.475],
-  ["M9", 143.480, 78.975], ["M9", 143.480, 82.475], ["M9", 143.480, 85.975], ["M9", 153.480, 71.975],
-  ["M9", 153.480, 75.475], ["M9", 153.480, 78.975], ["M9", 153.480, 82.475], ["M9", 153.480, 85.975],
-  ["M9", 201.552, 21.975], ["M9", 201.552, 25.475], ["M9", 201.552, 28.975], ["M9", 201.552, 32.475],
-  ["M9", 201.552, 35.975], ["M9", 201.552, 121.975], ["M9", 201.552, 125.475], ["M9", 201.552, 128.975],
-  ["M9", 201.552, 132.475], ["M9", 201.552, 135.975], ["M9", 251.552, 71.975], ["M9", 251.552, 75.475],
-  ["M9", 251.552, 78.975], ["M9", 251.552, 82.475], ["M9", 251.552, 85.975], ["M9", 303.480, 21.975],
-  ["M9", 303.480, 25.475], ["M9", 303.480, 28.975], ["M9", 303.480, 32.475], ["M9", 303.480, 35.975],
-  ["M9", 303.480, 121.975], ["M9", 303.480, 125.475], ["M9", 303.480, 128.975], ["M9", 303.480, 132.475],
-  ["M9", 303.480, 135.975]
+  ["M9", 43.480, 72.110], ["M9", 43.480, 75.610], ["M9", 43.480, 79.110], ["M9", 43.480, 82.610],
+  ["M9", 43.480, 86.110], ["M9", 53.480, 72.110], ["M9", 53.480, 75.610], ["M9", 53.480, 79.110],
+  ["M9", 53.480, 82.610], ["M9", 53.480, 86.110], ["M9", 93.480, 22.110], ["M9", 93.480, 25.610],
+  ["M9", 93.480, 29.110], ["M9", 93.480, 32.610], ["M9", 93.480, 36.110], ["M9", 103.480, 22.110],
+  ["M9", 103.480, 25.610], ["M9", 103.480, 29.110], ["M9", 103.480, 32.610], ["M9", 103.480, 36.110],
+  ["M9", 93.480, 122.110], ["M9", 93.480, 125.610], ["M9", 93.480, 129.110], ["M9", 93.480, 132.610],
+  ["M9", 93.480, 136.110], ["M9", 103.480, 122.110], ["M9", 103.480, 125.610], ["M9", 103.480, 129.110],
+  ["M9", 103.480, 132.610], ["M9", 103.480, 136.110], ["M9", 143.480, 72.110], ["M9", 143.480, 75.610],
+  ["M9", 143.480, 79.110], ["M9", 143.480, 82.610], ["M9", 143.480, 86.110], ["M9", 153.480, 72.110],
+  ["M9", 153.480, 75.610], ["M9", 153.480, 79.110], ["M9", 153.480, 82.610], ["M9", 153.480, 86.110],
+  ["M9", 201.552, 22.110], ["M9", 201.552, 25.610], ["M9", 201.552, 29.110], ["M9", 201.552, 32.610],
+  ["M9", 201.552, 36.110], ["M9", 201.552, 122.110], ["M9", 201.552, 125.610], ["M9", 201.552, 129.110],
+  ["M9", 201.552, 132.610], ["M9", 201.552, 136.110], ["M9", 251.552, 72.110], ["M9", 251.552, 75.610],
+  ["M9", 251.552, 79.110], ["M9", 251.552, 82.610], ["M9", 251.552, 86.110], ["M9", 303.480, 22.110],
+  ["M9", 303.480, 25.610], ["M9", 303.480, 29.110], ["M9", 303.480, 32.610], ["M9", 303.480, 36.110],
+  ["M9", 303.480, 122.110], ["M9", 303.480, 125.610], ["M9", 303.480, 129.110], ["M9", 303.480, 132.610],
+  ["M9", 303.480, 136.110]
 ]
 
 [[coverage.exclude]]

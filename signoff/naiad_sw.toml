@@ -68,6 +68,18 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # sources written by scripts/power_sources.py from the top's floorplan
 sources.VDD_SW = [
+  ["M7", 128.400, 142.004], ["M7", 128.400, 141.610], ["M7", 123.000, 142.004], ["M7", 123.000, 141.610],
+  ["M7", 117.600, 142.004], ["M7", 117.600, 141.610], ["M7", 112.200, 142.004], ["M7", 112.200, 141.610],
+  ["M7", 106.800, 142.004], ["M7", 106.800, 141.610], ["M7", 101.400, 142.004], ["M7", 101.400, 141.610],
+  ["M7", 96.000, 142.004], ["M7", 96.000, 141.610], ["M7", 90.600, 142.004], ["M7", 90.600, 141.610],
+  ["M7", 85.200, 142.004], ["M7", 85.200, 141.610], ["M7", 79.800, 142.004], ["M7", 79.800, 141.610],
+  ["M7", 74.400, 142.004], ["M7", 74.400, 141.610], ["M7", 69.000, 142.004], ["M7", 69.000, 141.610],
+  ["M7", 63.600, 142.004], ["M7", 63.600, 141.610], ["M7", 58.200, 142.004], ["M7", 58.200, 141.610],
+  ["M7", 52.800, 142.004], ["M7", 52.800, 141.610], ["M7", 47.400, 142.004], ["M7", 47.400, 141.610],
+  ["M7", 42.000, 142.004], ["M7", 42.000, 141.610], ["M7", 36.600, 142.004], ["M7", 36.600, 141.610],
+  ["M7", 31.200, 142.004], ["M7", 31.200, 141.610], ["M7", 25.800, 142.004], ["M7", 25.800, 141.610],
+  ["M7", 20.400, 142.004], ["M7", 20.400, 141.610], ["M7", 15.000, 142.004], ["M7", 15.000, 141.610],
+  ["M7", 9.600, 142.004], ["M7", 9.600, 141.610], ["M7", 4.200, 142.004], ["M7", 4.200, 141.610],
   ["M7", 128.400, 132.000], ["M7", 123.000, 132.000], ["M7", 117.600, 132.000], ["M7", 112.200, 132.000],
   ["M7", 106.800, 132.000], ["M7", 101.400, 132.000], ["M7", 96.000, 132.000], ["M7", 90.600, 132.000],
   ["M7", 85.200, 132.000], ["M7", 79.800, 132.000], ["M7", 74.400, 132.000], ["M7", 69.000, 132.000],

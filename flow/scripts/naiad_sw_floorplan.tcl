@@ -36,18 +36,33 @@ place_macro -macro_name [lindex $buffer_macros 1] \
   -location [list [expr {$pair_x + $macro_width + $channel}] $pair_y] -orientation R0
 
 # Both macros are moved by the same few nm in x, so that the upright macro's
-# west edge lies midway between two M5 tracks. With the edge 4 nm from a track
-# the router left 603 spacing and end-of-line faults between the pins and the
-# macros' own M4 supply bars (run area_layout_first), where release 1.0's
-# edge lay 26 nm from its nearest track and routed clean.
-set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-lassign [$grid getGridPatternX 0] track_origin track_count track_pitch
+# west edge lies midway between two M5 tracks and as near to midway between
+# two M3 tracks (and M4's, which share their pitch) as both grids allow, 15 nm
+# from one. With the edge 4 nm from an M5 track the router left 603 spacing
+# and end-of-line faults between the pins and the macros' own M4 supply bars
+# (run area_layout_first). With the edge midway between M5 tracks but 3 nm
+# from an M3 track it left 30 to 70 of them (run tuser_layout). The layouts
+# that routed clean had the edge 22 to 26 nm from an M5 track and 13 to 17 nm
+# from an M3 track (release 1.0 and run area_layout_third).
+set tech [ord::get_db_tech]
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] track_origin track_count track_pitch
+lassign [[$block findTrackGrid [$tech findLayer M3]] getGridPatternX 0] fine_origin fine_count fine_pitch
 set mirrored [$block findInst [lindex $buffer_macros 0]]
 set upright [$block findInst [lindex $buffer_macros 1]]
 set upright_edge [[$upright getBBox] xMin]
-set pair_shift [expr {($track_origin + $track_pitch / 2 - $upright_edge) % $track_pitch}]
-if {$pair_shift > $track_pitch / 2} {
-  set pair_shift [expr {$pair_shift - $track_pitch}]
+set pair_shift 0
+set best_cost ""
+# Every offset repeats within 144 nm, the least common multiple of both pitches.
+for {set candidate -144} {$candidate <= 144} {incr candidate} {
+  set edge [expr {$upright_edge + $candidate}]
+  set coarse [expr {abs(($edge - $track_origin) % $track_pitch - $track_pitch / 2)}]
+  set fine [expr {abs(($edge - $fine_origin) % $fine_pitch - $fine_pitch / 2)}]
+  # the M5 grid first, then the M3 grid, then the smallest move
+  set cost [format %06d%06d%06d $coarse $fine [expr {abs($candidate)}]]
+  if {$best_cost eq "" || [string compare $cost $best_cost] < 0} {
+    set best_cost $cost
+    set pair_shift $candidate
+  }
 }
 foreach inst [list $mirrored $upright] {
   lassign [$inst getLocation] inst_x inst_y
@@ -56,7 +71,8 @@ foreach inst [list $mirrored $upright] {
   $inst setLocation [expr {$inst_x + $pair_shift}] $inst_y
   $inst setPlacementStatus $status
 }
-utl::info FLW 903 "packet buffer macros moved by $pair_shift nm to put the upright edge between M5 tracks"
+set upright_edge [[$upright getBBox] xMin]
+utl::info FLW 903 "packet buffer macros moved by $pair_shift nm: the upright edge lies [expr {($upright_edge - $track_origin) % $track_pitch}] nm past an M5 track and [expr {($upright_edge - $fine_origin) % $fine_pitch}] nm past an M3 track"
 set upright_edge [[$upright getBBox] xMin]
 
 # The mirrored macro is moved by a few nm in x, so that its pins meet the M5

@@ -24,7 +24,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # bars, and at the core pitch only one strap of each net crosses it: the cells
 # beside it dropped 10 mV. Straps at a fifth of the pitch over the macro share
 # that current.
-define_pdn_grid -name buffer -macro -default -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# The halo reaches as far east and west as the rows' halo, so that the core's
+# M5 straps never enter the pin channel between the two macros, which holds no
+# rows. With 1.0 um there, where the core straps cross the channel follows the
+# outline: on release 1.1's second outline a pair of them ran through the
+# channel beside the pins, and the router left 30 M4 faults at the pins.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+define_pdn_grid -name buffer -macro -default -voltage_domains CORE -halo [list $halo_x 1.0 $halo_x 1.0]
 add_pdn_stripe -grid buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid buffer -layers {M4 M5}
 add_pdn_connect -grid buffer -layers {M5 M6}
