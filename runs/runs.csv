@@ -66,17 +66,17 @@ strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,global route,100.8,0.0,10.2,6,,
 strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,eco,109.5,0.0,10.8,,0,1594,14916,no tap search on the routed top; 1009 nets routed again
 strip_clock_channel,2026-12-26,c670c7f,naiad_qpe,sign-off,130.7,,20.1,,,,,slack and clocks only (chk_strip); port skew 21.9 13.1 9.7 ps at SS TT FF; strip registers -6.7 -4.2 -3.3 ps from the port registers' mean (own sessions; +14.2 +31.2 +40.1 on release 1.0)
 strip_clock_channel,2026-12-26,c670c7f,naiad_sw,sign-off,42.5,,10.6,,,,,slack only (chk_strip_sw); 36 items passed
-area_recovery,2026-12-26,7e5f36c,naiad_sw,synthesis,-32,,,,,10116.4,63384,release 1.1 RTL freeze; Booth Poly1305, two-slot keystream store, three-stage context queue, smaller egress; bench 26.26 Gb/s, latency 71; estimate misses 32 ps at the egress output multiplexer
+area_recovery,2026-12-26,7e5f36c,naiad_sw,synthesis,-32,,,,,10116.4,63384,release 1.1 RTL freeze; Booth Poly1305; two-slot keystream store; three-stage context queue; smaller egress; bench 26.26 Gb/s; latency 71; estimate misses 32 ps at the egress output multiplexer
 area_layout_first,2026-12-26,e701515,naiad_sw,route,7.0,0,9.5,46,603,12204,83188,release 1.1 RTL on the smaller outline; detailed routing stopped with 603 M4 faults at the packet buffer SRAM pins (upright edge 4 nm from an M5 track); WNS and hold at the clock tree stage
 area_layout_second,2026-12-26,72d3b9e,naiad_sw,eco,13.5,0.0,10.3,4,0,11826,81047,SRAMs moved midway between M5 tracks; routed clean; constant tuser bits 7:6 failed sign-off structure until allowed
 area_layout_second,2026-12-26,4dc6b59,naiad_qpe,eco,75.2,0.0,10.6,8,0,1630,15086,supply sources written again from the new bumps; routed clean; sign-off port_buffers failed at clk_core and pclk
 area_layout_third,2026-12-26,ccc4b84,naiad_qpe,eco,84.0,0.0,10.0,4,0,1634,15100,clock ports buffered after the tree; routed clean; die 315.90 x 157.95 um
 strip_clock_channel,2026-12-26,0f59213,naiad_qpe,sign-off,,,,,,,,release 1.1 layout (area_layout_third): strip within 3.6 ps of the port mean at SS TT FF; port skew 6.8 4.2 3.9 ps (q_qpe3 clocks and parasitics only)
 signoff_record_1_1,2026-12-26,0f59213,naiad_sw,sign-off,29.9,,9.8,,0,11754,78585,make signoff --record in a clean checkout; SIGNOFF PASS with 28 checks in 4717 s; power 41.48 mW; drop 0.539%
-signoff_record_1_1,2026-12-26,0f59213,naiad_qpe,sign-off,98.2,,18.1,,0,1572,12977,SIGNOFF FAIL on crossings and constrained (constant tuser 7:6), views check failed on the same bits; fixed in f216109 and checked on this layout (fix_qpe); block 44.38 mW; own scripts passed
+signoff_record_1_1,2026-12-26,0f59213,naiad_qpe,sign-off,98.2,,18.1,,0,1572,12977,SIGNOFF FAIL on crossings and constrained (constant tuser 7:6); views check failed on the same bits; fixed in f216109 and checked on this layout (fix_qpe); block 44.38 mW; own scripts passed
 top_fix,2026-12-26,f216109,naiad_qpe,sign-off,98.2,,18.1,,0,1572,12977,whole top run on the record layout after the tuser fix; SIGNOFF FAIL on sdc (shift output delay of the constant bits; taken back and listed pending) and on levels and record (build folder given by -D)
 bench_tuser,2026-12-26,62291f1,naiad_qpe,sign-off,,,,,,,,locked bench on the registered tuser bits 7:6: 16 of 16; 26.26 Gb/s; 71 cycles; partition 63953 cells at synthesis
 tuser_layout_first,2026-12-26,62291f1,naiad_sw,route,,,,12,30,,,outline 316.44 x 158.22 um from the new netlists; 30 M4 faults at the packet buffer SRAM pins (3 nm from an M3 track; core straps in the pin channel); final report stopped (RCX-0577)
-tuser_layout_second,2026-12-26,62291f1,naiad_sw,route,,,,,70,,,SRAM grid halo widened to the rows' halo; straps out of the pin channel; 70 M4 faults at the same pins
-tuser_layout_third,2026-12-26,62291f1,naiad_sw,eco,24.1,0.0,10.1,12,0,11877,81739,SRAM pair shifted 52 nm (24 nm past an M5 track; 15 nm past an M3 track); routed clean; quick sign-off q_sw4 passed structure electrical slack routing (+37.2 / +9.7 ps)
-tuser_layout_third,2026-12-26,62291f1,naiad_qpe,eco,35.8,0.0,9.9,9,0,1604,15052,supply sources written again; routed clean; quick sign-off q_qpe4 passed all but the pending row's own check (+53.3 / +20.0 ps); views: PASS
+tuser_layout_second,2026-12-26,62291f1,naiad_sw,route,,,,,70,,,SRAM grid halo widened to the rows' halo; straps out of the pin channel; 70 M4 faults at the same pins (the halo change of 55320ac alone; uncommitted then)
+tuser_layout_third,2026-12-26,55320ac,naiad_sw,eco,24.1,0.0,10.1,12,0,11877,81739,SRAM pair shifted 52 nm (24 nm past an M5 track; 15 nm past an M3 track); routed clean; quick sign-off q_sw4 passed structure electrical slack routing (+37.2 / +9.7 ps)
+tuser_layout_third,2026-12-26,55320ac,naiad_qpe,eco,35.8,0.0,9.9,9,0,1604,15052,supply sources written again; routed clean; quick sign-off q_qpe4 passed all but the pending row's own check (+53.3 / +20.0 ps); views: PASS

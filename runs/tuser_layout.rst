@@ -70,7 +70,7 @@ tuser_layout_second
 
 The SRAMs' grid halo was widened east and west to the rows' halo (2.16 um), so that no core strap enters the pin
 channel on any outline (flow/scripts/naiad_sw_pdn.tcl). The straps were cut as intended, but routing left 70 faults
-at the same pins, so the straps were not the cause.
+at the same pins, so the straps were not the cause (the halo change alone, on 62291f1).
 
 tuser_layout_third
 ------------------
@@ -78,7 +78,7 @@ tuser_layout_third
 The floorplan script now chooses the SRAM pair's shift against both grids: the upright edge midway between two M5
 tracks first, then as near to midway between two M3 tracks as the 144 nm common period allows
 (``FLW-0903 packet buffer macros moved by 52 nm: the upright edge lies 24 nm past an M5 track and 15 nm past an M3
-track``), the relation of the record layout. Both levels routed with no router fault. The wider halo stays: it
+track``), the relation of the record layout. Both levels routed with no router fault (scripts of commit 55320ac). The wider halo stays: it
 keeps the pin channel as the record layout had it on any outline.
 
 .. list-table:: Flow figures after the ECO stage (the flow's own final reports)
