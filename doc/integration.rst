@@ -2,7 +2,7 @@ Naiad-QPE integration notes
 ===========================
 
 naiad_qpe is delivered to the chip as one hard block in ASAP7, clocked at 875 MHz: 338.58 x 169.29 um in release 1.0
-and 315.90 x 157.95 um in release 1.1. Its crypto datapath is the partition naiad_sw (instance u_sw), which stands at
+and 316.44 x 158.22 um in release 1.1. Its crypto datapath is the partition naiad_sw (instance u_sw), which stands at
 the east of the block on the switched supply VDD_SW. The chip's power manager turns VDD_SW off with a package load
 switch after a request and acknowledge handshake. The rest of the block, with the context SRAMs, the APB registers,
 the power sequencer and the clamps, is on VDD_AO. What is seen at the ports and registers is specified in the
@@ -21,7 +21,7 @@ runs/.
 Changes for the chip in release 1.1
 -----------------------------------
 
-Release 1.1 is not signed off yet. Its layout is that of runs area_layout_third (both levels routed with no router
+Release 1.1 is not signed off yet. Its layout is that of run tuser_layout_third (both levels routed with no router
 fault) and the figures of this section come from it. The rest of this document describes release 1.0 unless a
 figure says otherwise, and its power and drop figures are release 1.0's until release 1.1's sign-off runs have
 measured them.
@@ -34,10 +34,10 @@ measured them.
      - release 1.1
    * - outline
      - 338.58 x 169.29 um
-     - 315.90 x 157.95 um, 2:1
+     - 316.44 x 158.22 um, 2:1
    * - partition
      - 155.25 x 156.33 um at (159.552, 6.336), full core height
-     - 132.57 x 141.75 um at (159.552, 6.336), with a 3.24 um channel of VDD_AO rows above it
+     - 133.11 x 142.02 um at (159.552, 6.336), with a 3.24 um channel of VDD_AO rows above it
    * - signal pins
      - 220, west ingress, east egress, north APB, clocks and handshake, south scan
      - the same names, directions, layers and sides, at new positions along the shorter edges
@@ -49,34 +49,34 @@ measured them.
      - unchanged; the latency of an uncontended packet is 71 cycles (73 in release 1.0)
    * - cells at synthesis, partition and top
      - 90,238 and 4,458
-     - 63,384 and 4,468
+     - 63,953 and 4,468
 
 .. list-table:: Release 1.1 bump nets by centre (um, die's lower left corner)
    :header-rows: 1
    :stub-columns: 1
 
    * - y \\ x
-     - 50.84
-     - 100.84
-     - 150.84
-     - 200.84
-     - 250.84
-     - 300.84
-   * - 128.98
+     - 51.11
+     - 101.11
+     - 151.11
+     - 201.11
+     - 251.11
+     - 301.11
+   * - 129.11
      - VDD_AO
      - VSS
      - VDD_AO
      - VSS
      - VDD_SW
      - VSS
-   * - 78.98
+   * - 79.11
      - VSS
      - VDD_AO
      - VSS
      - VDD_SW
      - VSS
      - VDD_AO
-   * - 28.98
+   * - 29.11
      - VDD_AO
      - VSS
      - VDD_AO
@@ -84,7 +84,7 @@ measured them.
      - VDD_SW
      - VSS
 
-Columns 200.84 and 250.84 lie over the partition (x from 159.55 to 292.12 um), and no VDD_SW bump lies outside it.
+Columns 201.11 and 251.11 lie over the partition (x from 159.55 to 292.66 um), and no VDD_SW bump lies outside it.
 
 Supplies
 --------
