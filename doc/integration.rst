@@ -21,10 +21,10 @@ runs/.
 Changes for the chip in release 1.1
 -----------------------------------
 
-Release 1.1 is not signed off yet. Its layout is that of run tuser_layout_third (both levels routed with no router
-fault) and the figures of this section come from it. The rest of this document describes release 1.0 unless a
-figure says otherwise, and its power and drop figures are release 1.0's until release 1.1's sign-off runs have
-measured them.
+Release 1.1 is not released yet. Its layout is that of run tuser_layout_third (both levels routed with no router
+fault), and ``make signoff --record`` on it in a clean checkout of 67bb9b3 gave SIGNOFF PASS at both levels (run
+signoff_record_1_1b). The figures of this section come from those runs; sign-off's release runs have not been made.
+The rest of this document describes release 1.0 unless a figure says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +49,16 @@ measured them.
      - unchanged; the latency of an uncontended packet is 71 cycles (73 in release 1.0)
    * - cells at synthesis, partition and top
      - 90,238 and 4,458
-     - 63,953 and 4,468
+     - 63,951 and 4,458 (sign-off's count)
+   * - power at the workload, TT, func (SRAMs an estimate)
+     - 59.11 mW, of which partition 56.23 mW
+     - 44.19 mW, of which partition 41.41 mW; SRAMs about 11.3 mW
+   * - standard-cell power with VDD_SW on and no traffic
+     - 3.488 mW, 7.3% of full load
+     - 1.655 mW, 5.0% of full load
+   * - static IR drop of both levels at 1.25 times the workload power, VSS, VDD_SW, VDD_AO
+     - 2.324%, 2.149%, 1.263%
+     - 2.016%, 1.432%, 0.291%
 
 .. list-table:: Release 1.1 bump nets by centre (um, die's lower left corner)
    :header-rows: 1

@@ -80,3 +80,5 @@ tuser_layout_first,2026-12-26,62291f1,naiad_sw,route,,,,12,30,,,outline 316.44 x
 tuser_layout_second,2026-12-26,62291f1,naiad_sw,route,,,,,70,,,SRAM grid halo widened to the rows' halo; straps out of the pin channel; 70 M4 faults at the same pins (the halo change of 55320ac alone; uncommitted then)
 tuser_layout_third,2026-12-26,55320ac,naiad_sw,eco,24.1,0.0,10.1,12,0,11877,81739,SRAM pair shifted 52 nm (24 nm past an M5 track; 15 nm past an M3 track); routed clean; quick sign-off q_sw4 passed structure electrical slack routing (+37.2 / +9.7 ps)
 tuser_layout_third,2026-12-26,55320ac,naiad_qpe,eco,35.8,0.0,9.9,9,0,1604,15052,supply sources written again; routed clean; quick sign-off q_qpe4 passed all but the pending row's own check (+53.3 / +20.0 ps); views: PASS
+signoff_record_1_1b,2026-12-26,67bb9b3,naiad_sw,sign-off,37.2,,9.7,,0,11805,79272,make signoff --record in a clean checkout; SIGNOFF PASS with 28 checks in 5619 s; power 41.41 mW; drop 0.523%
+signoff_record_1_1b,2026-12-26,67bb9b3,naiad_qpe,sign-off,53.3,,20.0,,0,1542,12922,SIGNOFF PASS with 30 checks in 2176 s; block 44.19 mW; die 316.44 x 158.22 um; views and every own script passed; record written

@@ -10,14 +10,15 @@ the isolation clamps. The block is built in ASAP7 at 875 MHz.
 
 ![routed top](doc/images/naiad_qpe_routed.png)
 
-*The routed top of the release 1.1 layout (run area_layout_third, not yet signed off): the partition at the east
-with the north channel above it, the eight upright context SRAMs in one tier at the south-west with the state SRAM
-above them, the east strip of egress clamps at the right edge. The die is 315.90 x 157.95 um.*
+*The routed top of the release 1.1 layout (run tuser_layout_third, signed off by run signoff_record_1_1b, release
+runs not yet made): the partition at the east with the north channel above it, the eight upright context SRAMs in one
+tier at the south-west with the state SRAM above them, the east strip of egress clamps at the right edge. The die is
+316.44 x 158.22 um.*
 
 | release | commit | state | what changed |
 |---|---|---|---|
 | 1.0 | 43754e9 | signed off at both levels, release runs passed (runs/release_1_0.rst) | first release, 338.58 x 169.29 um |
-| 1.1 | not yet | RTL frozen at 7e5f36c; partition SIGNOFF PASS, top one item pending (run signoff_record_1_1) | partition 63,382 cells at synthesis (90,238 in 1.0), die 315.90 x 157.95 um, 44.38 mW (59.11 in 1.0), east strip clocked through a north channel |
+| 1.1 | not yet | RTL frozen at 62291f1; SIGNOFF PASS at both levels at 67bb9b3 with the record written (run signoff_record_1_1b); release runs not yet made | partition 63,951 cells at synthesis (90,238 in 1.0), die 316.44 x 158.22 um, 44.19 mW (59.11 in 1.0), east strip clocked through a north channel |
 
 **Release 1.0 is commit 43754e9 and is the signed-off release.** Both levels are **signed off**: one `make signoff`
 in a clean checkout of commit f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave
@@ -25,22 +26,20 @@ SIGNOFF PASS at the partition and at the top, and every own script passed. Sign-
 (`signoff run --release`) at 43754e9 passed at both levels with nothing open: 31 checks at the top and 28 at the
 partition (runs/release_1_0.rst). The figures of the table below are release 1.0's.
 
-**Main is newer than release 1.0 and is not signed off.** Release 1.1 recovers area and power in the partition
-without cutting function, throughput or any target (doc/plan.rst, Storage and size by unit, reviewed in
-doc/design_review.rst, rows S1 to S10). Its RTL is frozen at commit 7e5f36c and passes the locked top testbench
-(26.26 Gb/s, latency 71 cycles) with the coverage and mutant bars met at both levels (runs fn_sw and fn_qpe). The
-partition synthesizes to 63,384 cells against the goal of at most 76,700 (runs/area_recovery.rst). Both levels are
-routed on the smaller outline with no router fault (runs/area_layout.rst). `make signoff --record` in a clean
-checkout of 0f59213 (run signoff_record_1_1) gave SIGNOFF PASS at the partition (28 checks) and passed every own
-script, and it wrote the record that release 1.1's release runs compare with. The top passed 28 checks and failed
-two, crossings and constrained, and the views check failed, all on the partition's constant tuser bits 7:6. The
-views and crossings are mended (commit f216109). The constrained item (no output delay on the two constant ports in
-shift) stays open in signoff/pending: an output delay for them failed the sdc check instead (run top_fix), and the
-fix is to register both bits in the egress as release 1.0 did, a change to the frozen RTL that needs a new layout and
-record. The top is not signed off. Block power at the workload is 44.38 mW against release 1.0's
-59.11 mW, of which 11.3 mW is the SRAMs' estimate. `make release` makes release 1.1 from one clean checkout at one commit: `make signoff`, then sign-off's
-release runs of both levels on the same layout. CI (.ci/run in a fresh clone of commit 7f9f4a2, with an empty
-HOME) passed: 11 passed, 0 failed, in about 11 minutes.
+**Main is newer than release 1.0; release 1.1 is not yet released.** Release 1.1 recovers area and power in the
+partition without cutting function, throughput or any target (doc/plan.rst, Storage and size by unit, reviewed in
+doc/design_review.rst, rows S1 to S10). Its RTL is frozen at commit 62291f1, which registers tuser bits 7:6 on top of
+the first freeze, 7e5f36c, so that every partition output leaves from a register (runs/tuser_layout.rst). It passes
+the locked top testbench (26.26 Gb/s, latency 71 cycles), and the partition synthesizes to 63,951 cells against the
+goal of at most 76,700 (runs/area_recovery.rst). Both levels are routed on the outline derived from it,
+316.44 x 158.22 um, with no router fault (run tuser_layout_third). `make signoff --record` in a clean checkout of
+67bb9b3 (run signoff_record_1_1b) gave **SIGNOFF PASS at both levels**, the partition with 28 checks and the top
+with 30, with nothing pending; the hand-off views and their check and every own script passed, and it wrote the
+record (runs/signoff.csv) that release 1.1's release runs compare with. Block power at the workload is 44.19 mW
+against release 1.0's 59.11 mW, of which 11.3 mW is the SRAMs' estimate. What remains for release 1.1 is
+`make release` in a clean checkout at one commit: make signoff and then sign-off's release runs of both levels on the
+same layout, about four and a half hours, which has not been run. CI (.ci/run in a fresh clone of commit 7f9f4a2,
+with an empty HOME) passed: 11 passed, 0 failed, in about 11 minutes.
 
 The specification is doc/plan.rst and doc/interface.rst, the review of the plan doc/design_review.rst, and the notes
 for the chip that takes the block doc/integration.rst.
@@ -83,12 +82,12 @@ estimates. Unless named otherwise, the run is signoff_release at commit f36ad71.
 ## Closed and open
 
 The figures above come from the clean checkout's `make signoff` (run signoff_release, commit f36ad71, views of
-8ce5ed2), which built release 1.0 from the RTL frozen at 41bf01a. signoff/pending holds one row of release 1.1 (below).
+8ce5ed2), which built release 1.0 from the RTL frozen at 41bf01a. signoff/pending is empty.
 
-Closed for release 1.1, on main and not yet signed off (each with its record):
+Closed for release 1.1, on main, signed off by run signoff_record_1_1b and not yet released (each with its record):
 
-* Area: the partition synthesizes to 63,384 cells and 12,752 flops, against 90,240 and 16,943 in release 1.0 and the
-  goal of at most 76,700 (runs/area_analysis.rst, runs/plan_review_1_1.rst, runs/area_recovery.rst). The keystream
+* Area: the partition synthesizes to 63,951 cells and 12,757 flops (63,384 and 12,752 at the first freeze), against
+  90,240 and 16,943 in release 1.0 and the goal of at most 76,700 (runs/area_analysis.rst, runs/plan_review_1_1.rst, runs/area_recovery.rst). The keystream
   store keeps two slots, the context queue three stages of falling width, the scheduler no job register, the
   egress smaller queue entries and a two-entry output stage that m_axis_tready reaches at three flops, and Poly1305
   Booth-recoded digits with one multiple register and a digit-serial tag check.
@@ -96,7 +95,11 @@ Closed for release 1.1, on main and not yet signed off (each with its record):
   builder buffers the strip's branch there like the rest, and the hand-built buffer pair, its double-width rule and
   the routed tap search are retired. On the release 1.1 layout the strip's registers lie within 3.6 ps of the port
   registers' mean at SS, TT and FF (release 1.0: up to 40.1 ps at FF), and the top's port skew is 6.8, 4.2 and
-  3.9 ps (release 1.0: 24.2, 21.2 and 34.4; runs/strip_clock_channel.rst, runs q_qpe3).
+  3.9 ps (release 1.0: 24.2, 21.2 and 34.4; runs/strip_clock_channel.rst, runs q_qpe3). On the signed-off layout of
+  run signoff_record_1_1b it is 3.2, 9.1 and 12.5 ps.
+* The tuser bits 7:6 that release 1.1's first layout tied to 0 failed the top's crossings and constrained checks
+  (run signoff_record_1_1); they are registered in the egress since 62291f1, and both checks pass (runs/tuser_layout.rst,
+  runs/signoff_record_1_1b.rst).
 * `make release` runs make signoff and then sign-off's release runs of both levels on the same layout, and fails if
   the checkout moves or changes during the run.
 * The reserved bits of the first byte are checked by make check-reserved (design review S4).
@@ -139,17 +142,17 @@ Open, and weaknesses:
 * The hand-off models cannot hold the resets' bound, which ignores clock latency; the resets must be timed on the
   netlists (runs/handoff_views.rst). Only the LEF and the func models at SS and FF are committed, as the others
   are over 1 MB.
-* Release 1.1 is not signed off. Its partition passed a whole sign-off run and every own script passed. The top
-  has one pending item (naiad_qpe:constrained:output_delay/shift, the constant tuser bits 7:6), whose fix is an RTL
-  change in the egress, and after it a new layout, a new record and `make release` in a clean checkout (about five
-  hours) are still to be made. runs/signoff.csv is the record of run signoff_record_1_1.
+* Release 1.1 is not released. Both levels passed whole sign-off runs at 67bb9b3 with nothing pending, and every own
+  script passed (run signoff_record_1_1b); `make release` in a clean checkout (about four and a half hours) is still
+  to be made. runs/signoff.csv is the record of run signoff_record_1_1b.
 * The cases of the pipeline model's faults 9 and 10 run without a power-down after the stall and without an
   m_axis_tready that toggles every cycle, which the locked top testbench cannot give (the plan, Model checking).
 
-RTL freeze: release 1.1's RTL is frozen at commit 7e5f36c (release 1.0's was 41bf01a). At synthesis the partition
-has 10,496 um2 of cells, counting each flop at the size of its scan twin, and 562 um2 of SRAM; the top has 723 um2 of
-cells and 11,938 um2 of SRAM. At 54% starting utilization and a 2:1 aspect these give a core of 302.94 x 144.99 um
-in a die of 315.90 x 157.95 um (doc/plan.rst, Floorplan), against release 1.0's 338.58 x 169.29 um. After the freeze
+RTL freeze: release 1.1's RTL is frozen at commit 62291f1 (first frozen at 7e5f36c and lifted once for the
+registered tuser bits; release 1.0's was 41bf01a). At synthesis the partition has 10,561 um2 of cells, counting each
+flop at the size of its scan twin, and 562 um2 of SRAM; the top has 723 um2 of cells and 11,938 um2 of SRAM. At 54%
+starting utilization and a 2:1 aspect these give a core of 303.48 x 145.26 um in a die of 316.44 x 158.22 um
+(doc/plan.rst, Floorplan), against release 1.0's 338.58 x 169.29 um. After the freeze
 an RTL change needs a reason from a report, a review finding or a failing test.
 
 
