@@ -38,8 +38,8 @@ with 30, with nothing pending; the hand-off views and their check and every own 
 record (runs/signoff.csv) that release 1.1's release runs compare with. Block power at the workload is 44.19 mW
 against release 1.0's 59.11 mW, of which 11.3 mW is the SRAMs' estimate. What remains for release 1.1 is
 `make release` in a clean checkout at one commit: make signoff and then sign-off's release runs of both levels on the
-same layout, about four and a half hours, which has not been run. CI (.ci/run in a fresh clone of commit 7f9f4a2,
-with an empty HOME) passed: 11 passed, 0 failed, in about 11 minutes.
+same layout, about four and a half hours, which has not been run. CI (.ci/run in a fresh clone of commit b535d28,
+with an empty HOME) passed: 11 passed, 0 failed, in about 8 minutes.
 
 The specification is doc/plan.rst and doc/interface.rst, the review of the plan doc/design_review.rst, and the notes
 for the chip that takes the block doc/integration.rst.
