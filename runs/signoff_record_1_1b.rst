@@ -170,4 +170,4 @@ Not run
 -------
 
 No release run was made: ``make release`` (make signoff and sign-off's release runs of both levels, about four and
-a half hours at these run times) did not fit in what was left of the working session.
+a half hours at these run times) has not been run yet.
