@@ -29,9 +29,10 @@ NETLIST_SIM_FLAGS = $(if $(filter netlist,$(CHECK_SOURCE)),-nospecify)
 SIM_RUN = $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 
 .PHONY: checks check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-cells check-reserved \
-	check-pipeline-cases
+	check-pipeline-cases check-clock-phase
 
-checks: check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-reserved check-pipeline-cases
+checks: check-reset-x check-power-cycle check-scan-shift check-idle-clocks check-reserved check-pipeline-cases \
+	check-clock-phase
 
 # The kit models only the RVT cells. The LVT and SLVT cells share their
 # functions, so run-time copies are made under the other names.
@@ -130,6 +131,34 @@ check-idle-clocks:
 			echo "idle_clocks $$run: PASS"; \
 		else \
 			echo "idle_clocks $$run: FAIL (exit $$status, log $$log)"; grep -m 5 "ERROR" $$log; \
+			failed="$$failed $$run"; \
+		fi; \
+	done; \
+	test -z "$$failed"
+
+# The top bench with a monitor bound into every clock gate cell that requires
+# each rising edge of a gated clock to come with clk_core at 1, so that a gate
+# fed from an inverted clock fails in a zero-delay simulation. The monitor is a
+# file of its own, compiled beside the unchanged bench. RTL only; the resets run
+# is left out, since it drives test_mode, which gives the gates scan_clk.
+CLOCK_PHASE_DIR = $(CHECK_DIR)/clock_phase
+CLOCK_PHASE_RUNS = workload latency alternate rfc9001 reinstall keyupdate misses backpressure apbtraffic power
+CLOCK_PHASE_MONITOR ?= tests/clock_phase/clock_phase_check.sv
+
+check-clock-phase:
+	@mkdir -p $(CLOCK_PHASE_DIR)
+	@for file in $(RTL_SIM_FILES) $(CLOCK_PHASE_MONITOR) tb/naiad_qpe_tb.sv; do test -f $$file \
+		|| { echo "clock_phase: missing $$file"; exit 1; }; done
+	@printf '%s\n' $(RTL_SIM_FILES) $(CLOCK_PHASE_MONITOR) tb/naiad_qpe_tb.sv > $(CLOCK_PHASE_DIR)/files.f
+	@failed=""; \
+	for run in $(CLOCK_PHASE_RUNS); do \
+		log=$(CLOCK_PHASE_DIR)/$$run.log; \
+		timeout $(CHECK_TIMEOUT) $(SIM_RUN) -f $(CLOCK_PHASE_DIR)/files.f --top naiad_qpe_tb +test=$$run > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "^clock phase: PASS: [1-9]" $$log; then \
+			echo "clock_phase $$run: $$(grep -m 1 '^clock phase: PASS' $$log)"; \
+		else \
+			echo "clock_phase $$run: FAIL (exit $$status, log $$log)"; grep -m 5 "clock phase: \|ERROR" $$log; \
 			failed="$$failed $$run"; \
 		fi; \
 	done; \
