@@ -272,3 +272,52 @@ would see the half-cycle path. It needs a test that no zero-delay simulation giv
 
 **Top 13, TAG_FAIL count in the snapshot.** As before: the bit is seen only after 4,096 TAG_FAIL packets, more than
 one run's time.
+
+Own tests for two survivors of release 1.1
+------------------------------------------
+
+The locked top testbench cannot take new cases, so partition 14 and top 13 got tests of their own beside it. Neither
+changes the bench, the RTL or sign-off's mutant check, which draws the same mutants and still counts both as
+survivors.
+
+**Top 13: unit bench of the counters.** tb/unit/qpe_counters_tb.sv drives each of the four status counters past
+65,536 counted packets (75,871, 72,450, 69,167 and 66,015 at seed 1), with words that are not packet ends,
+handshakes that do not complete, packet ends of the uncounted statuses 4 to 7 and idle gaps in between, and compares
+all four counts of a snapshot with its own after each gap (602 snapshots in 341,820 cycles), including 64 snapshots
+taken with a packet end still in flight. It also holds the gate open for 40 cycles without traffic. It runs in
+tb/unit/run.sh, so in CI's unit-bench step, in under a second after its build. On the RTL it passes::
+
+   qpe_counters_tb: 341820 cycles, counted 75871 72450 69167 66015, 54198 words not counted, 602 snapshots
+   qpe_counters_tb: PASS
+
+Survivor 13, rebuilt by hand in a copy of rtl/qpe_counters.sv with bit 12 of count[1] cleared on its way into
+snapshot_counts, fails it at the first snapshot past 4,096 TAG_FAIL packets::
+
+   ERROR: status 1 phase: count of status 1 is 277 (00000115), expected 4373 (00001115)
+   qpe_counters_tb: FAIL, 251 errors
+
+**Partition 14: clock phase check.** tests/clock_phase/clock_phase_check.sv is bound into every clock gate cell
+beside the unchanged top testbench (``make check-clock-phase``, on RTL, in CI's unit-bench step). Every gate is fed
+from clk_core, so each rising edge of a gated clock must come while clk_core is 1; a gate fed from an inverted clock
+rises while it is 0. The check runs ten of the bench's eleven runs; resets is left out because it drives test_mode,
+which gives the gates scan_clk. On the RTL every run passes, with every one of the 72 gates clocked in each run
+(the counts include the edges during reset, when every gate is open)::
+
+   clock_phase workload: clock phase: PASS: 156645 gated clock edges in 72 of 72 gates, each with clk_core
+   clock_phase latency: clock phase: PASS: 19640 gated clock edges in 72 of 72 gates, each with clk_core
+   clock_phase power: clock phase: PASS: 45206 gated clock edges in 72 of 72 gates, each with clk_core
+
+Survivor 14, rebuilt by hand in a copy of the RTL with the clock pin of u_tx.g_info[0].u_header_gate fed from
+~clk, fails the latency and workload runs (the two tried)::
+
+   clock phase: ERROR: gated clock rose while clk_core was 0 at naiad_qpe_tb.dut.u_sw.u_tx.g_info[0].u_header_gate.u_icg.u_clock_phase, time 5419932
+   clock phase: FAIL: 2 of 19638 gated clock edges out of phase with clk_core, at naiad_qpe_tb.dut.u_sw.u_tx.g_info[0].u_header_gate.u_icg.u_clock_phase
+
+Built without the monitor file (a copy with the bind line removed), the latency run prints no clock phase line and
+the check fails on its missing pass line. Like the idle clock check, it binds to the clock gate cells, which
+sign-off's bench may not do, and it runs on RTL only.
+
+With these, every survivor of release 1.1's RTL is caught by a test of the project: partition 1 and 101 and top 91
+by the idle clock check, partition 14 by the clock phase check, top 13 by the counters' unit bench. Sign-off's
+mutant figures do not change, since its bench contains none of them. The mutants were rebuilt from the check's
+descriptions and may differ from the check's in detail.

@@ -22,4 +22,5 @@ run_bench qpe_chacha_tb tb/unit/qpe_chacha_tb.sv rtl/qpe_chacha.sv rtl/qpe_chach
   rtl/qpe_prefix_adder.sv || status=1
 run_bench qpe_poly1305_tb tb/unit/qpe_poly1305_tb.sv rtl/qpe_poly1305.sv rtl/qpe_poly1305_final.sv \
   rtl/qpe_csa_tree.sv rtl/qpe_prefix_adder.sv || status=1
+run_bench qpe_counters_tb tb/unit/qpe_counters_tb.sv rtl/qpe_counters.sv || status=1
 exit $status
