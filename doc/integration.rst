@@ -8,23 +8,22 @@ switch after a request and acknowledge handshake. The rest of the block, with th
 the power sequencer and the clamps, is on VDD_AO. What is seen at the ports and registers is specified in the
 interface specification (doc/interface.rst), and the design is described in the plan (doc/plan.rst).
 
-The block is signed off. Run signoff_release is ``make signoff`` in a clean checkout of commit f36ad71, whose
-committed views were replaced by those of its own build (commit 8ce5ed2) before the top's run
-(runs/signoff_release.rst). It built both levels to GDS, and sign-off gave SIGNOFF PASS for the partition (27 checks
-passed) and for the top (30 checks passed). The project's own scripts of the same run passed as well: flat timing
-across both levels, the clock trees, idle power, the sum of the IR drops, utilization, the SLVT share, the
-four-state reset, the four-state power cycle and the scan shift. So did the hand-off views and their check (Views).
-Release 1.0 is commit 43754e9, and sign-off's release runs passed on it at both levels (runs/release_1_0.rst).
-The estimates under Estimates and open items remain. Each figure below names the run that made it, as recorded in
-runs/.
+The block is signed off. Release 1.1 is commit 68242da: one ``make release`` in a clean checkout of it (run
+release_1_1) built both levels to GDS, and sign-off gave SIGNOFF PASS for the partition (29 checks passed) and for the
+top (31 checks passed), each comparing its figures with the committed record; the project's own scripts of the same
+run passed as well: flat timing across both levels, the clock trees, idle power, the sum of the IR drops,
+utilization, the SLVT share, the four-state reset, the four-state power cycle and the scan shift, and so did the
+hand-off views and their check (Views). Sign-off's release runs then passed at both levels on the same layout
+(runs/release_1_1.rst). Release 1.0 is commit 43754e9, signed off by run signoff_release (a clean checkout of
+f36ad71, runs/signoff_release.rst) with release runs that passed (runs/release_1_0.rst). The estimates under
+Estimates and open items remain. Each figure below names the run that made it, as recorded in runs/.
 
 Changes for the chip in release 1.1
 -----------------------------------
 
-Release 1.1 is not released yet. Its layout is that of run tuser_layout_third (both levels routed with no router
-fault), and ``make signoff --record`` on it in a clean checkout of 67bb9b3 gave SIGNOFF PASS at both levels (run
-signoff_record_1_1b). The figures of this section come from those runs; sign-off's release runs have not been made.
-The rest of this document describes release 1.0 unless a figure says otherwise.
+Release 1.1 is released at commit 68242da. Its layout is that of run tuser_layout_third (both levels routed with no
+router fault), rebuilt byte for byte by run signoff_record_1_1b and by the release run, release_1_1, from which the
+figures of this section come. The rest of this document describes release 1.0 unless a figure says otherwise.
 
 .. list-table::
    :header-rows: 1

@@ -82,3 +82,5 @@ tuser_layout_third,2026-12-26,55320ac,naiad_sw,eco,24.1,0.0,10.1,12,0,11877,8173
 tuser_layout_third,2026-12-26,55320ac,naiad_qpe,eco,35.8,0.0,9.9,9,0,1604,15052,supply sources written again; routed clean; quick sign-off q_qpe4 passed all but the pending row's own check (+53.3 / +20.0 ps); views: PASS
 signoff_record_1_1b,2026-12-26,67bb9b3,naiad_sw,sign-off,37.2,,9.7,,0,11805,79272,make signoff --record in a clean checkout; SIGNOFF PASS with 28 checks in 5619 s; power 41.41 mW; drop 0.523%
 signoff_record_1_1b,2026-12-26,67bb9b3,naiad_qpe,sign-off,53.3,,20.0,,0,1542,12922,SIGNOFF PASS with 30 checks in 2176 s; block 44.19 mW; die 316.44 x 158.22 um; views and every own script passed; record written
+release_1_1,2026-12-27,68242da,naiad_sw,sign-off,37.2,,9.7,,0,11805,79272,make release in a clean checkout: make signoff SIGNOFF PASS with 29 checks (record compared) in 5949 s; release run SIGNOFF PASS with 29 checks in 5728 s; power 41.41 mW
+release_1_1,2026-12-27,68242da,naiad_qpe,sign-off,53.3,,20.0,,0,1542,12922,make signoff SIGNOFF PASS with 31 checks (record and views compared) in 2265 s; release run SIGNOFF PASS with 31 checks in 1954 s; block 44.19 mW; every own script passed; release 1.1

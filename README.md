@@ -10,36 +10,33 @@ the isolation clamps. The block is built in ASAP7 at 875 MHz.
 
 ![routed top](doc/images/naiad_qpe_routed.png)
 
-*The routed top of the release 1.1 layout (run tuser_layout_third, signed off by run signoff_record_1_1b, release
-runs not yet made): the partition at the east with the north channel above it, the eight upright context SRAMs in one
-tier at the south-west with the state SRAM above them, the east strip of egress clamps at the right edge. The die is
-316.44 x 158.22 um.*
+*The routed top of release 1.1 (commit 68242da, run release_1_1): the partition at the east with the north channel
+above it, the eight upright context SRAMs in one tier at the south-west with the state SRAM above them, the east
+strip of egress clamps at the right edge. The die is 316.44 x 158.22 um.*
 
 | release | commit | state | what changed |
 |---|---|---|---|
-| 1.0 | 43754e9 | signed off at both levels, release runs passed (runs/release_1_0.rst) | first release, 338.58 x 169.29 um |
-| 1.1 | not yet | RTL frozen at 62291f1; SIGNOFF PASS at both levels at 67bb9b3 with the record written (run signoff_record_1_1b); release runs not yet made | partition 63,951 cells at synthesis (90,238 in 1.0), die 316.44 x 158.22 um, 44.19 mW (59.11 in 1.0), east strip clocked through a north channel |
+| 1.1 | 68242da | signed off at both levels, release runs passed (runs/release_1_1.rst) | partition 63,951 cells at synthesis (90,238 in 1.0), die 316.44 x 158.22 um (338.58 x 169.29), 44.19 mW at the workload (59.11), east strip clocked through a north channel, tuser bits 7:6 registered |
+| 1.0 | 43754e9 | signed off at both levels, release runs passed (runs/release_1_0.rst) | first release |
 
-**Release 1.0 is commit 43754e9 and is the signed-off release.** Both levels are **signed off**: one `make signoff`
-in a clean checkout of commit f36ad71 (with the committed views of 8ce5ed2, see runs/signoff_release.rst) gave
-SIGNOFF PASS at the partition and at the top, and every own script passed. Sign-off's release runs
-(`signoff run --release`) at 43754e9 passed at both levels with nothing open: 31 checks at the top and 28 at the
-partition (runs/release_1_0.rst). The figures of the table below are release 1.0's.
+**Release 1.1 is commit 68242da and is the signed-off release.** `make release` in a clean checkout of 68242da
+(run release_1_1) ran `make signoff` and then sign-off's release runs of both levels on the layout that it had
+built, without the checkout moving. `make signoff` gave **SIGNOFF PASS at both levels**, the partition with 29 checks
+and the top with 31, each comparing its figures with the committed record (runs/signoff.csv, from run
+signoff_record_1_1b); the hand-off views, their check and every own script passed. The release runs
+(`signoff run --release`) then passed at the partition (29 checks, 5,728 s) and at the top (31 checks, 1,954 s),
+each with nothing open (runs/release_1_1.rst). The build's final DEFs are byte for byte those of run signoff_record_1_1b and of the main
+checkout's build. The figures of the table below are release 1.1's.
 
-**Main is newer than release 1.0; release 1.1 is not yet released.** Release 1.1 recovers area and power in the
-partition without cutting function, throughput or any target (doc/plan.rst, Storage and size by unit, reviewed in
-doc/design_review.rst, rows S1 to S10). Its RTL is frozen at commit 62291f1, which registers tuser bits 7:6 on top of
-the first freeze, 7e5f36c, so that every partition output leaves from a register (runs/tuser_layout.rst). It passes
-the locked top testbench (26.26 Gb/s, latency 71 cycles), and the partition synthesizes to 63,951 cells against the
-goal of at most 76,700 (runs/area_recovery.rst). Both levels are routed on the outline derived from it,
-316.44 x 158.22 um, with no router fault (run tuser_layout_third). `make signoff --record` in a clean checkout of
-67bb9b3 (run signoff_record_1_1b) gave **SIGNOFF PASS at both levels**, the partition with 28 checks and the top
-with 30, with nothing pending; the hand-off views and their check and every own script passed, and it wrote the
-record (runs/signoff.csv) that release 1.1's release runs compare with. Block power at the workload is 44.19 mW
-against release 1.0's 59.11 mW, of which 11.3 mW is the SRAMs' estimate. What remains for release 1.1 is
-`make release` in a clean checkout at one commit: make signoff and then sign-off's release runs of both levels on the
-same layout, about four and a half hours, which has not been run. CI (.ci/run in a fresh clone of commit b535d28,
-with an empty HOME) passed: 11 passed, 0 failed, in about 8 minutes.
+Release 1.1 recovers area and power in the partition without cutting function, throughput or any target
+(doc/plan.rst, Storage and size by unit, reviewed in doc/design_review.rst, rows S1 to S10). Its RTL is frozen at
+commit 62291f1. The partition synthesizes to 63,951 cells against the goal of at most 76,700 (90,238 in release 1.0;
+runs/area_recovery.rst, runs/tuser_layout.rst), the die shrank to 50,067 um2, and block power at the workload fell
+from 59.11 to 44.19 mW, of which 11.3 mW is the SRAMs' estimate.
+
+Commits after 68242da add tests, their make targets and records only; the design, constraints, flow and views are
+release 1.1's. The commit at which CI (.ci/run in a fresh clone with an empty HOME) last passed is named in
+runs/release_1_1.rst (Continuous integration).
 
 The specification is doc/plan.rst and doc/interface.rst, the review of the plan doc/design_review.rst, and the notes
 for the chip that takes the block doc/integration.rst.
@@ -49,28 +46,31 @@ for the chip that takes the block doc/integration.rst.
 Each figure names the run that made it (runs/runs.csv and the record of the same name in runs/) and the commit of
 the sources it was made from. "Sign-off" is the installed `signoff` command; only a whole run that ends in SIGNOFF
 PASS signs a level off. Figures that rest on the typical-only SRAM views or on the fake SRAM's Liberty power are
-estimates. Unless named otherwise, the run is signoff_release at commit f36ad71.
+estimates. Unless named otherwise, the run is release_1_1 (`make release`) at commit 68242da; release 1.0's figures
+are in runs/release_1_0.rst and runs/signoff_release.rst.
 
 | target (Naiad-QPE block implementation specification) | limit | measured | run | state |
 |---|---|---|---|---|
-| throughput, back-to-back 256-byte payloads | at least 25 Gb/s | 26.18 Gb/s | sign-off bench (workload) | met |
-| latency, first header word to first plaintext word | at most 200 cycles | 73 cycles | sign-off bench (latency) | met |
-| clk_core 875 MHz at SS, setup, every mode, extracted, 5% OCV | slack at least 0 | partition +23.7 ps, top +60.5 ps | sign-off slack | met |
-| hold at FF, every mode | slack at least 0 | partition +11.5 ps, top +21.8 ps | sign-off slack | met |
-| flat timing across both levels, every mode at SS and FF | slack at least 0 | setup +15.1 ps, hold +11.5 ps | own flat timing | met |
-| clock balance, partition against the top | within 57.1 ps | +13.6 ps (SS), +15.1 ps (FF) | own clock-tree script | met |
-| port skew at port registers | 57.1 ps (5% of the period) | top 34.4 ps (FF), partition 18.3 ps (SS) | sign-off clocks | met |
-| clock slew | 60 ps | top 32.5 ps, partition 32.9 ps | sign-off clocks | met |
+| throughput, back-to-back 256-byte payloads | at least 25 Gb/s | 26.26 Gb/s | sign-off bench (workload) | met |
+| latency, first header word to first plaintext word | at most 200 cycles | 71 cycles | sign-off bench (latency) | met |
+| clk_core 875 MHz at SS, setup, every mode, extracted, 5% OCV | slack at least 0 | partition +37.2 ps, top +53.3 ps | sign-off slack | met |
+| hold at FF, every mode | slack at least 0 | partition +9.7 ps, top +20.0 ps | sign-off slack | met |
+| flat timing across both levels, every mode at SS and FF | slack at least 0 | setup +34.7 ps, hold +9.7 ps | own flat timing | met |
+| clock balance, partition against the top | within 57.1 ps | +13.3 ps (SS), +8.3 ps (FF) | own clock-tree script | met |
+| port skew at port registers | 57.1 ps (5% of the period) | top 12.5 ps (FF), partition 14.8 ps (SS) | sign-off clocks | met |
+| clock slew | 60 ps | top 25.3 ps, partition 33.8 ps | sign-off clocks | met |
 | router and DRC faults | none beyond a stock block's | 0 at both levels | sign-off routing and drc | met |
-| outline at RTL freeze | die 56,800 to 57,400 um2, 2:1, 54% | 338.58 x 169.29 um = 57,318 um2, die 53.9% (partition 62.6%, top 47.5%) | sign-off goals, own floorplan check | met |
-| static IR drop, partition share | 0.8% | 0.687% VDD_SW, 0.615% VSS | sign-off ir | met |
-| static IR drop, top share | 1.6% | 1.010% VDD_AO, 1.033% VDD_SW, 1.244% VSS | sign-off ir | met |
-| sum of both levels' drops at 1.25 x workload power | under 3% | 2.324% (VSS), 2.149% (VDD_SW), 1.263% (VDD_AO) | own IR sum | met |
-| standard-cell power, VDD_SW on, no traffic | at most 15% of full load | 3.488 mW against 47.795 mW, 7.3% | own idle script | met |
-| SLVT share, final netlists | at most 35% of cells | partition 5.1% of 105,223, top 3.1% of 12,430 | own SLVT step | met |
-| cells | about 50,000 (11 SRAMs), an estimate | plan corrected to 90,238 + 4,465 at synthesis; measured 90,238 + 4,458 at synthesis, 105,223 + 12,430 placed; locked cell limits met | sign-off size, runs/plan_budgets.rst | estimate not met, see below |
-| line and branch coverage | 90% | top 99.65% / 99.29%, partition 99.73% / 99.25% | sign-off coverage | met |
-| mutants caught | the locked bars | top 29 of 30 and 19 of 20, partition 28 of 30 and 19 of 20 | sign-off mutants | met; survivors in runs/mutant_survivors.rst |
+| outline | die at most 57,400 um2 (release 1.0's), 2:1 (1.98 to 2.02), 54% at the start | 316.44 x 158.22 um = 50,067 um2, 2.00, die 54.0% (partition 60.7%, top 50.3%) | sign-off goals, own floorplan check | met |
+| static IR drop, partition share | 0.8% | 0.523% VDD_SW, 0.478% VSS | sign-off ir | met |
+| static IR drop, top share | 1.6% | 0.232% VDD_AO, 0.622% VDD_SW, 1.135% VSS | sign-off ir | met |
+| sum of both levels' drops at 1.25 x workload power | under 3% | 2.016% (VSS), 1.432% (VDD_SW), 0.291% (VDD_AO) | own IR sum | met |
+| standard-cell power, VDD_SW on, no traffic | at most 15% of full load | 1.655 mW against 32.876 mW, 5.0% | own idle script | met |
+| block power at the workload, TT, func | reported beside release 1.0's 59.11 mW | 44.19 mW (partition 41.41 mW); SRAMs about 11.3 mW, an estimate | sign-off power | reported |
+| SLVT share, final netlists | at most 35% of cells | partition 5.2% of 79,272, top 3.0% of 12,922 | own SLVT step | met |
+| partition cells at synthesis | at most 76,700 (release 1.1's goal) | 63,951 | sign-off goals | met |
+| cells | about 50,000 (11 SRAMs), an estimate | 63,951 + 4,458 at synthesis, 79,272 + 12,922 placed; locked cell limits met | sign-off size, runs/plan_budgets.rst | estimate not met, see below |
+| line and branch coverage | 90% | top 99.86% / 99.41%, partition 100% / 99.41% | sign-off coverage | met |
+| mutants caught | the locked bars | top 29 of 30 and 19 of 20, partition 28 of 30 and 19 of 20 | sign-off mutants | met; every survivor caught by an own test (runs/mutant_survivors.rst) |
 | equivalence of the final netlists with the synthesized netlist and the RTL | proved | proved at both levels | sign-off equiv and rtl | met |
 | clock-domain crossings | every crossing listed and of its scheme | partition 4 of 4, top 13 of 13 | sign-off crossings | met |
 | gate-level bench, LVS | pass | pass at both levels | sign-off gatesim and lvs | met |
@@ -81,79 +81,76 @@ estimates. Unless named otherwise, the run is signoff_release at commit f36ad71.
 
 ## Closed and open
 
-The figures above come from the clean checkout's `make signoff` (run signoff_release, commit f36ad71, views of
-8ce5ed2), which built release 1.0 from the RTL frozen at 41bf01a. signoff/pending is empty.
+The figures above come from run release_1_1 at commit 68242da. signoff/pending is empty.
 
-Closed for release 1.1, on main, signed off by run signoff_record_1_1b and not yet released (each with its record):
+Closed for release 1.1 (each with its record):
 
-* Area: the partition synthesizes to 63,951 cells and 12,757 flops (63,384 and 12,752 at the first freeze), against
-  90,240 and 16,943 in release 1.0 and the goal of at most 76,700 (runs/area_analysis.rst, runs/plan_review_1_1.rst, runs/area_recovery.rst). The keystream
+* Area: the partition synthesizes to 63,951 cells and 12,757 flops, against 90,238 and 16,943 in release 1.0 and the
+  goal of at most 76,700 (runs/area_analysis.rst, runs/plan_review_1_1.rst, runs/area_recovery.rst). The keystream
   store keeps two slots, the context queue three stages of falling width, the scheduler no job register, the
   egress smaller queue entries and a two-entry output stage that m_axis_tready reaches at three flops, and Poly1305
   Booth-recoded digits with one multiple register and a digit-serial tag check.
 * The east strip's clock: the partition leaves a channel of eight always-on rows along its north edge, the tree
   builder buffers the strip's branch there like the rest, and the hand-built buffer pair, its double-width rule and
-  the routed tap search are retired. On the release 1.1 layout the strip's registers lie within 3.6 ps of the port
-  registers' mean at SS, TT and FF (release 1.0: up to 40.1 ps at FF), and the top's port skew is 6.8, 4.2 and
-  3.9 ps (release 1.0: 24.2, 21.2 and 34.4; runs/strip_clock_channel.rst, runs q_qpe3). On the signed-off layout of
-  run signoff_record_1_1b it is 3.2, 9.1 and 12.5 ps.
+  the routed tap search are retired (runs/strip_clock_channel.rst). On the release layout the top's clk_core port
+  skew is 3.2, 9.1 and 12.5 ps at SS, TT and FF (release 1.0: 24.2, 21.2 and 34.4).
 * The tuser bits 7:6 that release 1.1's first layout tied to 0 failed the top's crossings and constrained checks
-  (run signoff_record_1_1); they are registered in the egress since 62291f1, and both checks pass (runs/tuser_layout.rst,
-  runs/signoff_record_1_1b.rst).
+  (run signoff_record_1_1); they are registered in the egress since 62291f1, and both checks pass (runs/tuser_layout.rst).
 * `make release` runs make signoff and then sign-off's release runs of both levels on the same layout, and fails if
-  the checkout moves or changes during the run.
+  the checkout moves or changes during the run; release 1.1 was made with it.
 * The reserved bits of the first byte are checked by make check-reserved (design review S4).
 * The pipeline model's faults 9 and 10 (a cancel meeting a packet in each stage of the context queue, and a long
   stall at the 79-cycle spacing) are checked by make check-pipeline-cases, which runs the locked top testbench
   on generated cases in CI's unit-bench step.
+* Every mutant that survives sign-off's check is caught by a test of the project, after release 1.1: the idle clock
+  check (partition 1 and 101, top 91), the clock phase check beside the locked bench (partition 14) and the counters'
+  unit bench (top 13). The last two came after 68242da and run in CI (runs/mutant_survivors.rst, Own tests for two
+  survivors of release 1.1).
 
 Closed for release 1.0 (each with its record):
 
-* The top's port skew at the east strip: the strip's long net has double width, and its tap is chosen against the
-  mean of the port registers at SS and FF together (runs/strip_clock_two_corners.rst). 34.4 ps at FF, from 64.8.
 * The partition's clock slew and port skew: each packet buffer SRAM has its own clock buffer, built in the tree
-  stage (runs/partition_sram_clocks.rst). 32.9 ps of slew, 18.3 ps of port skew.
+  stage (runs/partition_sram_clocks.rst).
 * The read pins of ctx6 and ctx7 stand in the south band, level with their SRAMs: their nets are 29% shorter
   (runs/context_pins_south_band.rst).
-* The partition's whole run, constraint audit included, ends within the run (7,350 s), and the top's levels check
-  reads it.
+* The partition's whole run, constraint audit included, ends within the run, and the top's levels check reads it.
 * The SLVT share is measured on both final netlists as a step of make signoff.
 * clk_core paths to scan_out are timed in the top's flow as in func and sw_off sign-off; repair had left a 1.17 ns
   chain there (doc/design_review.rst, L12).
 * The plan's size and power budgets are set beside the design as built (runs/plan_budgets.rst, doc/plan.rst).
 * The views check also requires every clock-to-output arc and clock tree latency of the partition's views and the
   top's models to fall from SS to TT to FF, so that a view written with several corners loaded cannot pass
-  (runs/handoff_views.rst, Corners of the views). It passed on the released views.
-* Release 1.0 (commit 43754e9): sign-off's release runs passed at the top (31 checks) and at the partition
-  (28 checks, 6,215 s), each with nothing open (runs/release_1_0.rst).
+  (runs/handoff_views.rst, Corners of the views).
+* Release 1.0 (commit 43754e9): sign-off's release runs passed at both levels (runs/release_1_0.rst).
 
 Open, and weaknesses:
 
-* Size: the specification estimates about 50,000 cells. No engine count from three to five comes near it
-  (runs/num_engines.rst), and four engines are the fewest that hold 25 Gb/s at 256-byte payloads. The plan is
-  corrected to the synthesized counts; the locked cell limits are met.
+* Size: the specification estimates about 50,000 cells. Release 1.1 has 63,951 + 4,458 at synthesis. No engine
+  count from three to five comes near the estimate (runs/num_engines.rst), and four engines are the fewest that hold
+  25 Gb/s at 256-byte payloads; the four engines alone are 25,224 cells. The locked cell limits and the partition's
+  goal of 76,700 are met.
 * The SRAM timing views are typical only, with 10% derates, and the packet buffer SRAM's Liberty gives 4.86 mW at
   the workload against the specification's 2 mW, so the SRAM paths, the power and the drop are estimates.
-* Mutant survivors of release 1.1's RTL: partition 1 and 101 and top 91 (clock enables of the keystream store and
-  Poly1305) are caught by the idle clock check of the bench, which sign-off's bench cannot build, since it binds to
-  the clock gate cells; it runs on RTL only (make check-idle-clocks). Partition 14 (an inverted clock at one header
-  gate of the egress, seen only by timing) and top 13 (a count bit reached after 4,096 packets) stay with their
-  reasons (runs/mutant_survivors.rst, Release 1.1 RTL).
+* Sign-off's mutant figures still count five survivors (partition 1, 14, 101; top 13, 91): the tests that catch
+  them bind into the clock gate cells or drive the counters alone, which sign-off's bench may not do, and run on RTL
+  only (runs/mutant_survivors.rst).
 * The hand-off models cannot hold the resets' bound, which ignores clock latency; the resets must be timed on the
   netlists (runs/handoff_views.rst). Only the LEF and the func models at SS and FF are committed, as the others
   are over 1 MB.
-* Release 1.1 is not released. Both levels passed whole sign-off runs at 67bb9b3 with nothing pending, and every own
-  script passed (run signoff_record_1_1b); `make release` in a clean checkout (about four and a half hours) is still
-  to be made. runs/signoff.csv is the record of run signoff_record_1_1b.
 * The cases of the pipeline model's faults 9 and 10 run without a power-down after the stall and without an
-  m_axis_tready that toggles every cycle, which the locked top testbench cannot give (the plan, Model checking).
+  m_axis_tready that toggles every cycle, which the locked top testbench cannot give: its own process drives
+  m_axis_tready and counts the handshakes, so a monitor beside it cannot change the pattern (the plan, Model
+  checking).
+* The top's worst setup path is the pm_sw_off_req input into the power sequencer (+53.3 ps at SS): the input
+  budget of 0.63 ns counts from the port registers' clock (0.50 ns), then come two hold buffers (78 ps), the input
+  buffer and five gates of the sequencer's next state (194 ps). It is met and was left as it is.
 
 RTL freeze: release 1.1's RTL is frozen at commit 62291f1 (first frozen at 7e5f36c and lifted once for the
 registered tuser bits; release 1.0's was 41bf01a). At synthesis the partition has 10,561 um2 of cells, counting each
 flop at the size of its scan twin, and 562 um2 of SRAM; the top has 723 um2 of cells and 11,938 um2 of SRAM. At 54%
 starting utilization and a 2:1 aspect these give a core of 303.48 x 145.26 um in a die of 316.44 x 158.22 um
-(doc/plan.rst, Floorplan), against release 1.0's 338.58 x 169.29 um. After the freeze
-an RTL change needs a reason from a report, a review finding or a failing test.
+(doc/plan.rst, Floorplan), against release 1.0's 338.58 x 169.29 um. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test.
 
 
 ## Layout of the repository
@@ -162,9 +159,9 @@ an RTL change needs a reason from a report, a review finding or a failing test.
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file |
 | sim/ | simulation models of the SRAM macros and the clock-gate cell |
-| tb/ | top-level testbench (eleven runs) and unit benches of the crypto cores |
+| tb/ | top-level testbench (eleven runs) and unit benches of the crypto cores and the counters |
 | model/ | Python reference model, its self-test, Murphi models of the context state |
-| tests/ | generators and generated vectors (tests/cases/), four-state and scan benches |
+| tests/ | generators and generated vectors (tests/cases/), four-state and scan benches, the clock phase monitor |
 | constraints/ | SDC by level and mode |
 | upf/ | power intent |
 | flow/ | floorplan, power grid, scan, placement, clock-tree, routing, ECO and hand-off settings and hooks (OpenROAD commands) |
@@ -184,13 +181,13 @@ sign-off command `signoff`. Only a run of `signoff` that ends in SIGNOFF PASS si
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit benches and the reserved-bit and context-queue runs of the top bench, sign-off's function checks of both levels (bench, coverage, mutants), the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
+| `make ci` | the test command: model self-test, unit benches and the reserved-bit, context-queue and clock phase runs of the top bench, sign-off's function checks of both levels (bench, coverage, mutants), the partition through global placement with its checks, equivalence of that netlist, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make -f flow/flow.mk top-eco` | both levels from synthesis to GDS, the partition's views and both timing ECOs |
 | `make signoff` | the above, both sign-off runs, the hand-off views and their check, and the own scripts (outside CI); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make handoff` | the top's hand-off views (GDS, LEF, Liberty for each mode and corner, netlists, SPEF, SDC, UPF) from the final layout of both levels, in build/handoff/naiad_qpe; `make check-views` times the models against both final netlists and holds the LEF to the final DEF |
 | `make model` | the Murphi models of the context state (outside CI) |
-| `make checks` | the four-state reset and power-cycle simulations, the scan shift simulation, the idle clock check of the top bench on RTL (`make check-idle-clocks`) and its latency run on packets whose first byte carries the reserved bits (`make check-reserved`, also in CI) |
+| `make checks` | the four-state reset and power-cycle simulations, the scan shift simulation, the idle clock check of the top bench on RTL (`make check-idle-clocks`), its clock phase check (`make check-clock-phase`, also in CI), its latency run on packets whose first byte carries the reserved bits (`make check-reserved`, also in CI) and its context queue cases (`make check-pipeline-cases`, also in CI) |
 | `python3 scripts/power_sources.py ...` | writes both configurations' supply sources from the top's bump placement |
 
 Results live under build/, which may be a link to a cache folder; a stage of the flow runs again when the content of
