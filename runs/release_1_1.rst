@@ -265,4 +265,6 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` from a fresh clone of commit b535d28 (the design of 68242da, before its wording commits), with an empty
-HOME: 11 passed, 0 failed, about 8 minutes. The CI run on the commit that records this release follows below.
+HOME: 11 passed, 0 failed, about 8 minutes. The same from a fresh clone of commit dead1d1 (this record, with the counters' unit bench and the clock phase check
+of 3af657c in the unit-bench step): 11 passed, 0 failed, in 442 s; the unit-bench step passed the counters' bench
+and all ten clock phase runs.
