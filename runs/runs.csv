@@ -92,3 +92,5 @@ signoff_record_1_2,2026-12-27,bc6755f,naiad_sw,sign-off,37.0,,6.3,,0,11808,79289
 signoff_record_1_2,2026-12-27,c6ecbe1,naiad_qpe,sign-off,53.0,,19.5,,0,1542,12924,naiad_qpe_eco: SIGNOFF PASS with 31 checks in 1830 s (--record); frozen 16 of 16; cells added 10 removed 8 rerouted nets 44; block 44.20 mW; flat +34.4 / +6.2 ps
 functional_eco_1_2c,2026-12-27,8bde582,naiad_sw,eco,24.1,0.0,6.8,,0,11880,81756,repair keeps to the flow's barred cells: six BUFx2 hold buffers; floorplan check and scan shift pass; sign-off --only: frozen equiv lvs slack drc routing power ir pass with hold +5.2 ps; flat +34.4 / +5.1 ps
 functional_eco_1_2c,2026-12-27,8bde582,naiad_qpe,eco,35.7,0.0,10.0,,0,1604,15054,top unchanged in figures; sign-off --only: frozen equiv routing slack clocks and the ECO goals pass (+53.0 / +19.5 ps, 44 nets of at most 90)
+signoff_record_1_2c,2026-12-27,cd1f4fb,naiad_sw,sign-off,37.0,,5.2,,0,11808,79289,naiad_sw_eco: SIGNOFF PASS with 29 checks in 5475 s (--record) on the databases of functional_eco_1_2c; frozen 12 of 12; cells added 21 removed 4 rerouted nets 75; power 41.42 mW; clock slew 58.0 ps at front_phase; every own script passed (flat +34.4 / +5.1 ps)
+signoff_record_1_2c,2026-12-27,cd1f4fb,naiad_qpe,sign-off,53.0,,19.5,,0,1542,12924,naiad_qpe_eco: SIGNOFF PASS with 31 checks in 2136 s (--record); frozen 16 of 16; goals 10 of 10; figures equal to signoff_record_1_2; hand-off views rebuilt equal to views/eco

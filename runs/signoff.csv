@@ -56,16 +56,16 @@ naiad_sw_eco,bench_gbps,26.264
 naiad_sw_eco,bench_latency_cycles,71
 naiad_sw_eco,bench_workload_end_ns,20261.4
 naiad_sw_eco,bench_workload_start_ns,7066
-naiad_sw_eco,cell_area_um2,11807.8
+naiad_sw_eco,cell_area_um2,11807.9
 naiad_sw_eco,core_area_um2,18314.7
 naiad_sw_eco,die_area_um2,18904.3
 naiad_sw_eco,excepted_endpoints,12
 naiad_sw_eco,exceptions,5
-naiad_sw_eco,hold_slack_ns,0.006317
+naiad_sw_eco,hold_slack_ns,0.005165
 naiad_sw_eco,max_delays_ns,1.1428
 naiad_sw_eco,period_ns,1.1428
 naiad_sw_eco,power_mw,41.4164
 naiad_sw_eco,setup_slack_ns,0.037045
 naiad_sw_eco,synth_cells,63573
 naiad_sw_eco,timed_endpoints,64445
-naiad_sw_eco,wire_length_um,611143
+naiad_sw_eco,wire_length_um,611145
