@@ -156,9 +156,53 @@ same scan path into u_tx.g_info[1].phase (setup +37.0 ps), and the run was stopp
 constraint audit; at the top frozen (16 of 16), placement, equiv,
 parasitics, routing, electrical, slack and clocks passed, and the ECO goals (cells added 10 of at most 28, removed 8
 of at most 16, nets rerouted 44 of at most 90) with the same slack as before. The flat timing script on these runs'
-exports reads setup +34.4 ps and hold +5.1 ps. The partition's clocks, the whole runs with --record, the hand-off
-views and make release are still to be run on functional_eco_1_2c; runs/signoff.csv holds signoff_record_1_2's
-figures until then.
+exports reads setup +34.4 ps and hold +5.1 ps.
+
+Sign-off of functional_eco_1_2c
+-------------------------------
+
+Run signoff_record_1_2c was ``make signoff SIGNOFF_FLAGS=--record`` in the main checkout at commit cd1f4fb, on the
+databases of functional_eco_1_2c, which every layout stage found unchanged. Before it, ``make handoff`` wrote the
+top's views from those databases: the LEF was byte for byte that of views/eco, and the func Liberty at SS and FF
+differed from the committed ones by up to 0.04 ps in a few arcs and by 0.1 um2 of area (the six BUFx2 hold
+buffers), so the committed views were replaced (commit cd1f4fb) and the views check passed. The run's steps::
+
+   signoff layout: pass in 51 s
+   signoff run-partition: pass in 5475 s
+       SIGNOFF PASS naiad_sw_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   signoff handoff: pass in 90 s
+   signoff views: pass in 55 s
+   signoff run-top: pass in 2136 s
+       SIGNOFF PASS naiad_qpe_eco: 31 passed; not applicable: antenna, faults, record
+   signoff flat-timing: pass in 78 s
+   signoff clock-trees: pass in 59 s
+   signoff idle-power: pass in 19 s
+   signoff ir-drop-sum: pass in 0 s
+   signoff utilization: pass in 11 s
+   signoff slvt-share: pass in 19 s
+   signoff reset-x: pass in 1 s
+   signoff power-cycle: pass in 3 s
+   signoff scan-shift: pass in 7 s
+   signoff: every step passed
+
+The partition's record changed from signoff_record_1_2 in three figures: hold 0.006317 to 0.005165 ns, cell area
+11,807.8 to 11,807.9 um2 and wire length 611,143 to 611,145 um. The top's 20 figures are unchanged. Excerpts of the
+partition's report::
+
+   pass slack setup/func/SS: 0.037045 ns (at least 0), u_poly.booth_one[7]$_DFF_P_/QN to u_poly.acc[118]$_DFF_P_/D
+   pass slack hold/shift/FF: 0.005165 ns (at least 0), u_engine[1].u_chacha.key_q[35]$_DFFE_PP_/QN to u_tx.g_info[1].phase$_DFF_P_/SI
+   pass clocks port_skew/func/SS/clk_core: 0.0228 ns (at most 0.05714), u_ctx_queue.front_phase$_DFF_P_/CLK at 0.3717, mean 0.3489; 0 of 1839 port registers over
+   pass clocks slew/func/TT: 57.951 ps (at most 60), u_ctx_queue.front_phase$_DFF_P_/CLK; 0 of 12762 pins over
+   pass goals cells_moved: 0 (at most 0)
+   pass goals cells_added: 21 (at most 80)
+   pass goals cells_removed: 4 (at most 12)
+   pass goals nets_rerouted: 75 (at most 160)
+
+The own scripts: flat timing func SS +34.4 / +25.5 ps, func FF +261.8 / +5.1 ps, sw_off SS +50.1 / +60.6 ps,
+sw_off FF +271.5 / +21.2 ps, shift SS +816.6 / +25.5 ps, shift FF +979.3 / +5.1 ps; clock trees +13.0 ps (SS) and +8.1 ps (FF) from the top's mean; idle
+1.656 mW against 32.883 mW, 5.0%; the IR sum 2.016% (VSS); SLVT 5.2% of 79,289 and 3.0% of 12,924; reset with
+version 2, two power cycles with 348 words decrypted, and every chain shifted. runs/signoff.csv holds this run's
+figures (commit 3251ed5), against which the release run compares.
 
 What failed on the way
 ----------------------
