@@ -302,7 +302,7 @@ define eco_route
 endef
 
 .PHONY: eco-sw-cones eco-sw-place eco-sw-repair eco-sw-route eco-sw eco-sw-views \
-	eco-top-cones eco-top-place eco-top-repair eco-top-route eco-top eco-layout
+	eco-top-cones eco-top-place eco-top-repair eco-top-route eco-top eco-layout eco-images
 
 eco-sw-cones: eco-synth $(if $(wildcard $(call release_db,naiad_sw).odb),,sw-eco)
 	$(call stage,naiad_sw,feco_cones,$(call release_db,naiad_sw).odb $(call release_db,naiad_sw).v \
@@ -388,3 +388,8 @@ eco-top: eco-top-route
 		$(call eco_final,naiad_qpe,$(eco_top_views)),$(ECO_NETLISTS)/naiad_qpe/final/naiad_qpe.def)
 
 eco-layout: eco-sw-views eco-top
+
+# pictures of release 1.2's final layout of both levels, from the ECO's final DEF
+eco-images: eco-layout
+	$(call level_image,naiad_sw,../feco/6_final.def,eco_routed)
+	$(call level_image,naiad_qpe,../feco/6_final.def,eco_routed)
