@@ -422,8 +422,8 @@ patched top testbench that must carry the case.
      - medium
      - None needed in the design: each show entry is loaded through a clock gate of its own, which holds bits 42
        and 43 with the other 51 bits while the entry is shown. The plan's Cones section now says so.
-     - flags run of the patched bench with m_axis_tready toggling every cycle, which the bench does not yet have,
-       backpressure run, the ECO proof
+     - backpressure run of the patched bench, whose second group toggles m_axis_tready every cycle and holds words
+       while it is low, with all 16 tuser bits of every last word checked; the ECO proof
    * - Phase flop of a packet-information entry. The plan writes an entry at lookup (index), at the ID check
        (stored ID and hit), at the nonce (first byte and number from packet control) and at a cancel (mark). The new
        flop has no load enable, so it takes the front stage's phase whenever the entry's fill gate opens. If the

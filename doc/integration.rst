@@ -2,13 +2,17 @@ Naiad-QPE integration notes
 ===========================
 
 naiad_qpe is delivered to the chip as one hard block in ASAP7, clocked at 875 MHz: 338.58 x 169.29 um in release 1.0
-and 316.44 x 158.22 um in release 1.1. Its crypto datapath is the partition naiad_sw (instance u_sw), which stands at
+and 316.44 x 158.22 um in releases 1.1 and 1.2. Its crypto datapath is the partition naiad_sw (instance u_sw), which stands at
 the east of the block on the switched supply VDD_SW. The chip's power manager turns VDD_SW off with a package load
 switch after a request and acknowledge handshake. The rest of the block, with the context SRAMs, the APB registers,
 the power sequencer and the clamps, is on VDD_AO. What is seen at the ports and registers is specified in the
 interface specification (doc/interface.rst), and the design is described in the plan (doc/plan.rst).
 
-The block is signed off. Release 1.1 is commit 68242da: one ``make release`` in a clean checkout of it (run
+The block is signed off. Release 1.2 is commit 3251ed5: one ``make release`` in a clean checkout of it (run
+release_1_2) built release 1.1's databases, applied release 1.2's functional ECO to them, and signed off both ECO
+configurations with sign-off's release bars, SIGNOFF PASS for the partition (30 checks) and the top (32 checks), the record among them; the
+hand-off views, their check and every own script passed (runs/release_1_2.rst). What release 1.2 changes for the
+chip is in the next section. Release 1.1 is commit 68242da: one ``make release`` in a clean checkout of it (run
 release_1_1) built both levels to GDS, and sign-off gave SIGNOFF PASS for the partition (29 checks passed) and for the
 top (31 checks passed), each comparing its figures with the committed record; the project's own scripts of the same
 run passed as well: flat timing across both levels, the clock trees, idle power, the sum of the IR drops,
@@ -44,9 +48,17 @@ status flags by ECO, and runs/eco_1_2.rst), so that the block keeps its outline,
      - written again from the ECO databases (views/eco/), with the partition's new path from the state word's phase
    * - scan
      - chain 8 is 4 flops longer (1,067) and chain 9 one flop longer (1,064); the ports and the other chains are unchanged
+   * - partition setup, hold (worst mode and corner), run release_1_2
+     - +37.0 ps, +5.2 ps (release 1.1: +37.2 ps, +9.7 ps)
+   * - top setup, hold; flat setup, hold
+     - +53.0 ps, +19.5 ps; +34.4 ps, +5.1 ps (release 1.1: +53.3, +20.0; +34.7, +9.7)
+   * - partition clock slew at TT
+     - 58.0 ps at the added flop u_ctx_queue.front_phase, limit 60 (release 1.1: 33.8 ps)
+   * - power at the workload; idle standard-cell power; IR drop at 1.25 times (VSS)
+     - 44.20 mW; 1.656 mW, 5.0% of full load; 2.016% (release 1.1: 44.19 mW; 1.655 mW; 2.016%)
 
-Until release 1.2 is signed off by ``make release``, release 1.1 (commit 68242da) is the signed-off release and
-the rest of this document describes it.
+Release 1.2 is released at commit 3251ed5 (run release_1_2, runs/release_1_2.rst). The rest of this document gives
+release 1.1's figures and layout, which release 1.2 keeps but for the rows above.
 
 Changes for the chip in release 1.1
 -----------------------------------

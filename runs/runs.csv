@@ -94,3 +94,5 @@ functional_eco_1_2c,2026-12-27,8bde582,naiad_sw,eco,24.1,0.0,6.8,,0,11880,81756,
 functional_eco_1_2c,2026-12-27,8bde582,naiad_qpe,eco,35.7,0.0,10.0,,0,1604,15054,top unchanged in figures; sign-off --only: frozen equiv routing slack clocks and the ECO goals pass (+53.0 / +19.5 ps, 44 nets of at most 90)
 signoff_record_1_2c,2026-12-27,cd1f4fb,naiad_sw,sign-off,37.0,,5.2,,0,11808,79289,naiad_sw_eco: SIGNOFF PASS with 29 checks in 5475 s (--record) on the databases of functional_eco_1_2c; frozen 12 of 12; cells added 21 removed 4 rerouted nets 75; power 41.42 mW; clock slew 58.0 ps at front_phase; every own script passed (flat +34.4 / +5.1 ps)
 signoff_record_1_2c,2026-12-27,cd1f4fb,naiad_qpe,sign-off,53.0,,19.5,,0,1542,12924,naiad_qpe_eco: SIGNOFF PASS with 31 checks in 2136 s (--record); frozen 16 of 16; goals 10 of 10; figures equal to signoff_record_1_2; hand-off views rebuilt equal to views/eco
+release_1_2,2026-12-27,3251ed5,naiad_sw,release,37.0,,5.2,,0,11808,79289,make release in a clean checkout: naiad_sw_eco SIGNOFF PASS with 30 checks in 5300 s with the release bars and the record compared; release 1.1's and the ECO's final DEFs byte for byte those of the main checkout
+release_1_2,2026-12-27,3251ed5,naiad_qpe,release,53.0,,19.5,,0,1542,12924,make release: naiad_qpe_eco SIGNOFF PASS with 32 checks in 2105 s with the release bars; views rebuilt equal; every own script passed; whole target 9289 s
