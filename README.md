@@ -126,16 +126,16 @@ Open, and weaknesses, of release 1.2:
 
 * The partition's worst hold fell from +9.7 ps (release 1.1) to +5.2 ps (flat +5.1 ps), on a new scan path from
   u_engine[1].u_chacha.key_q[35] into u_tx.g_info[1].phase, an endpoint that the ECO's repair held to at least
-  +10 ps in the flow's own timing, and its worst clock
-  slew rose from 33.8 to 58.0 ps (limit 60) at the new flop u_ctx_queue.front_phase, whose clock wire from its leaf
+  +10 ps in the flow's own timing, and its worst clock slew rose from 33.8 to 58.0 ps (limit 60) at the new flop u_ctx_queue.front_phase, whose clock wire from its leaf
   buffer runs on M2 to M4 and which was placed at the centre of its pins, its scan neighbour among them
   (runs/eco_1_2.rst). Both are met, with little margin.
 * The top's ECO copies the whole read multiplexer of apb_prdata[8:9] (10 cells for an estimate of 2 to 4), because
   the new synthesis builds it from other gates; the plan's first estimate and bounds were missed and made again
   (doc/plan.rst, Cones).
 * `make signoff-1.1` was not run whole at this commit. The release run rebuilt release 1.1's final DEFs byte for
-  byte (runs/release_1_2.rst), and release 1.1's configurations, constraints and record are unchanged since its
-  release.
+  byte (runs/release_1_2.rst). Release 1.1's configurations, constraints and record are unchanged since its
+  release; its locked limits gained the top's die-area band of 49,800 to 50,300 um2, which its die of 50,067 um2
+  meets.
 * The own reserved-bit and context-queue cases (make check-reserved, check-pipeline-cases) drive the locked
   testbench and run on release 1.1's RTL only; release 1.2's reserved-bit and pipeline cases are runs of its own
   patched testbench. Sign-off's mutant figures for release 1.2 count the same five survivors as release 1.1, and the
