@@ -46,8 +46,9 @@ commit, but run release_1_2 rebuilt release 1.1's final layout byte for byte (Cl
 the partition (63,951 cells at synthesis against 90,238 in release 1.0, a die of 50,067 um2, 44.19 mW against 59.11
 mW; runs/release_1_1.rst).
 
-CI (.ci/run in a fresh clone with an empty HOME) last passed at commit 3251ed5, the release commit: 14 passed, 0
-failed, in about 14 minutes, with the function checks of both release 1.2 configurations beside release 1.1's.
+CI (.ci/run in a fresh clone with an empty HOME) last passed at commit 5d45a59: 14 passed, 0 failed, in about 10
+minutes, with the function checks of both release 1.2 configurations beside release 1.1's. It also passed at the
+release commit 3251ed5 (14 passed, 0 failed, about 14 minutes beside the release run).
 
 The specification is doc/plan.rst and doc/interface.rst, the review of the plan doc/design_review.rst, and the notes
 for the chip that takes the block doc/integration.rst.
