@@ -119,7 +119,7 @@ check-scan-shift: $(CELL_MODELS)
 # The top bench with its idle clock check, whose monitors are bound into the
 # clock gate cells and so stay out of sign-off's bench. RTL only.
 IDLE_CLOCK_DIR = $(CHECK_DIR)/idle_clocks
-IDLE_CLOCK_RUNS ?= workload latency alternate rfc9001 misses backpressure
+IDLE_CLOCK_RUNS ?= workload latency alternate rfc9001 misses backpressure flags
 
 check-idle-clocks:
 	@mkdir -p $(IDLE_CLOCK_DIR)
@@ -145,7 +145,7 @@ check-idle-clocks:
 # file of its own, compiled beside the unchanged bench. RTL only; the resets run
 # is left out, since it drives test_mode, which gives the gates scan_clk.
 CLOCK_PHASE_DIR = $(CHECK_DIR)/clock_phase
-CLOCK_PHASE_RUNS ?= workload latency alternate rfc9001 reinstall keyupdate misses backpressure apbtraffic power
+CLOCK_PHASE_RUNS ?= workload latency alternate rfc9001 reinstall keyupdate misses backpressure apbtraffic power flags
 CLOCK_PHASE_MONITOR ?= tests/clock_phase/clock_phase_check.sv
 
 check-clock-phase:

@@ -20,7 +20,7 @@ SIGNOFF_STEPS = layout run-partition handoff views run-top flat-timing clock-tre
 # Stages of both levels to GDS, in order. The first one that the flow does
 # not have stops the layout step.
 SIGNOFF_STAGES = sw-place sw-cts sw-grt sw-route sw-final sw-eco sw-views \
-	top-place top-cts top-grt top-route top-final top-eco $(RELEASE_STAGES)
+	top-place top-cts top-grt top-route top-final top-eco
 FINAL_GDS = $(LEVEL_ROOT)/naiad_sw/final/naiad_sw.gds $(LEVEL_ROOT)/naiad_qpe/final/naiad_qpe.gds
 
 # the levels as the sign-off runs export them

@@ -28,30 +28,3 @@ $(QPE_SYNTH_DIR)/naiad_qpe.synth.v: $(RTL_FILES) $(SYNTH_SCRIPT) $(wildcard cons
 	$(SYNTH) $(SYNTH_SCRIPT) naiad_qpe $(@D) $(RTL_FILES) > $(@D)/naiad_qpe.synth.log 2>&1 \
 		|| { tail -20 $(@D)/naiad_qpe.synth.log; exit 1; }
 	@grep "FLOW-040" $(@D)/naiad_qpe.synth.log
-
-# release 1.2: the patched copy of the RTL, with release 1.1's script and settings
-# The copy is made by eco-sources first, so that the netlists' prerequisites are
-# read from it in a second pass.
-ECO_RTL_DIR = build/eco/src/rtl
-ECO_RTL_FILES = $(ECO_RTL_DIR)/qpe_pkg.sv $(filter-out $(ECO_RTL_DIR)/qpe_pkg.sv,$(sort $(wildcard $(ECO_RTL_DIR)/*.sv)))
-ECO_SW_SYNTH_DIR = $(BUILD)/eco/naiad_sw/synth
-ECO_QPE_SYNTH_DIR = $(BUILD)/eco/naiad_qpe/synth
-
-.PHONY: eco-synth eco-synth-netlists
-
-eco-synth: eco-sources
-	@$(MAKE) --no-print-directory eco-synth-netlists
-
-eco-synth-netlists: $(ECO_SW_SYNTH_DIR)/naiad_sw.synth.v $(ECO_QPE_SYNTH_DIR)/naiad_qpe.synth.v
-
-$(ECO_SW_SYNTH_DIR)/naiad_sw.synth.v: $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(wildcard constraints/naiad_sw.*.sdc)
-	@mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) naiad_sw $(@D) $(ECO_RTL_FILES) > $(@D)/naiad_sw.synth.log 2>&1 \
-		|| { tail -20 $(@D)/naiad_sw.synth.log; exit 1; }
-	@grep "FLOW-040" $(@D)/naiad_sw.synth.log
-
-$(ECO_QPE_SYNTH_DIR)/naiad_qpe.synth.v: $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(wildcard constraints/naiad_qpe.*.sdc)
-	@mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) naiad_qpe $(@D) $(ECO_RTL_FILES) > $(@D)/naiad_qpe.synth.log 2>&1 \
-		|| { tail -20 $(@D)/naiad_qpe.synth.log; exit 1; }
-	@grep "FLOW-040" $(@D)/naiad_qpe.synth.log
