@@ -5,35 +5,17 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-# Release 1.2 is an ECO on the routed databases of release 1.1, which stay
-# buildable from the same checkout. make signoff and make release take release
-# 1.2; with RELEASE=1.1 they take release 1.1 (make signoff-1.1).
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.1)
 SIGNOFF_SW = naiad_sw
 SIGNOFF_QPE = naiad_qpe
 LEVEL_ROOT = $(BUILD)
 SW_FINAL_RESULTS = $(BUILD)/naiad_sw/results/asap7/naiad_sw/eco
 QPE_FINAL_RESULTS = $(BUILD)/naiad_qpe/results/asap7/naiad_qpe/eco
-RELEASE_STAGES =
 CHECK_BENCHES = tests
 SW_FINAL_STAGE = eco
 QPE_FINAL_STAGE = eco
 SW_VIEWS_STAGE = views
-else
-SIGNOFF_SW = naiad_sw_eco
-SIGNOFF_QPE = naiad_qpe_eco
-LEVEL_ROOT = $(BUILD)/eco
-SW_FINAL_RESULTS = $(BUILD)/naiad_sw/results/asap7/naiad_sw/feco
-QPE_FINAL_RESULTS = $(BUILD)/naiad_qpe/results/asap7/naiad_qpe/feco
-RELEASE_STAGES = eco-sw eco-sw-views eco-top
-CHECK_BENCHES = build/eco/src/tests
-SW_FINAL_STAGE = feco
-QPE_FINAL_STAGE = feco
-SW_VIEWS_STAGE = feco_views
-endif
 
-.PHONY: all model-test unit-bench cases bench early signoff signoff-1.1 release slvt-share clean
+.PHONY: all model-test unit-bench cases cases-check bench early signoff release slvt-share clean
 
 all: ci
 
@@ -44,7 +26,7 @@ include flow/flow.mk
 include model/model.mk
 include tools/signoff.mk
 include flow/handoff.mk
-include eco/eco.mk
+include releases/releases.mk
 
 model-test:
 	$(PYTHON) model/test_qpe_model.py
@@ -54,6 +36,17 @@ unit-bench:
 
 cases:
 	$(PYTHON) tests/gen_cases.py
+
+# the committed cases are what their generator writes
+CASES_CHECK_DIR ?= $(BUILD)/cases_check
+
+cases-check:
+	@rm -rf $(CASES_CHECK_DIR)
+	@mkdir -p $(CASES_CHECK_DIR)
+	$(PYTHON) tests/gen_cases.py $(CASES_CHECK_DIR) > $(CASES_CHECK_DIR).log
+	@diff -r $(CASES_CHECK_DIR) tests/cases/top > $(CASES_CHECK_DIR).diff \
+		|| { head -5 $(CASES_CHECK_DIR).diff; echo "cases-check: FAIL: tests/cases/top is not what its generator writes"; exit 1; }
+	@echo "cases-check: tests/cases/top is what its generator writes"
 
 bench:
 	$(SIGNOFF) run signoff/naiad_qpe.toml --only lock,design,bench --out build/signoff/bench_qpe
@@ -89,10 +82,6 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# make signoff for release 1.1, the frozen base of the ECO
-signoff-1.1:
-	@$(MAKE) --no-print-directory signoff RELEASE=1.1
-
 # A release: make signoff with sign-off's release bars, which run every check
 # and leave nothing open, in one clean checkout that stays at one commit. The
 # runs compare their figures with the committed runs/signoff.csv, and the top's
@@ -104,7 +93,7 @@ release:
 	@rm -rf $(RELEASE_DIR)
 	@mkdir -p $(RELEASE_DIR)
 	@git rev-parse HEAD > $(RELEASE_DIR)/commit
-	@echo "release $(RELEASE): commit $$(cat $(RELEASE_DIR)/commit)"
+	@echo "release: commit $$(cat $(RELEASE_DIR)/commit)"
 	@failed=""; \
 	start=$$(date +%s); \
 	if $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release < /dev/null > $(RELEASE_DIR)/signoff.log 2>&1; then result=pass; \
@@ -119,7 +108,7 @@ release:
 	if [ "$$(git rev-parse HEAD)" != "$$(cat $(RELEASE_DIR)/commit)" ] || ! git diff --quiet HEAD; then \
 		failed="$$failed checkout"; echo "release: FAIL: the checkout moved or changed during the run"; fi; \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
-	echo "release $(RELEASE): commit $$(cat $(RELEASE_DIR)/commit) passed make signoff with the release bars at both levels"
+	echo "release: commit $$(cat $(RELEASE_DIR)/commit) passed make signoff with the release bars at both levels"
 
 # Continuous integration
 # Every step runs even when another has failed, so that one landing shows all
@@ -129,7 +118,7 @@ CI_JOBS ?= 10
 CI_FUNCTION_CORES ?= 4
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_EARLY_CORES ?= 4
-CI_STEPS = model unit-bench function-top function-partition eco-sources function-top-eco function-partition-eco synthesis layout \
+CI_STEPS = model unit-bench function-top function-partition synthesis layout \
 	equiv early-partition early-top slvt-share
 
 # $(1) step, $(2) steps whose results it takes, $(3) command, which must hold no
@@ -174,15 +163,15 @@ ci-summary:
 ci-model:
 	$(call ci_step,model,,$(MAKE) model-test)
 
-# unit benches, the top bench's reserved-bit and context queue cases, and its
-# clock phase check, all on RTL, and release 1.2's model tests and clock gate
-# checks on the patched copy
-ci-unit-bench: ci-eco-sources
+# unit benches, the committed cases against their generator, the top bench's
+# reserved-bit and context queue cases, and its clock checks, all on RTL
+ci-unit-bench:
 	$(call ci_step,unit-bench,,status=0; OUT=$(CI_DIR)/unit tb/unit/run.sh || status=1; \
+		$(MAKE) --no-print-directory cases-check CASES_CHECK_DIR=$(CI_DIR)/cases_check || status=1; \
 		$(MAKE) --no-print-directory check-reserved CHECK_DIR=$(CI_DIR)/checks || status=1; \
 		$(MAKE) --no-print-directory check-pipeline-cases CHECK_DIR=$(CI_DIR)/checks || status=1; \
-		$(MAKE) --no-print-directory check-clock-phase CHECK_DIR=$(CI_DIR)/checks || status=1; \
-		$(MAKE) --no-print-directory eco-checks ECO_CHECK_DIR=$(CI_DIR)/eco_checks || status=1; exit $$status)
+		$(MAKE) --no-print-directory check-idle-clocks CHECK_DIR=$(CI_DIR)/checks || status=1; \
+		$(MAKE) --no-print-directory check-clock-phase CHECK_DIR=$(CI_DIR)/checks || status=1; exit $$status)
 
 # bench, mutants and the design description of each level
 ci-function-top:
@@ -192,18 +181,6 @@ ci-function-top:
 ci-function-partition:
 	$(call ci_step,function-partition,,$(SIGNOFF) run signoff/naiad_sw.toml --only $(CI_FUNCTION_CHECKS) \
 		-j $(CI_FUNCTION_CORES) --out $(CI_DIR)/function_sw)
-
-# the same checks of release 1.2, on the patched copy of the RTL and bench
-ci-eco-sources:
-	$(call ci_step,eco-sources,,$(MAKE) --no-print-directory eco-sources)
-
-ci-function-top-eco: ci-eco-sources
-	$(call ci_step,function-top-eco,eco-sources,$(SIGNOFF) run signoff/naiad_qpe_eco.toml --only $(CI_FUNCTION_CHECKS) \
-		-j $(CI_FUNCTION_CORES) --out $(CI_DIR)/function_qpe_eco)
-
-ci-function-partition-eco: ci-eco-sources
-	$(call ci_step,function-partition-eco,eco-sources,$(SIGNOFF) run signoff/naiad_sw_eco.toml --only $(CI_FUNCTION_CHECKS) \
-		-j $(CI_FUNCTION_CORES) --out $(CI_DIR)/function_sw_eco)
 
 ci-synthesis:
 	$(call ci_step,synthesis,,$(MAKE) synth)

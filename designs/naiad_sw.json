@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=apbtraffic",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=power"
+      "+test=power",
+      "+test=flags"
     ]
   },
   "spec": "doc/plan.rst",

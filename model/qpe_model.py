@@ -36,6 +36,8 @@ REGISTER_CTX_CMD = 0x020
 REGISTER_CTX_STATUS = 0x024
 REGISTER_COUNT = (0x030, 0x034, 0x038, 0x03C)
 
+ID_VERSION = 2
+
 
 # chacha20
 
@@ -254,6 +256,10 @@ class OpenedPacket:
     number_length: int
     key_phase: int
 
+    @property
+    def reserved_set(self):
+        return int(self.header[0] & 0x18 != 0)
+
 
 def open_packet(keys, ivs, hp_key, largest, packet, id_length=ID_LENGTH):
     """Remove header and packet protection with the key slot that the key-phase bit selects."""
@@ -380,10 +386,16 @@ def apb_install_writes(context, index=None):
     return writes
 
 
-def tuser_value(status, key_phase=0, number_length=0, index=0):
+def id_value(engines):
+    """Return the ID register: 0x5150, the version and the number of ChaCha20 engines."""
+    return 0x5150 << 16 | ID_VERSION << 8 | (engines & 0xF)
+
+
+def tuser_value(status, key_phase=0, number_length=0, index=0, key_update=0, reserved_set=0):
     """Pack the tuser status of the last word. number_length is in bytes (0 for none)."""
     length_field = number_length - 1 if number_length else 0
-    return (status & 7) | (key_phase & 1) << 3 | (length_field & 3) << 4 | (index & 0xFF) << 8
+    return ((status & 7) | (key_phase & 1) << 3 | (length_field & 3) << 4 | (key_update & 1) << 6
+            | (reserved_set & 1) << 7 | (index & 0xFF) << 8)
 
 
 def build_packet(context, phase, packet_number, number_length, payload, largest_for_encoding=None,
@@ -448,10 +460,16 @@ class Lookup:
 class Block:
     """The block as seen at its ports: 256 contexts, context commands and the packet transform.
 
-    process() handles one packet from lookup to write-back. A testbench that keeps several packets in
-    flight calls lookup() for each as it is looked up and complete() as it leaves, so a later packet
-    can read the state from before an earlier packet's write-back, and CLEAR_VALID cancels the
-    write-backs of packets already looked up.
+    A lookup reads the context as it stands when lookup() is called. Its state word then holds the
+    write-back of every packet completed before that call and of no packet still in flight (looked up
+    and not yet completed), since a packet writes back in complete(), after its tag check. The caller
+    orders the calls as the block orders lookups and write-backs. process() looks a packet up and
+    completes it at once, for a packet looked up after every packet before it has written back.
+    burst() looks several packets up before the first of them completes, for packets that are in
+    flight together, and lookup() with a later complete() does the same one packet at a time. Each
+    packet's packet-number window and key_update flag follow from the state that its own lookup read,
+    and a context command acts between the calls at which it is carried out, so CLEAR_VALID cancels
+    the write-backs of packets already looked up.
     """
     contexts: list = field(default_factory=lambda: [Context() for _ in range(CONTEXT_COUNT)])
     counts: list = field(default_factory=lambda: [0, 0, 0, 0])
@@ -489,11 +507,18 @@ class Block:
         self.counts[status] += 1
         if status == PASS and not lookup.cancelled:
             self.write_back(lookup.index, context.connection_id, opened.packet_number, opened.key_phase)
-        tuser = tuser_value(status, opened.key_phase, opened.number_length, lookup.index)
+        key_update = int(opened.key_phase != context.phase)
+        tuser = tuser_value(status, opened.key_phase, opened.number_length, lookup.index, key_update,
+                            opened.reserved_set)
         return opened.header + opened.plaintext, tuser
 
     def process(self, packet):
         return self.complete(self.lookup(packet))
+
+    def burst(self, packets):
+        """Look every packet up, then complete them in order. Return their (output bytes, tuser)."""
+        lookups = [self.lookup(packet) for packet in packets]
+        return [self.complete(lookup) for lookup in lookups]
 
     def write_back(self, index, connection_id, packet_number, key_phase):
         context = self.contexts[index]

@@ -72,6 +72,7 @@ module naiad_sw
   logic [1:0]               fill_slot;
   logic [63:0]              fill_id;
   logic                     fill_hit;
+  logic                     fill_phase;
   logic                     front_hit;
   logic                     advance;
   logic                     middle_busy;
@@ -231,6 +232,7 @@ module naiad_sw
     .fill_slot           (fill_slot),
     .fill_id             (fill_id),
     .fill_hit            (fill_hit),
+    .fill_phase          (fill_phase),
     .front_hit           (front_hit),
     .advance             (advance),
     .middle_busy         (middle_busy),
@@ -400,6 +402,7 @@ module naiad_sw
     .fill_slot           (fill_slot),
     .fill_id             (fill_id),
     .fill_hit            (fill_hit),
+    .fill_phase          (fill_phase),
     .header_valid        (header_valid),
     .header_slot         (header_slot),
     .header_first        (header_first),

@@ -54,7 +54,7 @@ module qpe_apb
 
   localparam logic [7:0] RESET_HOLD_DEFAULT = 8'h10;
   localparam logic [7:0] RESET_HOLD_MIN = 8'h08;
-  localparam logic [31:0] ID_VALUE = {16'h5150, 8'h01, 4'h0, 4'(NUM_ENGINES)};
+  localparam logic [31:0] ID_VALUE = {16'h5150, 8'h02, 4'h0, 4'(NUM_ENGINES)};
 
   // apb registers
   logic         ctrl_q;

@@ -19,6 +19,7 @@ module qpe_ctx_queue (
   output logic [1:0]    fill_slot,
   output logic [63:0]   fill_id,
   output logic          fill_hit,
+  output logic          fill_phase,
   output logic          front_hit,
   input  logic          advance,
   output logic          middle_busy,
@@ -53,6 +54,7 @@ module qpe_ctx_queue (
   logic           check_valid;
   logic           check_hit;
   logic [1086:0]  front_context;
+  logic           front_phase;
   logic [63:0]    front_id;
   logic [7:0]     front_first;
   logic [31:0]    front_number_bytes;
@@ -117,9 +119,10 @@ module qpe_ctx_queue (
   end
 
   // The context is taken on every edge from the lookup until response_valid marks it loaded, so the late
-  // response_valid reaches two flags and not the gate of 1,087 flops. The state word's phase bit is not kept.
+  // response_valid reaches two flags and not the gate of 1,088 flops.
   always_ff @(posedge context_clk) begin
     front_context <= {response_context[1087], response_context[1085:0]};
+    front_phase <= response_context[1086];
   end
 
   assign check_valid = front_loaded && !front_checked;
@@ -170,6 +173,7 @@ module qpe_ctx_queue (
   assign fill_slot = front_slot;
   assign fill_id = front_id;
   assign fill_hit = front_hit;
+  assign fill_phase = front_phase;
 
   // middle stage, from the mask job to the nonce
   always_ff @(posedge middle_clk) begin

@@ -22,6 +22,7 @@ module qpe_tx (
   input  logic [1:0]   fill_slot,
   input  logic [63:0]  fill_id,
   input  logic         fill_hit,
+  input  logic         fill_phase,
   input  logic         header_valid,
   input  logic [1:0]   header_slot,
   input  logic [7:0]   header_first,
@@ -100,6 +101,7 @@ module qpe_tx (
   logic         info_allowed [INFO_DEPTH];
   logic         info_filled [INFO_DEPTH];
   logic         info_hit [INFO_DEPTH];
+  logic         info_phase [INFO_DEPTH];
   logic         info_header [INFO_DEPTH];
   logic [63:0]  info_id [INFO_DEPTH];
   logic [4:0]   info_first [INFO_DEPTH];
@@ -330,6 +332,7 @@ module qpe_tx (
     logic        header_clock;
     logic [7:0]  index;
     logic        hit;
+    logic        phase;
     logic [63:0] id;
     logic [4:0]  first;
     logic [61:0] number;
@@ -361,6 +364,7 @@ module qpe_tx (
 
     always_ff @(posedge fill_clock) begin
       hit <= fill_hit;
+      phase <= fill_phase;
       id <= fill_id;
     end
 
@@ -371,6 +375,7 @@ module qpe_tx (
 
     assign info_index[e] = index;
     assign info_hit[e] = hit;
+    assign info_phase[e] = phase;
     assign info_id[e] = id;
     assign info_first[e] = first;
     assign info_number[e] = number;
@@ -726,6 +731,8 @@ module qpe_tx (
           head_user[0] = !result_fifo[result_read];
           head_user[3] = info_first[info_head][2];
           head_user[5:4] = info_first[info_head][1:0];
+          head_user[6] = info_first[info_head][2] ^ info_phase[info_head];
+          head_user[7] = |info_first[info_head][4:3];
           head_user[15:8] = info_index[info_head];
         end
       endcase
@@ -813,9 +820,8 @@ module qpe_tx (
   // tlast is a control output, so it is held low with tvalid
   assign m_axis_tvalid = show_valid[show_pointer];
   assign m_axis_tlast = m_axis_tvalid && show_out[52];
-  // Every tuser bit leaves from a register, bits 7:6 too, although they are always 0 (the interface
-  // specification, Egress stream): a tied port would have no launching clock, and neither the crossing
-  // from the switched partition nor the scan-mode bound on the functional outputs would then time it.
+  // Status bit 2 is always 0 and still leaves from a register, since a tied port would have no launching clock
+  // to time the crossing from the switched partition or the scan-mode bound on the functional outputs.
   assign m_axis_tuser = show_out[51:36];
   assign m_axis_tkeep = show_out[35:32];
   assign m_axis_tdata = show_out[31:0];
