@@ -37,15 +37,16 @@ release-%-signoff: release-%-layout
 	$(MAKE) -C $(RELEASES_DIR)/$*/src THREADS=$(RELEASE_THREADS) NUM_CORES=$(RELEASE_THREADS) signoff
 
 # Main's RTL, model, bench, tests and generator are release 1.2's function:
-# what release 1.2's patches write, with only the paths of the generated cases
-# changed (tests/cases/top in place of tests/cases/eco).
+# what release 1.2's patches write, with only the path of the generated cases
+# changed (tests/cases/top in place of tests/cases/eco), in the bench and the
+# generator.
 RELEASE_1.2_SOURCES = $(RELEASES_DIR)/1.2/src/build/eco/src
 
 release-1.2-function: release-1.2-sources
 	$(MAKE) -C $(RELEASES_DIR)/1.2/src eco-sources
 	diff -r $(RELEASE_1.2_SOURCES)/rtl rtl
 	diff -r $(RELEASE_1.2_SOURCES)/model model
-	diff -r $(RELEASE_1.2_SOURCES)/tb tb
+	diff -r -I 'tests/cases/' $(RELEASE_1.2_SOURCES)/tb tb
 	diff -r $(RELEASE_1.2_SOURCES)/tests/reset_x tests/reset_x
 	diff -r $(RELEASE_1.2_SOURCES)/tests/power_cycle tests/power_cycle
 	diff -I 'tests/cases/\|gen_cases.py\|^OUTPUT = ' $(RELEASE_1.2_SOURCES)/tests/gen_cases.py tests/gen_cases.py
