@@ -116,7 +116,8 @@ def reinstall_stall(name, seed, delays):
 
 
 def backpressure_stall(name, seed):
-    """256-byte packets, at line rate or slower, against the random egress ready of the backpressure run."""
+    """256-byte packets, at line rate or slower, against the random egress ready of the backpressure run, then
+    back to back against its toggling egress ready."""
     run = cases.Run(name, seed)
     senders = [Connection(run.install(run.new_context(largest=70000 * (count + 1))), 70000 * (count + 1) + 1, 2)
                for count in range(3)]
@@ -124,7 +125,25 @@ def backpressure_stall(name, seed):
         run.add(senders[count % 3].packet(run, 256), idle=LINE_RATE_IDLE)
     for sender in senders:
         run.read(sender.context.index, 8)
+    run.end_group()
+
+    # The bench wants at least 1000 cycles with an egress word held. Each of the 67 egress words of a packet is
+    # held for about one cycle while the ready toggles, so 30 packets give about 2000.
+    for count in range(30):
+        run.add(senders[count % 3].packet(run, 256))
+    for sender in senders:
+        run.read(sender.context.index, 8)
+    run.end_group()
     return run
+
+
+def write_for_bench(run, folder):
+    run.write(folder)
+
+    # The top bench still reads its cases from tests/cases/eco, so that name is linked to the folder written.
+    link = os.path.join(os.path.dirname(os.path.abspath(folder)), "eco")
+    if not os.path.lexists(link):
+        os.symlink(os.path.basename(os.path.abspath(folder)), link)
 
 
 if __name__ == "__main__":
@@ -138,5 +157,5 @@ if __name__ == "__main__":
         "random_ready": backpressure_stall("backpressure", 24),
     }
     for folder, run in sets.items():
-        run.write(os.path.join(sys.argv[1], folder, "tests", "cases", "top"))
+        write_for_bench(run, os.path.join(sys.argv[1], folder, "tests", "cases", "top"))
         print(f"{folder}: {run.name} run, {len(run.packets)} packets in {len(run.group_ends)} groups")

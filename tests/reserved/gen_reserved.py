@@ -24,51 +24,78 @@ def tag_without_reserved(context, phase, number, number_length, payload, first_b
     return qpe.apply_header_protection(context.hp_key, header + ciphertext + tag)
 
 
+def expected_tuser(status, context, phase, number_length, reserved):
+    """tuser with key_update and reserved_set taken from the packet as sent, not from the model."""
+    return qpe.tuser_value(status, phase, number_length, context.index, key_update=int(phase != context.phase),
+                           reserved_set=int(reserved != 0))
+
+
 def reserved_run():
     # The bench's latency run sends each packet after the one before has left, so the packets go alone.
     run = cases.Run("latency", 9)
     contexts = [run.install(run.new_context(largest=100)), run.install(run.new_context(largest=1 << 20, phase=1))]
-    numbers = [101, (1 << 20) + 1]
+
+    # A packet of the phase that its context does not hold has a number below the largest, so that it moves no
+    # phase and every later packet of the context reads the same phase.
+    ahead = {contexts[0].index: 101, contexts[1].index: (1 << 20) + 1}
+    behind = {contexts[0].index: 60, contexts[1].index: (1 << 20) - 40}
+
+    def number_for(context, phase):
+        numbers = ahead if phase == context.phase else behind
+        number = numbers[context.index]
+        numbers[context.index] += 1
+        return number
+
     masked = {reserved: 0 for reserved in range(4)}
 
-    # valid packets
+    # valid packets of both phases at each context
     for reserved in range(4):
-        for phase in (0, 1):
-            for number_length in (1, 2, 3, 4):
-                payload = run.random_bytes(run.random.randrange(4, 80))
-                spin = run.random.getrandbits(1)
-                packet = qpe.build_packet(contexts[phase], phase, numbers[phase], number_length, payload,
-                                          spin=spin, reserved=reserved)
-                numbers[phase] += 1
-                output, tuser = run.add(packet)
-                first_byte = 0x40 | spin << 5 | reserved << 3 | phase << 2 | (number_length - 1)
-                assert output[0] == first_byte and output[9 + number_length:] == payload
-                assert tuser == qpe.tuser_value(qpe.PASS, phase, number_length, contexts[phase].index)
-                if (packet[0] ^ output[0]) & RESERVED_BITS:
-                    masked[reserved] += 1
+        for context in contexts:
+            for phase in (context.phase, 1 - context.phase):
+                for number_length in (1, 2, 3, 4):
+                    payload = run.random_bytes(run.random.randrange(4, 80))
+                    spin = run.random.getrandbits(1)
+                    packet = qpe.build_packet(context, phase, number_for(context, phase), number_length, payload,
+                                              spin=spin, reserved=reserved)
+                    output, tuser = run.add(packet)
+                    first_byte = 0x40 | spin << 5 | reserved << 3 | phase << 2 | (number_length - 1)
+                    assert output[0] == first_byte and output[9 + number_length:] == payload
+                    assert tuser == expected_tuser(qpe.PASS, context, phase, number_length, reserved)
+                    if (packet[0] ^ output[0]) & RESERVED_BITS:
+                        masked[reserved] += 1
 
     # Each reserved value must arrive at least once with bits 4:3 changed by the mask, or a design that passes
     # them through unmasked would pass.
     assert all(masked.values()), masked
 
-    # tags made without the reserved bits must fail
+    # Tags made without the reserved bits must fail, and still report the reserved bits and the key phase.
     for reserved in (1, 2, 3):
         phase = reserved & 1
         number_length = reserved + 1
         first_byte = 0x40 | reserved << 3 | phase << 2 | (number_length - 1)
-        payload = run.random_bytes(32)
-        packet = tag_without_reserved(contexts[phase], phase, numbers[phase], number_length, payload, first_byte)
-        numbers[phase] += 1
-        output, tuser = run.add(packet)
-        assert output[0] == first_byte and output[9 + number_length:] == payload
-        assert tuser == qpe.tuser_value(qpe.TAG_FAIL, phase, number_length, contexts[phase].index)
+        for context in contexts:
+            payload = run.random_bytes(32)
+            packet = tag_without_reserved(context, phase, number_for(context, phase), number_length, payload,
+                                          first_byte)
+            output, tuser = run.add(packet)
+            assert output[0] == first_byte and output[9 + number_length:] == payload
+            assert tuser == expected_tuser(qpe.TAG_FAIL, context, phase, number_length, reserved)
 
     return run
+
+
+def write_for_bench(run, folder):
+    run.write(folder)
+
+    # The top bench still reads its cases from tests/cases/eco, so that name is linked to the folder written.
+    link = os.path.join(os.path.dirname(os.path.abspath(folder)), "eco")
+    if not os.path.lexists(link):
+        os.symlink(os.path.basename(os.path.abspath(folder)), link)
 
 
 if __name__ == "__main__":
     if len(sys.argv) != 2:
         sys.exit("usage: gen_reserved.py CASE_FOLDER")
     run = reserved_run()
-    run.write(sys.argv[1])
+    write_for_bench(run, sys.argv[1])
     print(f"{run.name}: {len(run.packets)} packets in {sys.argv[1]}/{run.name}")
