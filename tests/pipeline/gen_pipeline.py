@@ -137,15 +137,6 @@ def backpressure_stall(name, seed):
     return run
 
 
-def write_for_bench(run, folder):
-    run.write(folder)
-
-    # The top bench still reads its cases from tests/cases/eco, so that name is linked to the folder written.
-    link = os.path.join(os.path.dirname(os.path.abspath(folder)), "eco")
-    if not os.path.lexists(link):
-        os.symlink(os.path.basename(os.path.abspath(folder)), link)
-
-
 if __name__ == "__main__":
     if len(sys.argv) != 2:
         sys.exit("usage: gen_pipeline.py OUTPUT_FOLDER")
@@ -157,5 +148,5 @@ if __name__ == "__main__":
         "random_ready": backpressure_stall("backpressure", 24),
     }
     for folder, run in sets.items():
-        write_for_bench(run, os.path.join(sys.argv[1], folder, "tests", "cases", "top"))
+        run.write(os.path.join(sys.argv[1], folder, "tests", "cases", "top"))
         print(f"{folder}: {run.name} run, {len(run.packets)} packets in {len(run.group_ends)} groups")

@@ -84,18 +84,9 @@ def reserved_run():
     return run
 
 
-def write_for_bench(run, folder):
-    run.write(folder)
-
-    # The top bench still reads its cases from tests/cases/eco, so that name is linked to the folder written.
-    link = os.path.join(os.path.dirname(os.path.abspath(folder)), "eco")
-    if not os.path.lexists(link):
-        os.symlink(os.path.basename(os.path.abspath(folder)), link)
-
-
 if __name__ == "__main__":
     if len(sys.argv) != 2:
         sys.exit("usage: gen_reserved.py CASE_FOLDER")
     run = reserved_run()
-    write_for_bench(run, sys.argv[1])
+    run.write(sys.argv[1])
     print(f"{run.name}: {len(run.packets)} packets in {sys.argv[1]}/{run.name}")
