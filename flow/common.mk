@@ -54,3 +54,5 @@ export POST_GLOBAL_ROUTE_TCL = $(NAIAD_SCRIPTS)/report_route.tcl
 export PRE_FINAL_REPORT_TCL = $(NAIAD_SCRIPTS)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(NAIAD_SCRIPTS)/report_final.tcl
 export SKIP_REPORT_METRICS = 1
+
+include $(NAIAD_ROOT)/flow/spares.mk

@@ -46,8 +46,8 @@ stamp = $(BUILD)/$(1)/stamps/$(2)
 scripts = $(addprefix flow/scripts/,$(1))
 level_settings = flow/common.mk flow/$(1)/config.mk
 
-.PHONY: floorplan-size sw-synth sw-floorplan sw-place sw-views sw-report sw-route sw-final sw-eco final-images \
-	top-synth top-floorplan top-place top-report sw-checks top-checks ci-place place-images \
+.PHONY: floorplan-size sw-synth sw-floorplan sw-gpl sw-spares sw-place sw-views sw-report sw-route sw-final sw-eco final-images \
+	top-synth top-floorplan top-gpl top-spares top-place top-report sw-checks top-checks ci-place place-images \
 	sw-cts sw-grt grt-images top-cts top-grt top-grt-images top-route top-final top-eco
 
 # die and partition sizes from both synthesized netlists
@@ -74,9 +74,24 @@ sw-floorplan: sw-synth
 		$(call scripts,naiad_sw_floorplan.tcl scan_swap.tcl naiad_sw_pdn.tcl tapcell.tcl), \
 		$(call orfs,naiad_sw) do-floorplan,$(call results,naiad_sw)/2_floorplan.odb)
 
-sw-place: sw-floorplan
-	$(call stage,naiad_sw,place,$(call stamp,naiad_sw,floorplan) $(call scripts,scan_stitch.tcl place_checks.tcl cell_padding.tcl), \
-		$(call orfs,naiad_sw) do-place,$(call results,naiad_sw)/3_place.def)
+# Global placement, the spare cells, then repair and detailed placement. The
+# spare stage starts from a copy of the global placement, and its database
+# takes the place of the global placement's for the steps after it.
+sw-gpl: sw-floorplan
+	$(call stage,naiad_sw,gpl,$(call stamp,naiad_sw,floorplan) $(call scripts,scan_stitch.tcl cell_padding.tcl), \
+		$(call orfs,naiad_sw) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		cp $(call results,naiad_sw)/3_3_place_gp.odb $(call results,naiad_sw)/3_3_place_gp_base.odb, \
+		$(call results,naiad_sw)/3_3_place_gp_base.odb)
+
+sw-spares: sw-gpl
+	$(call stage,naiad_sw,spares,$(call stamp,naiad_sw,gpl) flow/spares.mk $(call scripts,spare_cells.tcl), \
+		$(call orfs,naiad_sw) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_cells.tcl RUN_LOG_NAME_STEM=3_3_spares, \
+		$(call results,naiad_sw)/3_3_place_spares.odb)
+
+sw-place: sw-spares
+	$(call stage,naiad_sw,place,$(call stamp,naiad_sw,spares) $(call scripts,place_checks.tcl cell_padding.tcl), \
+		cp $(call results,naiad_sw)/3_3_place_spares.odb $(call results,naiad_sw)/3_3_place_gp.odb && \
+		$(call orfs,naiad_sw) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(call results,naiad_sw)/3_place.def)
 
 sw-report: sw-place
 	$(call stage,naiad_sw,report,$(call stamp,naiad_sw,place) $(call scripts,report_placed.tcl report_stage.tcl), \
@@ -152,9 +167,21 @@ top-floorplan: top-synth
 			$(call results,naiad_qpe)/partition_feeds.toml signoff/naiad_qpe.toml signoff/naiad_sw.toml, \
 		$(call results,naiad_qpe)/2_floorplan.odb)
 
-top-place: top-floorplan
-	$(call stage,naiad_qpe,place,$(call stamp,naiad_qpe,floorplan) $(call scripts,scan_stitch.tcl place_checks.tcl cell_padding.tcl naiad_qpe_strip_release.tcl), \
-		$(call orfs,naiad_qpe) do-place,$(call results,naiad_qpe)/3_place.def)
+top-gpl: top-floorplan
+	$(call stage,naiad_qpe,gpl,$(call stamp,naiad_qpe,floorplan) $(call scripts,scan_stitch.tcl cell_padding.tcl naiad_qpe_strip_release.tcl), \
+		$(call orfs,naiad_qpe) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		cp $(call results,naiad_qpe)/3_3_place_gp.odb $(call results,naiad_qpe)/3_3_place_gp_base.odb, \
+		$(call results,naiad_qpe)/3_3_place_gp_base.odb)
+
+top-spares: top-gpl
+	$(call stage,naiad_qpe,spares,$(call stamp,naiad_qpe,gpl) flow/spares.mk $(call scripts,spare_cells.tcl), \
+		$(call orfs,naiad_qpe) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_cells.tcl RUN_LOG_NAME_STEM=3_3_spares, \
+		$(call results,naiad_qpe)/3_3_place_spares.odb)
+
+top-place: top-spares
+	$(call stage,naiad_qpe,place,$(call stamp,naiad_qpe,spares) $(call scripts,place_checks.tcl cell_padding.tcl), \
+		cp $(call results,naiad_qpe)/3_3_place_spares.odb $(call results,naiad_qpe)/3_3_place_gp.odb && \
+		$(call orfs,naiad_qpe) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(call results,naiad_qpe)/3_place.def)
 
 top-cts: top-place
 	$(call stage,naiad_qpe,cts,$(call stamp,naiad_qpe,place) $(call scripts,pre_cts.tcl post_cts.tcl naiad_qpe_post_cts.tcl report_stage.tcl cell_padding.tcl), \
