@@ -1124,143 +1124,170 @@ output stage (u_tx 7,342 to 7,366 cells, 2,698 to 2,703 flops), so that every pa
 register (runs/tuser_layout.rst). The partition then synthesized to 63,953 cells, of which 447 more in the unchanged
 engines and 4,051 between the units, 51 over that budget; the 76,700 stands with 12,700 to spare.
 
-Release 1.2: status flags by ECO
---------------------------------
+Release 1.2: status flags
+-------------------------
 
-Release 1.2 adds the key_update and reserved_set flags in tuser bits 7:6 and raises the ID register's version to 2
-(the interface specification, Status flags). It is made as a functional ECO on the routed databases of release 1.1
-(commit 68242da), because the change touches a few registers at the egress and one constant at APB, and a new layout
-would move every cell for them.
+Release 1.2 added the key_update and reserved_set flags in tuser bits 7:6 and raised the ID register's version to 2
+(the interface specification, Status flags). It was made as a functional ECO on the routed databases of release 1.1:
+five phase flops and some 25 gates in the partition's egress and context queue, and the read multiplexer of two APB
+data bits at the top (runs/eco_1_2.rst). From release 1.3 on, the RTL, model, testbench and case generator hold
+release 1.2's function directly. The ECO's patches, scripts and configurations stay in release 1.2's commit
+(3251ed5), from which ``make release-1.2-layout`` builds it (releases/releases.mk).
 
-What is frozen
-~~~~~~~~~~~~~~
+Spare cells
+-----------
 
-Release 1.1's RTL, model, top testbench, cases, constraints, UPF, flow scripts and sign-off configurations stay as
-they are, so that ``make signoff-1.1`` still builds and signs off release 1.1. The changes to the RTL, the model, the
-testbench and the case generator are patches in eco/, which ``make eco-sources`` applies to a copy under
-build/eco/src, and a patch that does not apply stops the build. Both levels keep their ports, pins, pin order,
-outline, placement and clock tree. No start cell is moved, because every placed cell carries its timing, its
-routing and the IR figures of release 1.1, and the partition's LEF, pins and bumps must stay as the chip has them.
+Release 1.3 is a new base of all layers with release 1.2's function, in release 1.2's outline, pins and supplies. It
+carries groups of spare cells at both levels, so that a later fix of the function can be made in the metal layers
+alone. Release 1.2's ECO is the model of such a fix: it added scan flops on existing clock gates, small cones of
+AND-OR logic and hold buffers, each within a few micrometres of the registers that it changed.
 
-Cones
+Group
 ~~~~~
 
-The flags are formed from what the partition already holds, except the stored phase bit. The state word's phase is
-response_context bit 1086, which release 1.1 leaves unread. The patch keeps it beside the context in the context
-queue's front stage, hands it to the egress with the hit result, and keeps it in each of the four packet information
-entries. The last word's status is formed as it is loaded into the output stage.
+A group holds every cell type that release 1.2's ECO added, the usual free gates of an ECO and one strong buffer for a
+long wire. The kit has no multiplexer cell, so a 2:1 multiplexer is an AO22x1 with an INVx1 for the complement of
+the select. Every spare is an RVT cell, as are the flops and the ECO's cells, because a metal-only change cannot
+change a threshold. The top's group is smaller (Count and area).
 
-.. list-table:: Registers and outputs whose fan-in changes
+.. list-table:: Cells of a group
    :header-rows: 1
 
-   * - level
-     - register or output
-     - change
-     - fan-in cone
-   * - partition
-     - u_tx.g_show[0].word[42], [43] and u_tx.g_show[1].word[42], [43]
-     - data from a tie cell to the flags
-     - head_last and head_mode (output FIFO at out_read), info_head, each entry's first[4:2] and the new phase
-   * - partition
-     - u_tx.g_info[0] to [3], phase (new)
-     - one flop each, clocked by the entry's fill gate
-     - the context queue's phase flop
-   * - partition
-     - u_ctx_queue, the front stage's phase (new)
-     - one flop, clocked by the front stage's context gate
-     - response_context[1086]
-   * - top
-     - apb_prdata[8], apb_prdata[9]
-     - the ID term moves from bit 8 to bit 9
-     - apb_psel, apb_pwrite and the address decode of the read multiplexer
-
-m_axis_tuser[7:6] leave the partition through the output multiplexer of the two show entries, which is unchanged, and
-cross the clamps of the top unchanged. Each entry's first[4:3] flops exist in release 1.1, unread, because synthesis
-keeps registers as written. The new phase flop of an entry takes the fill gate of its hit and ID flops, which opens
-only in the cycle in which that entry takes the context check's result (fill_valid at its slot), so the lookup, the
-nonce and a cancel never load it. The two show entries are loaded through a clock gate each, which also holds bits
-42 and 43 while an entry is shown, so their cone needs no hold multiplexer.
-
-The partition's views gain the path from response_context[1086], which release 1.1 leaves unread. The top is
-therefore timed with the views written from the partition's ECO database, and the flat timing script runs on both
-ECO databases.
-
-.. list-table:: Expected change, from the cones above
-   :header-rows: 1
-
-   * - figure
+   * - cell
      - partition
      - top
-   * - flops added
-     - 5
-     - 0
-   * - logic cells added (multiplexers of the phase and of first[4:3] over info_head, the comparison, the gating by
-       mode and tlast)
-     - 15 to 25
-     - 2 to 4, revised to 10
-   * - repair buffers added on the new paths
-     - up to 10
-     - up to 4
-   * - cells removed (the two tie cells, and logic of the old cone)
-     - 2 to 6
-     - 2 to 4, revised to 8
-   * - start cells moved
-     - 0
-     - 0
-   * - nets routed again (new nets, the four data nets, the clock, scan-enable and scan nets that gain a pin, and
-       the nets that feed the new logic)
-     - 50 to 80
-     - 8 to 15, revised to 35 to 45
+     - reason
+   * - SDFHx1
+     - 2
+     - 1
+     - the scan flop of the flow and of release 1.2's five added flops
+   * - BUFx2
+     - 2
+     - 1
+     - release 1.2's hold buffers
+   * - BUFx6f
+     - 1
+     - 1
+     - drives an ECO wire across a group's reach (50 um of M4 and M5, about 15 fF)
+   * - INVx1
+     - 2
+     - 1
+     - inversion, and the complement of a multiplexer's select
+   * - NAND2x1, NOR2x1, XOR2x1
+     - 1 each
+     - 1 each
+     - two-input gates of any function
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - 1 each
+     - AND-OR and OR-AND with inversion
+   * - AO22x1
+     - 1
+     - 1
+     - the 2:1 multiplexer, with an INVx1
+   * - OR2x2, XNOR2x2, OA22x2, OA331x1, OA332x1
+     - 1 each
+     - none
+     - cell types of release 1.2's cone in the partition
+   * - AND3x1, OR3x1, AO221x1, AO32x1, AO332x1
+     - 1 each
+     - 1 each
+     - cell types of release 1.2's cone at the top (AND3x1 and OR3x1 also in the partition's)
+   * - TIELOx1
+     - 1
+     - 1
+     - holds every input of the group
+   * - cells, area
+     - 24, 3.16 um2
+     - 16, 1.98 um2
+     -
 
-The ECO configurations bound these figures at about twice the upper estimate, since the synthesis of the new cone
-can map the same function to more cells than counted here (signoff/naiad_sw_eco.toml, signoff/naiad_qpe_eco.toml).
+Reach and lattice
+~~~~~~~~~~~~~~~~~
 
-The first estimate of the top was missed by the first ECO run (runs/functional_eco_1_2.rst), which copied 10 cells,
-removed 8 and routed 44 nets again against a bound of 30. The estimate counted only the gates that differ between the
-two values of the ID register, but the new synthesis builds the read multiplexer of bits 8 and 9 from other gates
-than release 1.1's netlist, so no inner net of the old multiplexer carries a function of the new one and the cone is
-copied whole from the address decode. The script finds no smaller patch, which would need a search for a patch
-function. The top's figures were therefore estimated again from the new netlist's cone (10 gates and 8 old ones, with
-their 35 nets and up to 10 that the router moves), and the bounds follow the revised figures.
+Every standard cell of a level must lie within 25 um of the centre of a complete group of that level, measured along
+rows and columns (|dx| + |dy|), so that a fix finds its cells within a short ECO wire of the logic that it changes.
+Points of a square lattice turned by 45 degrees, a apart along each diagonal, cover the plane with diamonds of that
+distance a. With a = 21.6 um (80 rows), a group's centre may stand 3.4 um from its lattice point before a cell at
+the corner of a diamond leaves the reach, and the search for a free place goes out in that order. A lattice point
+is kept only where a standard cell lies within its diamond, so no group stands over an SRAM bank or outside the
+logic. A group that must move farther, because its point falls on a macro, a halo or a port row, can leave cells out
+of reach, and those are covered by the coverage pass: the cell that is farthest in the list gets a group at the free
+place nearest to it, until every cell lies within 24 um of a group (1 um short of the reach, since detailed
+placement and repair still move cells).
 
-Free sites
-~~~~~~~~~~
+Count and area
+~~~~~~~~~~~~~~
 
-Release 1.1 is filled, so its free sites are the filler cells. A query of the final databases counts them within
-10 um of each cone's cells (``make eco-sites``). Near the output stage of the egress (around x 130 um, y 131 um in
-the partition) filler cells cover 100 um2 of every 400 um2. Near the packet information entries (x 80 to 84 um) they
-cover 90 to 150 um2, and near the front stage's context flops at the west edge 45 to 65 um2. The five flops
-(about 0.4 um2 each as scan flops) and some 30 gates therefore fit in the filler space of their own neighbourhood.
-At the top, the drivers of apb_prdata[8] and [9] stand near x 130 um, y 112 um, with 41 to 75 um2 of filler cells
-within 10 um.
+A diamond covers 2a^2 = 933 um2. The partition's core of 130.95 x 139.86 um holds about 18,300 um2 of it less the
+packet buffer SRAMs, which takes 20 diamonds inside and about 4 more along its edges. Its south pair of SRAMs, the
+pin channel and the west port rows move some groups, and the coverage pass adds about 6, so the partition takes 26 to
+34 groups of 3.16 um2, 82 to 108 um2, or 0.7% to 0.9% of its 11,900 um2 of standard cells. That is below the 1% to 3%
+that a block of denser logic would carry, because the reach, not the area, sets the count, and the group already
+holds the cell types of a whole ECO of release 1.2's kind.
 
-New cells take free sites near the centre of the pins that they connect. Only filler cells are taken out to make
-room, the start cells are held in place while the new ones are legalized, and filler is placed again afterwards.
+The top's standard cells, 1,600 um2 of them, are spread thinly between the SRAM bank, the north channel and the east
+strip, over some 26,000 um2. The lattice keeps about 20 points where they lie, and the coverage pass adds some for
+the channel and the strip, so the top takes 18 to 30 groups. With the partition's group this would be 4% to 6% of
+its cell area, so the top takes a group of 16 cells (1.98 um2), which holds each cell type of release 1.2's cone at
+the top, and comes to about 3%. The sign-off bounds of the own check follow from these figures (26 to 40 groups and
+0.5% to 1.5% in the partition, 18 to 32 groups and 1.5% to 4% at the top).
 
-Scan and clocks
-~~~~~~~~~~~~~~~
+Supply and tie-off
+~~~~~~~~~~~~~~~~~~
 
-Each added flop is a scan flop, clocked from the gate that clocks its RTL register, so the phase flops of the
-information entries hang on their entries' fill gates and the front stage's on its context gate. None of these
-gates changes. An added flop joins the VDD_SW chain of the nearest start flop, directly after it: the start flop's
-scan output then feeds the new flop, and the new flop feeds the stage that followed. The chains keep their ports,
-and each chain that takes a flop grows by one stage. The scan-enable and clock pins join the nearest leaf net of
-their trees. The clock-tree comparison lists the added flops as the only new sinks.
+The partition's rows are all VDD_SW and the top's all VDD_AO, so a group takes its level's supply from the rows it
+stands in: the partition's spares are on VDD_SW, and the top's on VDD_AO, the north channel and the east strip
+included. The top's rows stop at the partition's halo, so no top spare stands over the VDD_SW region.
 
-Routing
-~~~~~~~
+One TIELOx1 of each group holds every input of its group (the D, SI and SE pins of the flops and every logic input),
+so cutting the wire to an input frees it, and one group's tie net reaches no other group. No spare output is
+connected. The logic spares and the tie cells are dont_touch in the database, so that repair neither sizes nor
+buffers them, and the tie nets are dont_touch as well. The spare flops are not: their clock pins are joined to the
+level's ungated clock (clk in the partition, the output of the test clock mux of clk_core at the top) before the tree
+is built, so that the tree builder balances them with the other sinks and they stand on leaf nets like any register.
+They load 0 on every clock edge, and their outputs drive nothing.
 
-Only the nets whose pins changed are routed again. At the top, M8 and M9 carry only the supply grid and stay as they
-are. In the partition the supply grid runs on M1, M2, M5, M6 and M7, which carry signals as well, and the changed
-nets are short and local, so they are routed on M2 to M4 and the layers above are left to the frozen comparison.
+Spare flops in a fix
+~~~~~~~~~~~~~~~~~~~~
 
-Proof
-~~~~~
+A fix that needs a new sink of a clock gate cuts the spare flop's clock wire from its leaf of the ungated tree and
+joins it to the nearest leaf net of that gate's subtree, which runs within the unit's area. One flop's clock pin adds
+about 0.45 fF to a leaf net driven by a BUFx4 or stronger, which moves the leaf's arrival by well under a picosecond,
+and the sign-off clock checks run again on the changed layout. The spare flops are off the scan chains in the base:
+their SI and SE pins are tied, and the own scan check (tests/scan_shift/trace_chains.py) counts them apart, as spare
+flops that need lie on no chain. A flop that a fix puts into use joins the chain of the nearest flop of its own
+domain, directly after it, as release 1.2's flops did: that flop's QN wire is cut and led to the spare's SI, the
+spare's QN to the stage that followed, and its SE to the nearest leaf of scan_en. The chain grows by one stage and
+one inversion, which the scan check reads from the traced netlist.
 
-The patched RTL is synthesized with release 1.1's synthesis settings, and its netlist is the reference of each ECO
-configuration. The sign-off command proves the final netlist of each level equal to that netlist and to the patched
-RTL. The patched testbench runs on the patched RTL and on both final netlists, and checks both flags on every last
-word against the patched model.
+Placement
+~~~~~~~~~
+
+The groups are placed by a stage of their own after global placement (flow/scripts/spare_cells.tcl, the sw-spares
+and top-spares stages), which saves its database. The stage legalizes the global placement, so that the reach is
+judged from legal places, keeps the lattice points that have cells within their diamond, and gives each group the
+free place nearest its point in steps of four sites, up to 10 um away. A group's cells stand side by side in rows of
+at most 4.32 um, two rows at the top and three in the partition. A place is free where every row of the group exists
+(rows stop at the macros' halos), no tap cell or other group stands, and no keep-out lies: the rows within 2.16 um
+of an edge over the span of that edge's pins, which hold the port buffers, and 10 x 3 um below each clock port,
+where the top's clock port buffers go. In the north channel a group takes two of its eight rows and leaves the others
+to the clock tree's branch to the strip. The spares are then fixed, so detailed placement legalizes the other cells
+around them and no later stage moves them. The own floorplan check holds the placed and the final layout to all of
+this (scripts/check_floorplan.py).
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A later fix keeps every cell of release 1.3 where it stands, filler and tap cells included, and changes only the
+wires and vias: V1 to V6 and M2 to M7, since signals are routed on M2 to M7 and reach the cells' M1 pins through V1.
+M1 inside the cells, the base layers below it, and the supply grid on M8 and M9 stay as they are. A fix frees the
+group nearest the changed logic by cutting the tie wire at each input that it needs, connects the spare's inputs and
+outputs to the logic, joins any spare flop to its clock gate's leaf net and to its chain, and routes only the nets
+whose pins changed, with the wires of every other net held. Its sign-off configuration then has a [frozen] table with
+keep = ["ports", "placement", "pins", "pin_order", "outline", "base_layers"], the supply layers under layers, and
+goals of no cell added, moved or removed, and lists under except only the spare cells it uses and the clock and scan
+nets whose sinks change.
 
 Verification
 ------------

@@ -257,7 +257,8 @@ define place_checks
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks
 	python3 scripts/check_floorplan.py --level $(1) --def $(call results,$(1))/3_place.def \
 		--settings flow/common.mk flow/$(1)/config.mk $(BUILD)/floorplan/$(1).mk \
-		--sizes $(BUILD)/floorplan/sizes.tcl --lef $(check_lefs) $(2)
+		--sizes $(BUILD)/floorplan/sizes.tcl --spares flow/spares.mk --spare-places $(call results,$(1))/3_3_spares.txt \
+		--lef $(check_lefs) $(2)
 endef
 
 sw-checks: sw-place

@@ -63,6 +63,7 @@ def read_def(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     design["die"] = die
+    design["units"] = units
     rows = re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) \S+", text, re.M)
     design["rows"] = [(float(x) / units, float(y) / units, int(n) * float(step) / units) for x, y, n, step in rows]
     components = {}
@@ -94,11 +95,13 @@ def read_def(path):
     design["nets"] = nets
     design["pin_net"] = {terminal: net for net, terminals in nets.items() for terminal in terminals}
     special = {}
+    special_pins = {}
     start = text.find("\nSPECIALNETS")
     if start >= 0:
         section = text[start:text.index("END SPECIALNETS")]
         for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
             name, rest = match.groups()
+            special_pins[name] = re.findall(r"\( (\S+) (\S+) \)", rest.split("+")[0])
             shapes = []
             for layer, width, coordinates in re.findall(r"(?:NEW|ROUTED|FIXED)\s+(M\d)\s+(\d+)(?:\s+\+\s+SHAPE\s+\S+)?\s+((?:\(\s*\S+\s+\S+(?:\s+\S+)?\s*\)\s*)+)", rest):
                 points = re.findall(r"\(\s*(\S+)\s+(\S+)", coordinates)
@@ -114,6 +117,7 @@ def read_def(path):
                 shapes.append((layer, resolved))
             special[name] = shapes
     design["special"] = special
+    design["special_pins"] = special_pins
     return design
 
 
@@ -347,6 +351,220 @@ def check_layers(level, values, design, sizes):
     print("layers: signals %s to %s, supply layers %s" % (values.get("MIN_ROUTING_LAYER"), values.get("MAX_ROUTING_LAYER"), " ".join(sorted(supply_layers))))
 
 
+def spare_settings(path, level):
+    """The spare cell settings of one level, from the flow's make include."""
+    text = open(path).read().replace("\\\n", " ")
+    values = {}
+    active = [True]
+    for line in text.splitlines():
+        line = line.strip()
+        match = re.match(r"ifeq \(\$\(DESIGN_NAME\),(\w+)\)", line)
+        if match:
+            active.append(match.group(1) == level)
+            continue
+        if line == "else":
+            active[-1] = not active[-1]
+            continue
+        if line == "endif":
+            active.pop()
+            continue
+        match = re.match(r"export\s+(\w+)\s*=\s*(.*)$", line)
+        if match and all(active):
+            values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+def lef_pins(paths):
+    pins = {}
+    for path in paths:
+        master = pin = None
+        for line in open(path):
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                master = match.group(1)
+                pins[master] = {}
+            match = re.match(r"\s*PIN\s+(\S+)", line)
+            if match and master:
+                pin = match.group(1)
+            match = re.match(r"\s*DIRECTION\s+(\S+)", line)
+            if match and master and pin:
+                pins[master][pin] = match.group(1)
+            match = re.match(r"\s*USE\s+(POWER|GROUND)", line)
+            if match and master and pin:
+                pins[master].pop(pin, None)
+            match = re.match(r"\s*END\s+(\S+)", line)
+            if match and match.group(1) == pin:
+                pin = None
+    return pins
+
+
+SPARE_RAIL = {"naiad_sw": "VDD_SW", "naiad_qpe": "VDD_AO"}
+# groups and share of the standard-cell area that the plan derives (Spare cells)
+SPARE_PLAN = {"naiad_sw": {"groups": (26, 40), "share": (0.5, 1.5)},
+              "naiad_qpe": {"groups": (18, 32), "share": (1.5, 4.0)}}
+NOT_LOGIC = ("FILLER", "TAPCELL", "DECAP")
+
+
+def spare_groups(design):
+    groups = {}
+    for name, (master, position) in design["components"].items():
+        match = re.fullmatch(r"(spare_\d+)_(tie|\d+)", name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    return groups
+
+
+def check_spares(level, design, sizes, pins, settings, reference, halo_x):
+    groups = spare_groups(design)
+    expected = sorted(settings.get("SPARE_GROUP", "").split())
+    tie_master = settings.get("SPARE_TIE")
+    reach = float(settings.get("SPARE_REACH", "0"))
+    if not expected or not tie_master or reach <= 0:
+        fail("spares: no group, tie cell or reach in the settings")
+        return
+    if not groups:
+        fail("spares: no spare group in the layout")
+        return
+
+    # complete groups and their centres
+    centres = []
+    spare_area = 0.0
+    for group, members in sorted(groups.items()):
+        masters = sorted(design["components"][m][0] for m in members if not m.endswith("_tie"))
+        ties = [m for m in members if m.endswith("_tie")]
+        if masters != expected or len(ties) != 1 or design["components"][ties[0]][0] != tie_master:
+            fail("spares: %s is not a complete group (%d cells, %d tie cells)" % (group, len(masters), len(ties)))
+            continue
+        boxes = []
+        for member in members:
+            master, position = design["components"][member]
+            if position is None:
+                fail("spares: %s is not placed" % member)
+                break
+            boxes.append(bbox(design, sizes, member))
+            spare_area += sizes[master][0] * sizes[master][1]
+        else:
+            centres.append((group, (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2,
+                            (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))))
+
+    # count and area share
+    cell_area = 0.0
+    cells = []
+    for name, (master, position) in design["components"].items():
+        if position is None or master not in sizes or sizes[master][1] > 1.0 or master.startswith(NOT_LOGIC):
+            continue
+        if name.startswith("spare_"):
+            continue
+        cell_area += sizes[master][0] * sizes[master][1]
+        cells.append((name, position[0] + sizes[master][0] / 2, position[1] + sizes[master][1] / 2))
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    low, high = SPARE_PLAN[level]["groups"]
+    print("spares: %d complete groups of %d cells, %.1f um2, %.2f%% of %.0f um2 of standard cells" %
+          (len(centres), len(expected) + 1, spare_area, share, cell_area))
+    if not low <= len(centres) <= high:
+        fail("spares: %d complete groups, the plan derives %d to %d" % (len(centres), low, high))
+    low, high = SPARE_PLAN[level]["share"]
+    if not low <= share <= high:
+        fail("spares: %.2f%% of the standard-cell area, the plan derives %.1f to %.1f%%" % (share, low, high))
+
+    # reach, along rows and columns from each cell's centre to a group's centre
+    size = reach
+    buckets = {}
+    for group, x, y, box in centres:
+        buckets.setdefault((int(x // size), int(y // size)), []).append((x, y))
+    far = []
+    worst = 0.0
+    for name, x, y in cells:
+        best = None
+        for bx in range(int(x // size) - 1, int(x // size) + 2):
+            for by in range(int(y // size) - 1, int(y // size) + 2):
+                for gx, gy in buckets.get((bx, by), []):
+                    distance = abs(gx - x) + abs(gy - y)
+                    best = distance if best is None else min(best, distance)
+        if best is None or best > reach:
+            far.append(name)
+        else:
+            worst = max(worst, best)
+    if far:
+        fail("spares: %d standard cells lie farther than %.0f um from a complete group, %s first" % (len(far), reach, far[0]))
+    else:
+        print("spares: every one of %d standard cells within %.0f um of a complete group (farthest %.1f um)" % (len(cells), reach, worst))
+
+    # supply
+    rail = None
+    for net, shapes in design["special_pins"].items():
+        if ("*", "VDD") in shapes:
+            rail = net
+    supply_failures = len(failures)
+    if rail != SPARE_RAIL[level]:
+        fail("spares: the level's standard cells are on %s, planned %s" % (rail, SPARE_RAIL[level]))
+    for net, shapes in design["special_pins"].items():
+        for inst, pin in shapes:
+            if inst.startswith("spare_") and net != SPARE_RAIL[level] and pin != "VSS":
+                fail("spares: %s %s is on %s" % (inst, pin, net))
+    partition = [n for n, (m, p) in design["components"].items() if m == "naiad_sw"]
+    if partition:
+        box = bbox(design, sizes, partition[0])
+        for group, x, y, group_box in centres:
+            if group_box[0] < box[2] + halo_x and group_box[2] > box[0] - halo_x and group_box[1] < box[3] and group_box[3] > box[1]:
+                fail("spares: %s stands over the partition's VDD_SW region" % group)
+    if len(failures) == supply_failures:
+        print("spares: every group on %s" % SPARE_RAIL[level])
+
+    # tie-off and unconnected outputs
+    pin_net = design["pin_net"]
+    tie_failures = len(failures)
+    tied = 0
+    for group, members in sorted(groups.items()):
+        tie_net = pin_net.get((group + "_tie", next(iter(p for p, d in pins.get(tie_master, {}).items() if d == "OUTPUT"), "")))
+        if tie_net is None:
+            fail("spares: the tie cell of %s drives nothing" % group)
+            continue
+        for inst, pin in design["nets"].get(tie_net, []):
+            if not inst.startswith(group + "_"):
+                fail("spares: the tie net of %s reaches %s %s" % (group, inst, pin))
+        for member in members:
+            if member.endswith("_tie"):
+                continue
+            master = design["components"][member][0]
+            for pin, direction in pins.get(master, {}).items():
+                net = pin_net.get((member, pin))
+                if direction == "OUTPUT":
+                    if net is not None:
+                        fail("spares: the output %s of %s is connected (%s)" % (pin, member, net))
+                elif pin == "CLK":
+                    if net is None or net.startswith("spare_"):
+                        fail("spares: the clock of %s is not on a clock net" % member)
+                elif net != tie_net:
+                    fail("spares: input %s of %s is not held by its group's tie cell" % (pin, member))
+                else:
+                    tied += 1
+    if len(failures) == tie_failures:
+        print("spares: %d inputs held by their group's own tie cell, no spare output connected" % tied)
+
+    # places against the spare stage's
+    if reference:
+        units = design["units"]
+        place_failures = len(failures)
+        moved = 0
+        for line in open(reference):
+            name, master, x, y, orientation = line.split()
+            entry = design["components"].get(name)
+            if entry is None or entry[0] != master:
+                fail("spares: %s (%s) of the spare stage is missing or changed" % (name, master))
+                continue
+            position = entry[1]
+            wanted = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}.get(orientation, orientation)
+            if position is None or abs(position[0] - float(x) / units) > 1e-6 or abs(position[1] - float(y) / units) > 1e-6 \
+                    or position[2] != wanted:
+                moved += 1
+        if moved:
+            fail("spares: %d spare cells moved since the spare stage" % moved)
+        elif len(failures) == place_failures:
+            print("spares: every spare cell where the spare stage placed it")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(PIN_SIDES))
@@ -354,6 +572,9 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--sizes", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares", required=True, help="the flow's spare cell settings")
+    parser.add_argument("--spare-places", help="the spare stage's list of places")
+    parser.add_argument("--spares-only", action="store_true", help="check only the spare cells, as on a final layout")
     args = parser.parse_args()
 
     values = settings(args.settings)
@@ -363,7 +584,9 @@ def main():
         if match:
             floorplan[match.group(1)] = float(match.group(2))
     sizes = lef_sizes(args.lef)
+    pins = lef_pins(args.lef)
     design = read_def(args.def_file)
+    spares = spare_settings(args.spares, args.level)
     core = [float(v) for v in values["CORE_AREA"].split()] if "CORE_AREA" in values else None
     if core is None:
         fail("no CORE_AREA in the settings")
@@ -374,12 +597,18 @@ def main():
     if not macros:
         fail("no SRAM macros found in the DEF")
 
+    if args.spares_only:
+        check_spares(args.level, design, sizes, pins, spares, args.spare_places, halo_x)
+        print("%s spares: %s" % (args.level, "FAIL, %d findings" % len(failures) if failures else "PASS"))
+        return 1 if failures else 0
+
     check_utilization(args.level, design, sizes, floorplan, core)
     check_keepouts(design, sizes, macros, halo_x, halo_y)
     check_orientation(args.level, design, sizes, macros, halo_x, halo_y)
     check_pins(args.level, design)
     check_scan(args.level, design, values.get("SCAN_EXCLUDE", "").split())
     check_layers(args.level, values, design, sizes)
+    check_spares(args.level, design, sizes, pins, spares, args.spare_places, halo_x)
     print("%s: %s" % (args.level, "FAIL, %d findings" % len(failures) if failures else "PASS"))
     return 1 if failures else 0
 

@@ -6,7 +6,7 @@ Usage:
 
 The chains are followed through the SI pins of the scan flops and through buffers and inverters. OUTPUT gets
 one line a chain, "CHAIN LENGTH INVERTED", for the shift bench. The script fails when a chain forks, stops
-before its scan_out, or when a scan flop of the module lies on no chain.
+before its scan_out, or when a scan flop of the module other than a spare flop lies on no chain.
 """
 
 import re
@@ -14,6 +14,7 @@ import sys
 from collections import defaultdict
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
+SPARE = re.compile(r"^spare_\d+_\d+$")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[\w\[\]$.]+)\s*\((.*?)\);", re.S | re.M)
@@ -99,8 +100,12 @@ def main():
         lines.append(f"{chain} {length} {inverted}")
         print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'}")
 
-    missing = len(scan_flops - on_chain)
-    print(f"{len(on_chain)} of {len(scan_flops)} scan flops of {module} on chains {first} to {first + count - 1}")
+    # Spare flops stay off the chains until an ECO joins one, so they are
+    # counted apart and need not lie on a chain.
+    spares = {flop for flop in scan_flops if SPARE.match(flop)}
+    missing = len(scan_flops - spares - on_chain)
+    print(f"{len(on_chain)} of {len(scan_flops - spares)} scan flops of {module} on chains {first} to {first + count - 1}, "
+          f"and {len(spares & on_chain)} of {len(spares)} spare flops")
     if missing or not scan_flops:
         print(f"trace_chains: {missing} scan flops lie on no chain")
         failed = True
