@@ -19,8 +19,8 @@ SIGNOFF_STEPS = layout run-partition handoff views run-top flat-timing clock-tre
 
 # Stages of both levels to GDS, in order. The first one that the flow does
 # not have stops the layout step.
-SIGNOFF_STAGES = sw-place sw-cts sw-grt sw-route sw-final sw-eco sw-views \
-	top-place top-cts top-grt top-route top-final top-eco
+SIGNOFF_STAGES = sw-gpl sw-spares sw-place sw-cts sw-grt sw-route sw-final sw-eco sw-views \
+	top-gpl top-spares top-place top-cts top-grt top-route top-final top-eco
 FINAL_GDS = $(LEVEL_ROOT)/naiad_sw/final/naiad_sw.gds $(LEVEL_ROOT)/naiad_qpe/final/naiad_qpe.gds
 
 # the levels as the sign-off runs export them
@@ -110,7 +110,7 @@ signoff-ir-drop-sum:
 		--level naiad_sw=$(SIGNOFF_OUT)/$(SIGNOFF_SW)/report.json \
 		--rail VDD_AO=naiad_qpe --rail VDD_SW=naiad_qpe,naiad_sw --rail VSS=naiad_qpe,naiad_sw
 
-# the floorplan rules, utilization among them, on the final layouts
+# the floorplan rules, utilization and the spare cells among them, on the final layouts
 FINAL_SW_DEF = $(LEVEL_ROOT)/naiad_sw/final/naiad_sw.def
 FINAL_QPE_DEF = $(LEVEL_ROOT)/naiad_qpe/final/naiad_qpe.def
 FINAL_SW_LEF = $(LEVEL_ROOT)/naiad_sw/views/naiad_sw.lef
@@ -122,10 +122,12 @@ signoff-utilization:
 	if [ $$failed -ne 0 ]; then exit 1; fi
 	$(PYTHON) scripts/check_floorplan.py --level naiad_sw --def $(FINAL_SW_DEF) \
 		--settings flow/common.mk flow/naiad_sw/config.mk $(BUILD)/floorplan/naiad_sw.mk \
-		--sizes $(BUILD)/floorplan/sizes.tcl --lef $(check_lefs)
+		--sizes $(BUILD)/floorplan/sizes.tcl --spares flow/spares.mk \
+		--spare-places $(call results,naiad_sw)/3_3_spares.txt --lef $(check_lefs)
 	$(PYTHON) scripts/check_floorplan.py --level naiad_qpe --def $(FINAL_QPE_DEF) \
 		--settings flow/common.mk flow/naiad_qpe/config.mk $(BUILD)/floorplan/naiad_qpe.mk \
-		--sizes $(BUILD)/floorplan/sizes.tcl --lef $(check_lefs) $(FINAL_SW_LEF)
+		--sizes $(BUILD)/floorplan/sizes.tcl --spares flow/spares.mk \
+		--spare-places $(call results,naiad_qpe)/3_3_spares.txt --lef $(check_lefs) $(FINAL_SW_LEF)
 
 # the SLVT share of both final netlists, at most 35% of the cells
 signoff-slvt-share:
