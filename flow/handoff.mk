@@ -65,6 +65,15 @@ handoff-files:
 	done
 	cp upf/naiad_qpe.upf $(HANDOFF_DIR)/upf/naiad_qpe.upf
 	cp $(HANDOFF_BUMPS) $(HANDOFF_DIR)/power/naiad_qpe_bumps.csv
+	@mkdir -p $(HANDOFF_DIR)/spares
+	$(PYTHON) scripts/check_floorplan.py --level naiad_sw --def $(LEVEL_ROOT)/naiad_sw/final/naiad_sw.def \
+		--settings flow/common.mk flow/naiad_sw/config.mk $(BUILD)/floorplan/naiad_sw.mk \
+		--sizes $(BUILD)/floorplan/sizes.tcl --spares flow/spares.mk --spares-only \
+		--list $(HANDOFF_DIR)/spares/naiad_sw_spares.csv --lef $(check_lefs)
+	$(PYTHON) scripts/check_floorplan.py --level naiad_qpe --def $(LEVEL_ROOT)/naiad_qpe/final/naiad_qpe.def \
+		--settings flow/common.mk flow/naiad_qpe/config.mk $(BUILD)/floorplan/naiad_qpe.mk \
+		--sizes $(BUILD)/floorplan/sizes.tcl --spares flow/spares.mk --spares-only \
+		--list $(HANDOFF_DIR)/spares/naiad_qpe_spares.csv --lef $(check_lefs) $(HANDOFF_SW_VIEWS)/naiad_sw.lef
 
 handoff-abstract:
 	@mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_WORK)
@@ -111,6 +120,7 @@ handoff-manifest:
 		--origin "spef/naiad_sw_*=naiad_sw $(SW_FINAL_STAGE)/6_final.spef, partition eco stage $$(cat $(call stamp,naiad_sw,$(SW_FINAL_STAGE)))" \
 		--origin "sdc/*=scripts/handoff_sdc.py on constraints/" \
 		--origin "upf/*=upf/naiad_qpe.upf" \
+		--origin "spares/*=scripts/check_floorplan.py --list on both final DEFs" \
 		--origin "power/*=naiad_qpe base/bumps.csv, top floorplan stage $$(cat $(call stamp,naiad_qpe,floorplan))" \
 		--origin "README.txt=scripts/handoff_manifest.py"
 

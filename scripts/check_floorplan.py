@@ -414,6 +414,16 @@ def spare_groups(design):
     return groups
 
 
+def write_spare_list(level, design, path):
+    with open(path, "w") as out:
+        out.write("instance,cell,x_um,y_um,orientation,supply,group\n")
+        for name, (master, position) in sorted(design["components"].items()):
+            match = re.fullmatch(r"(spare_\d+)_(tie|\d+)", name)
+            if match and position:
+                out.write("%s,%s,%.3f,%.3f,%s,%s,%s\n" % (name, master, position[0], position[1], position[2],
+                                                          SPARE_RAIL[level], match.group(1)))
+
+
 def check_spares(level, design, sizes, pins, settings, reference, halo_x):
     groups = spare_groups(design)
     expected = sorted(settings.get("SPARE_GROUP", "").split())
@@ -575,6 +585,7 @@ def main():
     parser.add_argument("--spares", required=True, help="the flow's spare cell settings")
     parser.add_argument("--spare-places", help="the spare stage's list of places")
     parser.add_argument("--spares-only", action="store_true", help="check only the spare cells, as on a final layout")
+    parser.add_argument("--list", help="write the spare cells to this CSV file")
     args = parser.parse_args()
 
     values = settings(args.settings)
@@ -599,6 +610,8 @@ def main():
 
     if args.spares_only:
         check_spares(args.level, design, sizes, pins, spares, args.spare_places, halo_x)
+        if args.list:
+            write_spare_list(args.level, design, args.list)
         print("%s spares: %s" % (args.level, "FAIL, %d findings" % len(failures) if failures else "PASS"))
         return 1 if failures else 0
 
