@@ -259,11 +259,6 @@ reason = "The scheduler hands out at most one job a cycle and every block takes 
 
 [[allow]]
 what = "unread_input"
-names = ["response_context[1086]"]
-reason = "Bit 1086 is the stored key phase of the state word (bit 62). The partition takes the key slot from the packet's own phase bit and recovers the packet number from the stored largest number alone; the stored phase is used only by the context store's write-back at the top."
-
-[[allow]]
-what = "unread_input"
 names = ["s_axis_tkeep[0]"]
 reason = "tkeep counts only on the last word, and a last word whose bits 3:1 are clear carries one byte whatever bit 0 says (the interface specification, Ingress stream), so the parser never reads bit 0."
 
