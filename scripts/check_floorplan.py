@@ -400,8 +400,8 @@ def lef_pins(paths):
 
 SPARE_RAIL = {"naiad_sw": "VDD_SW", "naiad_qpe": "VDD_AO"}
 # groups and share of the standard-cell area that the plan derives (Spare cells)
-SPARE_PLAN = {"naiad_sw": {"groups": (26, 40), "share": (0.5, 1.5)},
-              "naiad_qpe": {"groups": (18, 32), "share": (1.5, 4.0)}}
+SPARE_PLAN = {"naiad_sw": {"groups": (26, 36), "share": (0.6, 1.2)},
+              "naiad_qpe": {"groups": (26, 38), "share": (3.0, 5.5)}}
 NOT_LOGIC = ("FILLER", "TAPCELL", "DECAP")
 
 

@@ -32,11 +32,27 @@ foreach inst [$block getInsts] {
   incr cell_count
 }
 
+# Points along the rows, 2.16 um apart, stand for the cells that later stages
+# and later fixes place, such as the clock tree's buffers in the top's north
+# channel, so that every place where a cell can stand lies in reach.
+set spacing [expr {round(2.16 * $dbu)}]
+set row_points 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMin] - [$core yMin]) % $spacing >= [$box dy]} {
+    continue
+  }
+  for {set x [expr {[$box xMin] + $spacing / 2}]} {$x < [$box xMax]} {incr x $spacing} {
+    set y [expr {[$box yMin] + [$box dy] / 2}]
+    dict lappend buckets "[expr {$x / $pitch}],[expr {$y / $pitch}]" [list $x $y]
+    incr row_points
+  }
+}
+
 # lattice
-# Points of a square lattice turned by 45 degrees, one pitch apart on the
-# diagonal, cover the plane with diamonds of radius one pitch, which is the
-# rows-and-columns distance of the reach rule. A point is kept only where a
-# standard cell lies within its diamond.
+# The points (a (i + j), a (i - j)) of pitch a cover the plane with diamonds
+# of radius a, which is the rows-and-columns distance of the reach rule. A
+# point is kept only where a cell or a row lies within its diamond.
 set lattice {}
 set row_index 0
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax] + $pitch} {incr y $pitch} {
@@ -348,7 +364,7 @@ for {set round 0} {$round < 100} {incr round} {
 }
 global_connect
 
-utl::info FLW 984 "[llength $groups] spare groups of [expr {[llength $group_masters] + 1}] cells placed for $cell_count standard cells, $lattice_groups on the lattice and [expr {[llength $groups] - $lattice_groups}] for cells out of reach, $missed lattice points without a place"
+utl::info FLW 984 "[llength $groups] spare groups of [expr {[llength $group_masters] + 1}] cells placed for $cell_count standard cells and $row_points points along the rows, $lattice_groups on the lattice and [expr {[llength $groups] - $lattice_groups}] for cells out of reach, $missed lattice points without a place"
 
 set list [open $::env(RESULTS_DIR)/3_3_spares.txt w]
 foreach inst [$block getInsts] {
