@@ -478,3 +478,112 @@ patched top testbench that must carry the case.
      - none
      - The estimate stands, since neither row above needs a hold multiplexer.
      - scan shift simulation through every chain with the new lengths, the ECO sign-off configurations
+
+Release 1.3 spare cells
+-----------------------
+
+The plan's section Spare cells was reviewed before the layout by two readers who had no part in it and had only the
+requirements and the plan. They worked six cases through it: a fix of one flop and three gates in the middle of
+engine 2, one at the partition's west edge beside the ingress, one among the context SRAMs' read multiplexers at the
+top, one that needs a new sink of a clock gate, a spare next to the VDD_SW boundary, and a group in the densest bins
+of the placed partition. Both found the first, second, third and sixth served and the fourth and fifth not. Their
+faults are merged below, and the plan was fixed as the table gives before the layout that release 1.3 takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - A fix that needs a new signal across the VDD_SW boundary (the egress reporting a new condition to the
+       counters or to an APB status bit). The frozen table keeps the ports, pins and pin order, and the partition
+       has no spare pins, so the fix cannot be made in metal. The west edge's control band has 24 free pin sites.
+     - high
+     - None in release 1.3: its pins, pin order and LEF must stay release 1.2's byte for byte so that the chip's
+       floorplan does not change. The plan (The partition boundary) states that such a fix needs a new base.
+     - the sign-off views check holds the LEF to release 1.2's (run spares_layout_1_3)
+   * - A top spare within reach of the partition wired to a partition output between its pin and its clamp. With
+       VDD_SW off an unknown enters VDD_AO, which the power-cycle requirement forbids, and the procedure had no rule.
+     - medium
+     - A fix at the top reads a partition output only after its clamp, and its sign-off runs the four-state
+       power-cycle simulation again (The partition boundary).
+     - the own power-cycle check on the final netlists, to be run again by every fix
+   * - Cells that later stages place, such as the clock tree's branch along the north channel (about x 226 um), are
+       up to 66 um from the nearest group when the lattice is kept only where cells stood after global placement,
+       and the final check then fails.
+     - medium
+     - The lattice keeps points where a row lies within the diamond as well, and the coverage pass covers points
+       every 2.16 um along every eighth row besides the cells (Reach and lattice). The top took 32 groups in place
+       of 22.
+     - own floorplan check on the placed and final layouts, reach over every standard cell
+   * - A new sink of a clock gate joined to "the nearest leaf net of that gate's subtree" can land behind a nested
+       gate (a context queue stage inside the unit gate) and be clocked once a packet.
+     - medium
+     - The leaf must be reached from the named gate through buffers and inverters alone, and pclk sinks are made in
+       the same way from a pclk leaf (Spare flops in a fix).
+     - the fix's own sign-off; no run in release 1.3
+   * - The clock load of a spare flop joined to a leaf left out the wire. A spare up to 24 um from the leaf adds about
+       7 fF, not 0.45 fF, and can move the leaf by several picoseconds against 8 ps of hold uncertainty.
+     - medium
+     - The fix takes the spare flop nearest such a leaf, within about 5 um where it can, the load is given as 0.45
+       fF and 0.3 fF a micrometre, and the fix's sign-off measures hold at FF, clock slew and port skew again.
+     - the fix's own sign-off; no run in release 1.3
+   * - The scan rule "joins the chain of the nearest flop of its own domain" finds the group's other spare flop,
+       which is on no chain; and cutting "that flop's QN wire" would cut its functional loads too.
+     - medium
+     - The spare joins after the nearest flop that lies on a chain, and only the branch of its QN net to the next
+       stage's SI is cut (Spare flops in a fix).
+     - own scan shift check, which counts spare flops apart
+   * - One TIELOx1 holds 74 inputs in a partition group and 46 at the top, about 40 fF on a dont_touch net that
+       repair cannot split, with no limit stated.
+     - medium
+     - None: the net is static, the kit gives TIELOx1 no capacitance limit and the constraints no fanout limit, and
+       one tie cell a group keeps one cut a group. The plan states it (Supply and tie-off).
+     - sign-off electrical check at both levels
+   * - The metal-only frozen table names only the spares and the clock and scan nets, not the tie nets that a fix
+       cuts or the functional nets that it joins, and freezes the supply only on M8 and M9 although the grid has M6
+       straps and the partition's supply shares M1 to M7 with signals.
+     - medium
+     - The except list names every net whose pins change, and the supply nets stay as they are on every layer
+       (Metal-only change).
+     - the fix's own sign-off configuration; no run in release 1.3
+   * - The top's 1,600 um2 of cells, on which its share rests, was not derived, against 723 um2 at synthesis.
+     - medium
+     - The plan derives the placed area from synthesis with the tree, port and hold buffers and taps (about 1,500
+       um2) and the count from the rows; the top takes 26 to 38 groups, 3% to 5% of its cell area.
+     - own floorplan check, count and area share on the final layout
+   * - A fix larger than one group (release 1.2's had five flops): within the reach there is one group, two flops
+       in the partition and one at the top, and the next groups stand 31 to 50 um away.
+     - medium
+     - The plan states the capacity within reach and that a larger fix takes the next groups and drives their
+       longer wires through the BUFx6f (Reach and lattice).
+     - none; a statement of capacity
+   * - The lattice wording ("a apart along each diagonal") gives diamonds of a^2, not 2a^2, and the slack of 3.4 um
+       was measured to 25 um while the coverage pass works to 24 um.
+     - low
+     - The points are defined as (a (i + j), a (i - j)), and the slack is 2.4 um.
+     - none; wording
+   * - The count did not add up: about 33 lattice points have cells in their diamond, 18 to 25 inside the core,
+       not "20 and about 4"; a point with no free place within 10 um was left undefined.
+     - low
+     - The count is derived again, and a point without a free place within 10 um is dropped and left to the
+       coverage pass.
+     - own floorplan check, count on the final layout
+   * - The 10 x 3 um keep-out "below each clock port" points off the die for scan_clk on the south edge, and a
+       north pin over the partition would take the whole north channel as a port row.
+     - low
+     - The keep-out stands inwards from each port that the tree stage buffers (clk_core and pclk, north), and the
+       north pins stand west of the partition, so the channel keeps its rows.
+     - own floorplan check, pins and reach on the final top
+   * - About 720 partition and 500 top spare cells drive nothing, against the rule that every cell serves the
+       function.
+     - low
+     - Spares are the one exception, stated in the plan, and the run records give their count apart.
+     - runs/spares_1_3.rst
+   * - Outside the section: the power figures took u_sw as 24,270 um2, but it is 133.11 x 142.02 = 18,904 um2, so
+       56.2 mW is 3.0 W/mm2, not 2.3.
+     - low
+     - The figure is corrected (Power grid and IR drop).
+     - none; wording

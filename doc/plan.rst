@@ -716,7 +716,7 @@ workload, against the specification's 2 mW for a smaller SRAM at one access per 
 0.13 mW of leakage, which is most of their 1.60 mW. The partition's cells draw 46.5 mW against the 18 mW planned.
 The partition holds 2.1 times its planned cells (Budgets and timing), and its clock network alone draws 8.0 mW.
 
-Over the 24,270 um2 of u_sw, 56.2 mW is about 2.3 W/mm2, or 80 mA at 0.7 V, about 13 mA for each of the six VDD_SW
+Over the 18,904 um2 of u_sw, 56.2 mW is about 3.0 W/mm2, or 80 mA at 0.7 V, about 13 mA for each of the six VDD_SW
 bumps. The idle limit of 15% of the full-load standard-cell power of both levels (47.80 mW) is 7.2 mW. The unit
 clock gates leave idle power to the clock trunk up to the gates, the registers that must run and leakage, and the
 idle window draws 3.49 mW, 7.3% (run signoff_release).
@@ -1207,31 +1207,43 @@ Reach and lattice
 
 Every standard cell of a level must lie within 25 um of the centre of a complete group of that level, measured along
 rows and columns (|dx| + |dy|), so that a fix finds its cells within a short ECO wire of the logic that it changes.
-Points of a square lattice turned by 45 degrees, a apart along each diagonal, cover the plane with diamonds of that
-distance a. With a = 21.6 um (80 rows), a group's centre may stand 3.4 um from its lattice point before a cell at
-the corner of a diamond leaves the reach, and the search for a free place goes out in that order. A lattice point
-is kept only where a standard cell lies within its diamond, so no group stands over an SRAM bank or outside the
-logic. A group that must move farther, because its point falls on a macro, a halo or a port row, can leave cells out
-of reach, and those are covered by the coverage pass: the cell that is farthest in the list gets a group at the free
-place nearest to it, until every cell lies within 24 um of a group (1 um short of the reach, since detailed
-placement and repair still move cells).
+The lattice points (a (i + j), a (i - j)) cover the plane with diamonds of radius a: neighbours stand a sqrt(2)
+apart on the diagonals and 2a apart along rows and columns, and each diamond covers 2a^2. With a = 21.6 um (80
+rows) a group's centre may stand 2.4 um from its lattice point before a cell at the corner of its diamond is farther
+than 24 um, the distance to which the coverage pass works (1 um short of the reach, since detailed placement and
+repair still move cells). The search for a free place goes outwards from the point in that order, up to 10 um. A
+lattice point is kept only where a placed cell or a row lies within its diamond, so no group stands for the SRAM
+bank or the partition at the top. A point with no free place within 10 um, because it falls on a macro, a halo or
+a port row, is dropped. The coverage pass then takes the placed cells and points every 2.16 um along every eighth
+row, which stand for cells that later stages or a later fix place (the clock tree's branch in the north channel,
+hold buffers), and gives the first one out of reach a group at the free place nearest to it, until every one lies
+within 24 um of a group.
+
+Within the reach a fix finds one group, that is two flops in the partition and one at the top. The next groups
+stand about 31 to 50 um away, and a larger fix takes cells from them and drives its longer wires through their
+BUFx6f.
 
 Count and area
 ~~~~~~~~~~~~~~
 
-A diamond covers 2a^2 = 933 um2. The partition's core of 130.95 x 139.86 um holds about 18,300 um2 of it less the
-packet buffer SRAMs, which takes 20 diamonds inside and about 4 more along its edges. Its south pair of SRAMs, the
-pin channel and the west port rows move some groups, and the coverage pass adds about 6, so the partition takes 26 to
-34 groups of 3.16 um2, 82 to 108 um2, or 0.7% to 0.9% of its 11,900 um2 of standard cells. That is below the 1% to 3%
-that a block of denser logic would carry, because the reach, not the area, sets the count, and the group already
-holds the cell types of a whole ECO of release 1.2's kind.
+A diamond covers 2a^2 = 933 um2. The partition's core of 130.95 x 139.86 um is 17,750 um2 less the packet buffer
+SRAMs, which takes 19 diamonds. About 33 lattice points have a cell or a row within their diamond, 18 to 25 of them
+inside the core, and those outside it are pulled to the core's edge and mostly meet a group's diamond there. The
+south SRAM pair, its pin channel and the west port rows drop a few, and the coverage pass adds about 6, so the
+partition takes 26 to 36 groups of 3.16 um2, 82 to 114 um2, or 0.7% to 1.0% of its 11,700 um2 of placed standard
+cells. That is below the 1% to 3% that a block of denser logic would carry, because the reach, not the area, sets
+the count, and the group already holds the cell types of a whole ECO of release 1.2's kind.
 
-The top's standard cells, 1,600 um2 of them, are spread thinly between the SRAM bank, the north channel and the east
-strip, over some 26,000 um2. The lattice keeps about 20 points where they lie, and the coverage pass adds some for
-the channel and the strip, so the top takes 18 to 30 groups. With the partition's group this would be 4% to 6% of
-its cell area, so the top takes a group of 16 cells (1.98 um2), which holds each cell type of release 1.2's cone at
-the top, and comes to about 3%. The sign-off bounds of the own check follow from these figures (26 to 40 groups and
-0.5% to 1.5% in the partition, 18 to 32 groups and 1.5% to 4% at the top).
+The top's standard cells lie thinly in some 12,000 um2 of rows: the band between the SRAM bank and the north edge,
+the margins round the bank, the north channel and the east strip. At synthesis they are 723 um2, and placed with
+the tree, the port and hold buffers and the taps they are about 1,500 um2. The rows take 26 to 38 groups, which with
+the partition's group would be 6% to 8% of the top's cells, so the top takes a group of 16 cells (1.98 um2) that
+holds each cell type of release 1.2's cone at the top. The top's spares are then 3% to 5% of its cell area, above
+the usual share, because the cells are spread over rows that the reach must cover. The own check's bounds follow
+from these figures: 26 to 36 groups and 0.6% to 1.2% in the partition, 26 to 38 groups and 3% to 5.5% at the top.
+
+Spare cells serve no function until a fix uses them. They are the one exception to the rule that every cell serves
+the function, and the cell counts of the run records give them apart.
 
 Supply and tie-off
 ~~~~~~~~~~~~~~~~~~
@@ -1241,53 +1253,75 @@ stands in: the partition's spares are on VDD_SW, and the top's on VDD_AO, the no
 included. The top's rows stop at the partition's halo, so no top spare stands over the VDD_SW region.
 
 One TIELOx1 of each group holds every input of its group (the D, SI and SE pins of the flops and every logic input),
-so cutting the wire to an input frees it, and one group's tie net reaches no other group. No spare output is
-connected. The logic spares and the tie cells are dont_touch in the database, so that repair neither sizes nor
-buffers them, and the tie nets are dont_touch as well. The spare flops are not: their clock pins are joined to the
-level's ungated clock (clk in the partition, the output of the test clock mux of clk_core at the top) before the tree
-is built, so that the tree builder balances them with the other sinks and they stand on leaf nets like any register.
-They load 0 on every clock edge, and their outputs drive nothing.
+so cutting the wire to an input frees it, and one group's tie net reaches no other group. The net is static and has
+74 loads in the partition and 46 at the top, about 45 fF with its wire. The kit gives the TIELOx1 output no
+capacitance limit and the constraints set no fanout limit, so sign-off's electrical check has nothing to hold it
+to, and one tie cell a group keeps the rule of one cut a group. No spare output is connected. The logic spares and
+the tie cells are dont_touch in the database, so that repair neither sizes nor buffers them, and the tie nets are
+dont_touch as well. The spare flops are not: their clock pins are joined to the level's ungated clock (clk in the
+partition, the output of the test clock mux of clk_core at the top) before the tree is built, so that the tree
+builder balances them with the other sinks and they stand on leaf nets like any register. They load 0 on every
+clock edge, and their outputs drive nothing.
 
 Spare flops in a fix
 ~~~~~~~~~~~~~~~~~~~~
 
 A fix that needs a new sink of a clock gate cuts the spare flop's clock wire from its leaf of the ungated tree and
-joins it to the nearest leaf net of that gate's subtree, which runs within the unit's area. One flop's clock pin adds
-about 0.45 fF to a leaf net driven by a BUFx4 or stronger, which moves the leaf's arrival by well under a picosecond,
-and the sign-off clock checks run again on the changed layout. The spare flops are off the scan chains in the base:
-their SI and SE pins are tied, and the own scan check (tests/scan_shift/trace_chains.py) counts them apart, as spare
-flops that need lie on no chain. A flop that a fix puts into use joins the chain of the nearest flop of its own
-domain, directly after it, as release 1.2's flops did: that flop's QN wire is cut and led to the spare's SI, the
-spare's QN to the stage that followed, and its SE to the nearest leaf of scan_en. The chain grows by one stage and
-one inversion, which the scan check reads from the traced netlist.
+joins it to a leaf net of that gate's subtree, one that the gate reaches through buffers and inverters alone, so that
+the flop does not end up behind a nested gate (a queue stage or slot gate inside a unit gate). Of the spare flops in
+reach, the fix takes the one nearest such a leaf, within about 5 um where it can. The leaf then carries 0.45 fF of
+clock pin and about 0.3 fF a micrometre of new wire, some 2 fF, which a leaf driven by a BUFx4 or stronger takes
+with a shift of a few picoseconds at most. The fix's sign-off measures hold at FF, the clock slew and the port skew
+again on the changed layout. A new sink of pclk at the top (the APB registers) is made in the same way from a pclk
+leaf, and its data must then come from the pclk domain.
+
+The spare flops are off the scan chains in the base: their SI and SE pins are tied, and the own scan check
+(tests/scan_shift/trace_chains.py) counts them apart, as spare flops that need lie on no chain. A flop that a fix
+puts into use joins the chain of the nearest flop of its own domain that lies on a chain (not the group's other
+spare flop), directly after it, as release 1.2's flops did: the branch of that flop's QN net that leads to the next
+stage's SI is cut and led to the spare's SI, the spare's QN goes to that SI, and its SE to the nearest leaf of
+scan_en. The flop's functional loads on the same QN net stay. The chain grows by one stage and one inversion, which
+the scan check reads from the traced netlist.
+
+The partition boundary
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps release 1.2's pins, pin order and LEF byte for byte, so that the chip's floorplan does not change,
+and carries no spare ports on the partition. A fix that needs a new signal across the VDD_SW boundary therefore
+cannot be made in metal alone and needs a new base. A fix at the top that reads a partition output takes it after
+its clamp, never from the wire between the partition's pin and the clamp, so that no unknown from an unpowered
+VDD_SW reaches VDD_AO, and its sign-off runs the four-state power-cycle simulation again.
 
 Placement
 ~~~~~~~~~
 
 The groups are placed by a stage of their own after global placement (flow/scripts/spare_cells.tcl, the sw-spares
 and top-spares stages), which saves its database. The stage legalizes the global placement, so that the reach is
-judged from legal places, keeps the lattice points that have cells within their diamond, and gives each group the
-free place nearest its point in steps of four sites, up to 10 um away. A group's cells stand side by side in rows of
-at most 4.32 um, two rows at the top and three in the partition. A place is free where every row of the group exists
-(rows stop at the macros' halos), no tap cell or other group stands, and no keep-out lies: the rows within 2.16 um
-of an edge over the span of that edge's pins, which hold the port buffers, and 10 x 3 um below each clock port,
-where the top's clock port buffers go. In the north channel a group takes two of its eight rows and leaves the others
-to the clock tree's branch to the strip. The spares are then fixed, so detailed placement legalizes the other cells
-around them and no later stage moves them. The own floorplan check holds the placed and the final layout to all of
-this (scripts/check_floorplan.py).
+judged from legal places, keeps the lattice points that have a cell or a row within their diamond, and gives each
+group the free place nearest its point in steps of four sites. A group's cells stand side by side in rows of at most
+4.32 um, two rows at the top and three in the partition. A place is free where every row of the group exists (rows
+stop at the macros' halos), no tap cell or other group stands, and no keep-out lies: the rows within 2.16 um of an
+edge over the span of that edge's pins, which hold the port buffers, and 10 x 3 um inwards from each clock port that
+the tree stage buffers (clk_core and pclk, on the north edge), where the top's clock port buffers go. The top's north
+pins stand west of the partition, so the north channel keeps its rows for spares; a group there takes two of its
+eight rows and leaves the others to the clock tree's branch to the strip. The spares are then fixed, so detailed
+placement legalizes the other cells around them and no later stage moves them. The own floorplan check holds the
+placed and the final layout to all of this (scripts/check_floorplan.py).
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
 A later fix keeps every cell of release 1.3 where it stands, filler and tap cells included, and changes only the
 wires and vias: V1 to V6 and M2 to M7, since signals are routed on M2 to M7 and reach the cells' M1 pins through V1.
-M1 inside the cells, the base layers below it, and the supply grid on M8 and M9 stay as they are. A fix frees the
-group nearest the changed logic by cutting the tie wire at each input that it needs, connects the spare's inputs and
-outputs to the logic, joins any spare flop to its clock gate's leaf net and to its chain, and routes only the nets
-whose pins changed, with the wires of every other net held. Its sign-off configuration then has a [frozen] table with
-keep = ["ports", "placement", "pins", "pin_order", "outline", "base_layers"], the supply layers under layers, and
-goals of no cell added, moved or removed, and lists under except only the spare cells it uses and the clock and scan
-nets whose sinks change.
+M1 inside the cells and the base layers below it stay as they are, and so do the supply nets on every layer: the
+straps and rails on M1 to M7 that share layers with signals, and the grid on M8 and M9. A fix frees the group nearest
+the changed logic by cutting the tie wire at each input that it needs, connects the spare's inputs and outputs to
+the logic, joins any spare flop to its clock gate's leaf net and to its chain, and routes only the nets whose pins
+changed, with the wires of every other net held. Its sign-off configuration then has a [frozen] table with keep =
+["ports", "placement", "pins", "pin_order", "outline", "base_layers"], the layers that carry only supply under
+layers, and goals of no cell added, moved or removed. Its except list names the spare cells that it uses and every
+net whose pins change: the tie nets that it cuts, the functional nets that it joins, and the clock and scan nets
+whose sinks change.
 
 Verification
 ------------
