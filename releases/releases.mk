@@ -6,9 +6,10 @@
 RELEASE_COMMIT_1.1 = 68242da9ab3fc1a1069b736a571381ef41906ed4
 RELEASE_COMMIT_1.2 = 3251ed57fbfe86e73766b1f2fc1ad835e0dc6a06
 
-# the targets that build each release's final layout of both levels
+# the targets that build each release's final layout of both levels, in the
+# order of its make signoff, since the ECO compares its views with the base's
 RELEASE_LAYOUT_1.1 = sw-views top-eco
-RELEASE_LAYOUT_1.2 = eco-layout
+RELEASE_LAYOUT_1.2 = sw-views top-eco eco-layout
 
 RELEASES_DIR = $(BUILD)/releases
 RELEASE_THREADS = 8
