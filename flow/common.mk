@@ -25,6 +25,8 @@ export POST_FLOORPLAN_TCL = $(NAIAD_SCRIPTS)/scan_swap.tcl
 export SCAN_EXCLUDE = *sync*
 
 # placement
+export PRE_IO_PLACEMENT_TCL = $(NAIAD_SCRIPTS)/fixed_pins.tcl
+export PIN_SHAPES = $(NAIAD_ROOT)/flow/pins/$(DESIGN_NAME).pins
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -corner_avoidance 1.0

@@ -78,7 +78,7 @@ sw-floorplan: sw-synth
 # spare stage starts from a copy of the global placement, and its database
 # takes the place of the global placement's for the steps after it.
 sw-gpl: sw-floorplan
-	$(call stage,naiad_sw,gpl,$(call stamp,naiad_sw,floorplan) $(call scripts,scan_stitch.tcl cell_padding.tcl), \
+	$(call stage,naiad_sw,gpl,$(call stamp,naiad_sw,floorplan) flow/pins/naiad_sw.pins $(call scripts,scan_stitch.tcl cell_padding.tcl fixed_pins.tcl), \
 		$(call orfs,naiad_sw) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 		cp $(call results,naiad_sw)/3_3_place_gp.odb $(call results,naiad_sw)/3_3_place_gp_base.odb, \
 		$(call results,naiad_sw)/3_3_place_gp_base.odb)
@@ -168,7 +168,7 @@ top-floorplan: top-synth
 		$(call results,naiad_qpe)/2_floorplan.odb)
 
 top-gpl: top-floorplan
-	$(call stage,naiad_qpe,gpl,$(call stamp,naiad_qpe,floorplan) $(call scripts,scan_stitch.tcl cell_padding.tcl naiad_qpe_strip_release.tcl), \
+	$(call stage,naiad_qpe,gpl,$(call stamp,naiad_qpe,floorplan) flow/pins/naiad_qpe.pins $(call scripts,scan_stitch.tcl cell_padding.tcl naiad_qpe_strip_release.tcl fixed_pins.tcl), \
 		$(call orfs,naiad_qpe) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 		cp $(call results,naiad_qpe)/3_3_place_gp.odb $(call results,naiad_qpe)/3_3_place_gp_base.odb, \
 		$(call results,naiad_qpe)/3_3_place_gp_base.odb)
