@@ -96,3 +96,9 @@ signoff_record_1_2c,2026-12-27,cd1f4fb,naiad_sw,sign-off,37.0,,5.2,,0,11808,7928
 signoff_record_1_2c,2026-12-27,cd1f4fb,naiad_qpe,sign-off,53.0,,19.5,,0,1542,12924,naiad_qpe_eco: SIGNOFF PASS with 31 checks in 2136 s (--record); frozen 16 of 16; goals 10 of 10; figures equal to signoff_record_1_2; hand-off views rebuilt equal to views/eco
 release_1_2,2026-12-27,3251ed5,naiad_sw,release,37.0,,5.2,,0,11808,79289,make release in a clean checkout: naiad_sw_eco SIGNOFF PASS with 30 checks in 5300 s with the release bars and the record compared; release 1.1's and the ECO's final DEFs byte for byte those of the main checkout
 release_1_2,2026-12-27,3251ed5,naiad_qpe,release,53.0,,19.5,,0,1542,12924,make release: naiad_qpe_eco SIGNOFF PASS with 32 checks in 2105 s with the release bars; views rebuilt equal; every own script passed; whole target 9289 s
+spares_layout_1_3a,2026-12-27,33757c5,naiad_sw,timing ECO,36.6,0,10.5,,,11858,80363,release 1.2's RTL with the spare stage: 30 groups; own floorplan check passed on the final DEF; structure failed on a stale allowance; LEF differed from release 1.2's (pins moved)
+spares_layout_1_3a,2026-12-27,33757c5,naiad_qpe,timing ECO,33.7,0,9.6,,,1580,14617,22 groups with the lattice kept only where cells stood; top LEF differed from release 1.2's in 874 lines
+spares_layout_1_3b,2026-12-27,aaf2bb9,naiad_qpe,timing ECO,52.0,0,10.1,,,1617,14920,lattice and coverage over points along the rows too: 32 groups; partition unchanged from run a
+spares_layout_1_3c,2026-12-27,1c0c8a6,naiad_sw,timing ECO,53.0,0,11.4,,,11961,81416,release 1.2's pins fixed from flow/pins: partition abstract byte for byte release 1.2's; 31 groups; own floorplan check passed
+spares_layout_1_3c,2026-12-27,1c0c8a6,naiad_qpe,timing ECO,66.9,0,9.6,,,1603,14708,32 groups; hand-off LEF byte for byte release 1.2's; own floorplan check passed
+release_1_2_rebuild,2026-12-27,a1dc8b0,both,final,,,,,,,,make release-1.2-layout from commit 3251ed5 in build/releases/1.2: release 1.1's and release 1.2's final DEFs of both levels byte for byte as released; make release-1.2-function: main's sources are release 1.2's
