@@ -76,10 +76,13 @@ sw-floorplan: sw-synth
 
 # Global placement, the spare cells, then repair and detailed placement. The
 # spare stage starts from a copy of the global placement, and its database
-# takes the place of the global placement's for the steps after it.
+# takes the place of the global placement's for the steps after it. Each step
+# is a make of its own, because a parallel make (CI) builds the goals of one
+# command line side by side.
 sw-gpl: sw-floorplan
 	$(call stage,naiad_sw,gpl,$(call stamp,naiad_sw,floorplan) flow/pins/naiad_sw.pins $(call scripts,scan_stitch.tcl cell_padding.tcl fixed_pins.tcl), \
-		$(call orfs,naiad_sw) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		$(call orfs,naiad_sw) do-3_1_place_gp_skip_io && $(call orfs,naiad_sw) do-3_2_place_iop && \
+		$(call orfs,naiad_sw) do-3_3_place_gp && \
 		cp $(call results,naiad_sw)/3_3_place_gp.odb $(call results,naiad_sw)/3_3_place_gp_base.odb, \
 		$(call results,naiad_sw)/3_3_place_gp_base.odb)
 
@@ -91,7 +94,8 @@ sw-spares: sw-gpl
 sw-place: sw-spares
 	$(call stage,naiad_sw,place,$(call stamp,naiad_sw,spares) $(call scripts,place_checks.tcl cell_padding.tcl), \
 		cp $(call results,naiad_sw)/3_3_place_spares.odb $(call results,naiad_sw)/3_3_place_gp.odb && \
-		$(call orfs,naiad_sw) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(call results,naiad_sw)/3_place.def)
+		$(call orfs,naiad_sw) do-3_4_place_resized && $(call orfs,naiad_sw) do-3_5_place_dp && \
+		$(call orfs,naiad_sw) do-3_place && $(call orfs,naiad_sw) do-3_place.sdc,$(call results,naiad_sw)/3_place.def)
 
 sw-report: sw-place
 	$(call stage,naiad_sw,report,$(call stamp,naiad_sw,place) $(call scripts,report_placed.tcl report_stage.tcl), \
@@ -169,7 +173,8 @@ top-floorplan: top-synth
 
 top-gpl: top-floorplan
 	$(call stage,naiad_qpe,gpl,$(call stamp,naiad_qpe,floorplan) flow/pins/naiad_qpe.pins $(call scripts,scan_stitch.tcl cell_padding.tcl naiad_qpe_strip_release.tcl fixed_pins.tcl), \
-		$(call orfs,naiad_qpe) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		$(call orfs,naiad_qpe) do-3_1_place_gp_skip_io && $(call orfs,naiad_qpe) do-3_2_place_iop && \
+		$(call orfs,naiad_qpe) do-3_3_place_gp && \
 		cp $(call results,naiad_qpe)/3_3_place_gp.odb $(call results,naiad_qpe)/3_3_place_gp_base.odb, \
 		$(call results,naiad_qpe)/3_3_place_gp_base.odb)
 
@@ -181,7 +186,8 @@ top-spares: top-gpl
 top-place: top-spares
 	$(call stage,naiad_qpe,place,$(call stamp,naiad_qpe,spares) $(call scripts,place_checks.tcl cell_padding.tcl), \
 		cp $(call results,naiad_qpe)/3_3_place_spares.odb $(call results,naiad_qpe)/3_3_place_gp.odb && \
-		$(call orfs,naiad_qpe) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(call results,naiad_qpe)/3_place.def)
+		$(call orfs,naiad_qpe) do-3_4_place_resized && $(call orfs,naiad_qpe) do-3_5_place_dp && \
+		$(call orfs,naiad_qpe) do-3_place && $(call orfs,naiad_qpe) do-3_place.sdc,$(call results,naiad_qpe)/3_place.def)
 
 top-cts: top-place
 	$(call stage,naiad_qpe,cts,$(call stamp,naiad_qpe,place) $(call scripts,pre_cts.tcl post_cts.tcl naiad_qpe_post_cts.tcl report_stage.tcl cell_padding.tcl), \
