@@ -102,3 +102,5 @@ spares_layout_1_3b,2026-12-27,aaf2bb9,naiad_qpe,timing ECO,52.0,0,10.1,,,1617,14
 spares_layout_1_3c,2026-12-27,1c0c8a6,naiad_sw,timing ECO,53.0,0,11.4,,,11961,81416,release 1.2's pins fixed from flow/pins: partition abstract byte for byte release 1.2's; 31 groups; own floorplan check passed
 spares_layout_1_3c,2026-12-27,1c0c8a6,naiad_qpe,timing ECO,66.9,0,9.6,,,1603,14708,32 groups; hand-off LEF byte for byte release 1.2's; own floorplan check passed
 release_1_2_rebuild,2026-12-27,a1dc8b0,both,final,,,,,,,,make release-1.2-layout from commit 3251ed5 in build/releases/1.2: release 1.1's and release 1.2's final DEFs of both levels byte for byte as released; make release-1.2-function: main's sources are release 1.2's
+signoff_record_1_3,2026-12-27,8f43bfd,naiad_sw,sign-off,66.1,,11.3,,0,11889,78949,naiad_sw: SIGNOFF PASS with 28 checks in 4654 s (--record) on the databases of spares_layout_1_3c; clock slew 27.3 ps; power 42.61 mW; 31 spare groups
+signoff_record_1_3,2026-12-27,8f43bfd,naiad_qpe,sign-off,69.8,,19.5,,0,1541,12578,naiad_qpe: SIGNOFF PASS with 30 checks in 1809 s (--record); views rebuilt equal, LEF byte for byte release 1.2's; every own script passed (flat +46.2 / +11.3 ps, idle 5.9%, IR sum 2.024%); 32 spare groups

@@ -160,3 +160,10 @@ eco-layout`` in that order. The second run gave the four final DEFs of releases 
 1.2's patches write: equal, but for the cases' path (tests/cases/top in place of tests/cases/eco) in the bench's
 folder name, the generator's output folder and the cases' header line. Release 1.1's target
 (``make release-1.1-layout``) and the sign-off targets of both releases were not run.
+
+Leakage of the spares
+---------------------
+
+Summed from the mean leakage of each cell in the kit's RVT Liberty at TT, a partition group leaks 1.79 nW and a top
+group 1.13 nW, so run c's 31 and 32 groups leak 0.09 uW in all. The power figures of sign-off include them, together
+with the clock power of the spare flops, which the tree clocks like any other register.
