@@ -2,7 +2,7 @@ Naiad-QPE integration notes
 ===========================
 
 naiad_qpe is delivered to the chip as one hard block in ASAP7, clocked at 875 MHz: 338.58 x 169.29 um in release 1.0
-and 316.44 x 158.22 um in releases 1.1 and 1.2. Its crypto datapath is the partition naiad_sw (instance u_sw), which stands at
+and 316.44 x 158.22 um from release 1.1 on. Its crypto datapath is the partition naiad_sw (instance u_sw), which stands at
 the east of the block on the switched supply VDD_SW. The chip's power manager turns VDD_SW off with a package load
 switch after a request and acknowledge handshake. The rest of the block, with the context SRAMs, the APB registers,
 the power sequencer and the clamps, is on VDD_AO. What is seen at the ports and registers is specified in the
@@ -21,6 +21,41 @@ hand-off views and their check (Views). Sign-off's release runs then passed at b
 (runs/release_1_1.rst). Release 1.0 is commit 43754e9, signed off by run signoff_release (a clean checkout of
 f36ad71, runs/signoff_release.rst) with release runs that passed (runs/release_1_0.rst). The estimates under
 Estimates and open items remain. Each figure below names the run that made it, as recorded in runs/.
+
+Changes for the chip in release 1.3
+-----------------------------------
+
+Release 1.3 is a new base of all layers with release 1.2's function, made so that a later fix can be made in the
+metal layers alone: both levels were laid out again from synthesis with groups of spare cells (Spare cells, and the
+plan, Spare cells). Its record run signoff_record_1_3 passed at both levels with every own script
+(runs/signoff_record_1_3.rst), and its release run is pending, so release 1.2 stays the released block until it
+has passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 against release 1.2
+   * - function at the ports and registers
+     - unchanged
+   * - outline, pins, pin order, LEF
+     - unchanged; the top's hand-off LEF and the partition's abstract are byte for byte release 1.2's, because both
+       levels place their pins from release 1.2's (flow/pins/)
+   * - bumps, supplies, power grid
+     - unchanged
+   * - GDS, netlists, SPEF
+     - new: every cell placed and routed again, 31 spare groups in the partition and 32 at the top
+   * - timing models
+     - written again from the new layout; the same arcs and pins
+   * - scan
+     - the same 16 chains and ports; chains 0 to 11 hold 1,063 or 1,064 flops and 12 to 15 hold 265 or 266; the 94
+       spare flops lie on no chain
+   * - partition setup, hold; top setup, hold; flat setup, hold
+     - +66.1, +11.3 ps; +69.8, +19.5 ps; +46.2, +11.3 ps (release 1.2: +37.0, +5.2; +53.0, +19.5; +34.4, +5.1)
+   * - partition clock slew at TT; partition clock against the top's mean at SS
+     - 27.3 ps; +41.5 ps, within 57.1 (release 1.2: 58.0 ps; +13.0 ps)
+   * - power at the workload; idle standard-cell power; IR drop at 1.25 times (VSS)
+     - 45.53 mW; 2.035 mW, 5.9% of full load; 2.024% (release 1.2: 44.20 mW; 1.656 mW, 5.0%; 2.016%)
 
 Changes for the chip in release 1.2
 -----------------------------------
@@ -551,6 +586,10 @@ run signoff_release it wrote 27 files of 740.1 MB.
    * - power/
      - naiad_qpe_bumps.csv
      - the contact points of each bump on the M9 straps, which the drop analysis assumed (Bumps)
+   * - spares/
+     - naiad_sw_spares.csv, naiad_qpe_spares.csv
+     - every spare cell of each level from release 1.3 on: instance, cell, place in the level's coordinates,
+       orientation, supply and group (Spare cells)
 
 The block leaves no routing layer free over it, because M1 to M7 are obstructed and M8 and M9 carry its grid. The
 SRAMs (fakeram_256x128, fakeram_256x64 and fakeregfile_128x64) are the kit's abstract macros with no layout in the
@@ -623,6 +662,23 @@ obstructions are compared with the top's final DEF. In run signoff_release the c
 A difference is the model's slack less the flat one. The check does not compare the GDS with the LEF, the
 netlists with supply pins, the models under on-chip variation or the timing against sign-off's own extraction,
 because both sides read the flow's SPEF.
+
+Spare cells
+-----------
+
+From release 1.3 on, both levels carry groups of spare cells, so that a later fix of the function can be made in the
+metal layers alone (the plan, Spare cells). The partition holds 31 groups of 24 cells on VDD_SW and the top 32
+groups of 16 cells on VDD_AO, the north channel and the east strip included, so that every standard cell lies within
+25 um of a complete group. make handoff lists every spare cell in spares/.
+
+The chip sees the spares only as cells in the GDS and the netlists. Their inputs are held low by a tie cell of their
+own group and their outputs drive nothing, so they add no timing arc and no pin to the models. The spare flops are
+clocked from the level's ungated clock as ordinary sinks of its tree, and the timing models and the power figures
+include them. Their leakage at TT, summed from the kit's Liberty, is 0.09 uW in all (runs/spares_1_3.rst), and the
+clocked spare flops add a small share of the clock tree's power, both within sign-off's power figures.
+
+A fix in the metal layers keeps the block's outline, pins, LEF, bumps and supplies, and changes its GDS, netlists,
+SPEF and timing models. It cannot add a port or a signal across the partition's boundary, which needs a new base.
 
 Estimates and open items
 ------------------------
