@@ -503,7 +503,7 @@ faults are merged below, and the plan was fixed as the table gives before the la
      - high
      - None in release 1.3: its pins, pin order and LEF must stay release 1.2's byte for byte so that the chip's
        floorplan does not change. The plan (The partition boundary) states that such a fix needs a new base.
-     - the sign-off views check holds the LEF to release 1.2's (run spares_layout_1_3)
+     - sign-off's rebuilt check holds the LEF to the committed one, byte for byte release 1.2's (runs spares_layout_1_3c and signoff_record_1_3)
    * - A top spare within reach of the partition wired to a partition output between its pin and its clamp. With
        VDD_SW off an unknown enters VDD_AO, which the power-cycle requirement forbids, and the procedure had no rule.
      - medium
