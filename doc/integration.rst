@@ -8,11 +8,13 @@ switch after a request and acknowledge handshake. The rest of the block, with th
 the power sequencer and the clamps, is on VDD_AO. What is seen at the ports and registers is specified in the
 interface specification (doc/interface.rst), and the design is described in the plan (doc/plan.rst).
 
-The block is signed off. Release 1.2 is commit 3251ed5: one ``make release`` in a clean checkout of it (run
-release_1_2) built release 1.1's databases, applied release 1.2's functional ECO to them, and signed off both ECO
-configurations with sign-off's release bars, SIGNOFF PASS for the partition (30 checks) and the top (32 checks), the record among them; the
-hand-off views, their check and every own script passed (runs/release_1_2.rst). What release 1.2 changes for the
-chip is in the next section. Release 1.1 is commit 68242da: one ``make release`` in a clean checkout of it (run
+The block is signed off. Release 1.3 is commit 5ec3c0b: one ``make release`` in a clean checkout of it (run
+release_1_3) built both levels from synthesis to GDS with their spare cells and signed them off with sign-off's
+release bars, SIGNOFF PASS for the partition (29 checks) and the top (31 checks), the record among them; the hand-off
+views, their check and every own script passed (runs/release_1_3.rst). What release 1.3 changes for the chip is in the
+next section. Release 1.2 is commit 3251ed5: one ``make release`` in a clean checkout of it (run release_1_2) applied
+its functional ECO to release 1.1's databases and signed off both ECO configurations with the release bars
+(runs/release_1_2.rst). Release 1.1 is commit 68242da: one ``make release`` in a clean checkout of it (run
 release_1_1) built both levels to GDS, and sign-off gave SIGNOFF PASS for the partition (29 checks passed) and for the
 top (31 checks passed), each comparing its figures with the committed record; the project's own scripts of the same
 run passed as well: flat timing across both levels, the clock trees, idle power, the sum of the IR drops,
@@ -27,9 +29,8 @@ Changes for the chip in release 1.3
 
 Release 1.3 is a new base of all layers with release 1.2's function, made so that a later fix can be made in the
 metal layers alone: both levels were laid out again from synthesis with groups of spare cells (Spare cells, and the
-plan, Spare cells). Its record run signoff_record_1_3 passed at both levels with every own script
-(runs/signoff_record_1_3.rst), and its release run is pending, so release 1.2 stays the released block until it
-has passed.
+plan, Spare cells). It is released at commit 5ec3c0b (run release_1_3, runs/release_1_3.rst), whose figures equal those of the record
+run signoff_record_1_3 (runs/signoff_record_1_3.rst).
 
 .. list-table::
    :header-rows: 1

@@ -104,3 +104,5 @@ spares_layout_1_3c,2026-12-27,1c0c8a6,naiad_qpe,timing ECO,66.9,0,9.6,,,1603,147
 release_1_2_rebuild,2026-12-27,a1dc8b0,both,final,,,,,,,,make release-1.2-layout from commit 3251ed5 in build/releases/1.2: release 1.1's and release 1.2's final DEFs of both levels byte for byte as released; make release-1.2-function: main's sources are release 1.2's
 signoff_record_1_3,2026-12-27,8f43bfd,naiad_sw,sign-off,66.1,,11.3,,0,11889,78949,naiad_sw: SIGNOFF PASS with 28 checks in 4654 s (--record) on the databases of spares_layout_1_3c; clock slew 27.3 ps; power 42.61 mW; 31 spare groups
 signoff_record_1_3,2026-12-27,8f43bfd,naiad_qpe,sign-off,69.8,,19.5,,0,1541,12578,naiad_qpe: SIGNOFF PASS with 30 checks in 1809 s (--record); views rebuilt equal, LEF byte for byte release 1.2's; every own script passed (flat +46.2 / +11.3 ps, idle 5.9%, IR sum 2.024%); 32 spare groups
+release_1_3,2026-12-27,5ec3c0b,naiad_sw,release,66.1,,11.3,,0,11889,78949,make release in a clean checkout: naiad_sw SIGNOFF PASS with 29 checks in 5012 s with the release bars and the record compared (19 of 19); final DEF byte for byte that of spares_layout_1_3c
+release_1_3,2026-12-27,5ec3c0b,naiad_qpe,release,69.8,,19.5,,0,1541,12578,make release: naiad_qpe SIGNOFF PASS with 31 checks in 1888 s with the release bars (record 20 of 20); views rebuilt equal; every own script passed; whole target 7965 s

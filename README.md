@@ -18,28 +18,32 @@ strip of egress clamps at the right edge. The die is 316.44 x 158.22 um.*
 
 | release | commit | state | what changed |
 |---|---|---|---|
-| 1.3 | on main | record run passed at both levels; release run pending | a new base of all layers with release 1.2's function and 31 + 32 groups of spare cells; outline, pins, LEF, bumps and supplies of release 1.2 |
+| 1.3 | 5ec3c0b | signed off at both levels by make release (runs/release_1_3.rst) | a new base of all layers with release 1.2's function and 31 + 32 groups of spare cells; outline, pins, LEF, bumps and supplies of release 1.2 |
 | 1.2 | 3251ed5 | signed off at both levels by make release (runs/release_1_2.rst) | key_update and reserved_set in tuser bits 7:6, ID version 2, by a functional ECO on release 1.1's layout |
 | 1.1 | 68242da | signed off, release runs passed (runs/release_1_1.rst) | partition area and power recovered (63,951 cells at synthesis against 90,238), smaller die |
 | 1.0 | 43754e9 | signed off, release runs passed (runs/release_1_0.rst) | first release |
 
-**Release 1.2 (commit 3251ed5) is the signed-off release.** Main is release 1.3, which is newer: release 1.2's
-function is now the RTL, model, testbench and cases themselves, and both levels are laid out anew with spare cells
-(the plan, Spare cells; runs/spares_1_3.rst). The record run signoff_record_1_3 (`make signoff
-SIGNOFF_FLAGS=--record` at 8f43bfd) gave SIGNOFF PASS at both levels with every own script passing
-(runs/signoff_record_1_3.rst). `make release` of release 1.3 has not run yet, so release 1.3 is not yet released.
+**Release 1.3 is commit 5ec3c0b and is the signed-off release.** One `make release` in a clean checkout of 5ec3c0b
+with an empty build folder (run release_1_3, 7,965 s) built both levels from synthesis to GDS with their spare cells,
+ran sign-off with the release bars, wrote and checked the hand-off views and ran every own script. Sign-off gave
+**SIGNOFF PASS at both levels with the release bars**: naiad_sw with 29 checks and naiad_qpe with 31, nothing open,
+each comparing its figures with the record of run signoff_record_1_3 (runs/signoff.csv). Every own script passed, and
+the final DEFs are byte for byte those of the main checkout's run spares_layout_1_3c. Release 1.3 carries release
+1.2's function, which is now the RTL, model, testbench and cases themselves, on a new layout with spare cells (the
+plan, Spare cells; runs/spares_1_3.rst).
 
 Releases 1.1 and 1.2 are built from their release commits, each unpacked into build/releases/ and run with its own
 make targets (`make release-1.1-layout`, `make release-1.2-layout`, and `-signoff` for their sign-off). The run
 release_1_2_rebuild of `make release-1.2-layout` gave release 1.2's and release 1.1's final DEFs byte for byte as
 released (runs/spares_1_3.rst); release 1.1's target and the sign-off targets of both were not run at this commit.
 
-CI (.ci/run in a fresh clone with an empty HOME) last passed at commit 6696052: 11 passed, 0 failed, in about 10
-minutes.
+CI (.ci/run in a fresh clone with an empty HOME) passed at the release commit 5ec3c0b: 11 passed, 0 failed, in about
+10 minutes.
 
 ## Targets and results
 
-Figures of run signoff_record_1_3 at 8f43bfd unless named otherwise (runs/runs.csv and its record). Figures that
+Figures of run release_1_3 (`make release` at 5ec3c0b), equal to those of the record run signoff_record_1_3
+(runs/runs.csv and their records). Figures that
 rest on the typical-only SRAM views or the fake SRAMs' Liberty power are estimates.
 
 | target (Naiad-QPE block implementation specification) | limit | measured | state |
@@ -69,7 +73,6 @@ rest on the typical-only SRAM views or the fake SRAMs' Liberty power are estimat
 
 ## Open items
 
-* Release 1.3 has not yet been made by `make release`; release 1.2 stays the signed-off release until it has.
 * A fix that needs a new signal across the partition's boundary cannot be made in metal alone: the partition keeps
   release 1.2's pins and LEF and has no spare ports (doc/design_review.rst, Release 1.3 spare cells).
 * The partition's spares are 0.83% of its cell area, below the usual 1% to 3%, and the top's 4.30%, above it; the
