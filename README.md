@@ -37,8 +37,8 @@ make targets (`make release-1.1-layout`, `make release-1.2-layout`, and `-signof
 release_1_2_rebuild of `make release-1.2-layout` gave release 1.2's and release 1.1's final DEFs byte for byte as
 released (runs/spares_1_3.rst); release 1.1's target and the sign-off targets of both were not run at this commit.
 
-CI (.ci/run in a fresh clone with an empty HOME) passed at the release commit 5ec3c0b: 11 passed, 0 failed, in about
-10 minutes.
+CI (.ci/run in a fresh clone with an empty HOME) passed at the release commit 5ec3c0b and again at 8716528, after the
+release records: 11 passed, 0 failed, in about 10 minutes each.
 
 ## Targets and results
 
