@@ -30,8 +30,8 @@ module qpe_ks_store
   output logic                     empty
 );
 
-  // Keystream jobs are numbered 0 to 5 in issue order. A Poly1305 key job is tagged 6 or 7 by the
-  // order of its key, since at most two keys are ever waiting for Poly1305.
+  // Keystream jobs are numbered 0 to 5 in issue order and Poly1305 key jobs 6 and 7 in turn. A key job is issued
+  // only while fewer than two keys are outstanding, so no two outstanding keys share a tag.
   localparam logic [2:0] LAST_NUMBER = 3'd5;
   localparam logic [1:0] KEY_CODE = 2'b11;
 
@@ -76,7 +76,7 @@ module qpe_ks_store
   // issue numbers
   assign issue_stream = slot_reserve && !slot_poly;
   assign slot_index = slot_poly ? {KEY_CODE, issue_key} : issue_number;
-  assign slot_ready = slot_poly || in_flight != 3'(LIMIT);
+  assign slot_ready = slot_poly ? keys_waiting != 2'd2 : in_flight != 3'(LIMIT);
 
   // engine outputs by tag
   always_comb begin
