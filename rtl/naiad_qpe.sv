@@ -40,9 +40,11 @@ module naiad_qpe (
   // clock roots and resets
   logic core_clk;
   logic apb_clk;
+  logic ingress_rst_n;
   logic core_rst_n;
   logic egress_rst_n;
   logic apb_rst_n;
+  logic register_rst_n;
 
   qpe_clock_mux u_core_clock_mux (
     .clk       (clk_core),
@@ -58,15 +60,26 @@ module naiad_qpe (
     .clk_out   (apb_clk)
   );
 
-  qpe_reset_sync u_core_reset_sync (
+  // Only the ingress and egress clamps take rst_core_n at once, so that s_axis_tready and m_axis_tvalid fall
+  // as soon as it is asserted. Every other register of the top, and the partition through the sequencer, takes
+  // it through a plain two-stage synchronizer, so that the reset reaches the context SRAMs' inputs and clock-gate
+  // enables only at a clk_core edge. Both kinds release after two edges.
+  qpe_reset_sync u_ingress_reset_sync (
     .clk         (core_clk),
     .async_rst_n (rst_core_n),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  (ingress_rst_n)
+  );
+
+  qpe_sync u_core_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (rst_core_n),
+    .data_out (core_rst_n)
   );
 
   // The egress clamps take the core reset from a synchronizer of their own in the east strip, so that no
-  // reset path crosses the die to the egress ports. It may release one cycle apart from u_core_reset_sync,
-  // which only shortens or lengthens the clamp by a cycle while iso_en still holds it.
+  // reset path crosses the die to the egress ports. It may release one cycle apart from the others, which
+  // only shortens or lengthens the clamp by a cycle while iso_en still holds it.
   qpe_reset_sync u_egress_reset_sync (
     .clk         (core_clk),
     .async_rst_n (rst_core_n),
@@ -77,6 +90,14 @@ module naiad_qpe (
     .clk         (apb_clk),
     .async_rst_n (presetn),
     .sync_rst_n  (apb_rst_n)
+  );
+
+  // The clk_core copies of CTRL and RST_HOLD are reset with the APB registers and kept over rst_core_n.
+  qpe_sync u_preset_core_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (presetn),
+    .data_out (register_rst_n)
   );
 
   // power sequencer and partition clock
@@ -176,10 +197,12 @@ module naiad_qpe (
   );
 
   // clamps on every partition output
-  // test_mode overrides the clamps, because iso_en is itself a scan flop that shifts in test mode. The
-  // synchronized core reset also enables them, so that s_axis_tready falls as soon as rst_core_n is asserted
-  // and not at the sequencer's next clock edge. The egress clamps take the same form from the sequencer's
-  // egress copy of iso_en, which is placed beside them in the east strip.
+  // test_mode overrides the clamps, because iso_en is itself a scan flop that shifts in test mode. The core
+  // reset also enables them, so that they close in the edge at which the reset reaches the top's registers and
+  // not at the sequencer's next edge. The ingress ready and egress clamps take rst_core_n from their reset
+  // synchronizers, so that they close at once. The egress clamps take the sequencer's egress copy of iso_en,
+  // which is placed beside them in the east strip.
+  logic        ingress_clamp_enable;
   logic        clamp_enable;
   logic        egress_clamp_enable;
   logic        lookup_valid;
@@ -191,10 +214,11 @@ module naiad_qpe (
   logic        writeback_phase;
   logic        cancel_done;
 
+  assign ingress_clamp_enable = (iso_en | ~ingress_rst_n) & ~test_mode;
   assign clamp_enable = (iso_en | ~core_rst_n) & ~test_mode;
   assign egress_clamp_enable = (egress_iso_en | ~egress_rst_n) & ~test_mode;
 
-  qpe_iso_cell #(.WIDTH(1))  u_iso_s_axis_tready    (.clamp_enable(clamp_enable),        .data_in(sw_s_axis_tready),    .data_out(s_axis_tready));
+  qpe_iso_cell #(.WIDTH(1))  u_iso_s_axis_tready    (.clamp_enable(ingress_clamp_enable), .data_in(sw_s_axis_tready),    .data_out(s_axis_tready));
   qpe_iso_cell #(.WIDTH(32)) u_iso_m_axis_tdata     (.clamp_enable(egress_clamp_enable), .data_in(sw_m_axis_tdata),     .data_out(m_axis_tdata));
   qpe_iso_cell #(.WIDTH(4))  u_iso_m_axis_tkeep     (.clamp_enable(egress_clamp_enable), .data_in(sw_m_axis_tkeep),     .data_out(m_axis_tkeep));
   qpe_iso_cell #(.WIDTH(1))  u_iso_m_axis_tlast     (.clamp_enable(egress_clamp_enable), .data_in(sw_m_axis_tlast),     .data_out(m_axis_tlast));
@@ -284,6 +308,7 @@ module naiad_qpe (
     .apb_pslverr         (apb_pslverr),
     .clk_core            (core_clk),
     .rst_core_n          (core_rst_n),
+    .rst_registers_n     (register_rst_n),
     .gate_enable         (gate_enable),
     .reset_hold          (reset_hold),
     .command_valid       (command_valid),

@@ -15,6 +15,7 @@ module qpe_apb
 
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         rst_registers_n,
   output logic         gate_enable,
   output logic [7:0]   reset_hold,
   output logic         command_valid,
@@ -283,8 +284,6 @@ module qpe_apb
       core_idle_q <= 1'b1;
       command_valid <= 1'b0;
       snapshot <= 1'b0;
-      gate_enable <= 1'b1;
-      reset_hold <= RESET_HOLD_DEFAULT;
       command_code <= COMMAND_NONE;
       command_word <= '0;
       command_index <= '0;
@@ -295,8 +294,6 @@ module qpe_apb
         CORE_IDLE: begin
           if (request_sync) begin
             core_idle_q <= 1'b0;
-            gate_enable <= ctrl_q;
-            reset_hold <= reset_hold_q;
             command_code <= code_q;
             command_word <= word_q;
             command_index <= index_q;
@@ -333,6 +330,19 @@ module qpe_apb
           core_state <= CORE_IDLE;
         end
       endcase
+    end
+  end
+
+  // CTRL and RST_HOLD in clk_core
+  // The copies are reset by presetn and not by rst_core_n, so that the start after rst_core_n and every later
+  // power-up use the programmed values.
+  always_ff @(posedge clk_core) begin
+    if (!rst_registers_n) begin
+      gate_enable <= 1'b1;
+      reset_hold <= RESET_HOLD_DEFAULT;
+    end else if ((core_state == CORE_IDLE) && request_sync) begin
+      gate_enable <= ctrl_q;
+      reset_hold <= reset_hold_q;
     end
   end
 
