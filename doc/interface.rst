@@ -294,10 +294,13 @@ the flag is a comparison with the state as it stood at lookup and not with the p
 APB registers
 -------------
 
-APB transfers take no wait states: apb_pready is 1 except while presetn's synchronized reset is asserted, when it is 0. A read of an unmapped address returns 0 with apb_pslverr.
+APB transfers take no wait states: apb_pready is 1 except while presetn's synchronized reset is asserted, when it is 0.
+An address whose bits 1:0 are not 0 is unmapped. A read of an unmapped address returns 0 with apb_pslverr.
 A write to an unmapped or read-only address, a write to STAGE0 to STAGE3, CTRL, RST_HOLD or CTX_CMD while CTX_STATUS.busy
 is 1, and a CTX_CMD write with an invalid command, or with apb_pstrb other than 1111, is ignored and answered with
-apb_pslverr. apb_pstrb selects the bytes written in the other registers.
+apb_pslverr. apb_pstrb selects the bytes written in the other registers. A write to CTRL or RST_HOLD starts the
+crossing and sets busy whatever apb_pstrb is, and only the bytes that it selects change. Bits that the table does not
+name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -321,13 +324,15 @@ apb_pslverr. apb_pstrb selects the bytes written in the other registers.
      - RST_HOLD
      - RW
      - 0x10
-     - 7:0 partition reset hold in clk_core cycles; a value below 8 is written as 8
+     - 7:0 partition reset hold in clk_core cycles; a value below 8 is written as 8. A write takes effect at the
+       next power-up or start after rst_core_n, and a hold under way keeps its length
    * - 0x00C
      - PWR_STATUS
      - RO
      -
      - 0 pm_sw_off_req, 1 pm_sw_off_ack, 2 clamps enabled, 3 partition reset asserted, 4 partition clock enabled,
-       5 partition running
+       5 partition running: 1 from four cycles after pm_sw_off_ack falls until the drain of a power-down ends (the
+       sequencer's RUN and DRAIN states), else 0
    * - 0x010 to 0x01C
      - STAGE0 to STAGE3
      - RW
@@ -335,9 +340,9 @@ apb_pslverr. apb_pstrb selects the bytes written in the other registers.
      - staging register, bits 31:0 in STAGE0 up to 127:96 in STAGE3
    * - 0x020
      - CTX_CMD
-     - WO
+     - WO, a read returns 0 without apb_pslverr
      -
-     - 7:0 index, 11:8 word, 14:12 command
+     - 7:0 index, 11:8 word, 14:12 command; bits 31:15 are ignored
    * - 0x024
      - CTX_STATUS
      - RO
@@ -356,7 +361,8 @@ rst_core_n. COUNT0 to COUNT3 are APB registers and are cleared by presetn.
 Writes to CTRL and RST_HOLD, and CTX_CMD commands, are carried to clk_core through a request and acknowledge crossing.
 CTX_STATUS.busy is 1 from the write until the command has finished in clk_core and its acknowledge is back. The
 staging register is held during that time. After presetn rises the block carries the reset values of CTRL and RST_HOLD
-to clk_core in the same way, so busy is 1 for a short time.
+to clk_core in the same way, so busy reads 1 from the release of presetn until those values have reached clk_core.
+Software polls it before its first write.
 
 Context commands
 ----------------
@@ -440,8 +446,10 @@ Power handshake
 
 The handshake is four-phase on clk_core. To switch VDD_SW off, the power manager raises pm_sw_off_req. The block stops
 taking packets after the packet in progress, completes every packet in flight (waiting for m_axis_tready as long as
-needed), enables the clamps, asserts the partition reset, stops the partition clock and raises pm_sw_off_ack. The manager
-may then open the load switch. To switch on, it closes the switch, waits until VDD_SW is stable and lowers
+needed), enables the clamps, asserts the partition reset, stops the partition clock and raises pm_sw_off_ack. It still
+takes a packet whose first word is accepted up to two cycles after the edge that first samples pm_sw_off_req high, or
+up to seven cycles after the edge at which pm_sw_off_ack fell, whichever is later. The manager may then open the load
+switch. To switch on, it closes the switch, waits until VDD_SW is stable and lowers
 pm_sw_off_req. The block starts the partition clock with the partition reset asserted for RST_HOLD cycles, releases the
 clamps while the reset is still asserted, releases the reset and lowers pm_sw_off_ack. The manager must hold
 pm_sw_off_req high until pm_sw_off_ack has risen, and low until it has fallen.
@@ -469,7 +477,8 @@ Resets
    * - presetn
      - 4 pclk cycles, with pclk running
      - resets the APB registers and the pclk side of the crossing. A command in flight completes in clk_core but is
-       not reported. The next request (the reset values of CTRL and RST_HOLD) is taken in clk_core only after that
+       not reported. A READ or SNAPSHOT cut by presetn leaves STAGE0 to STAGE3 and COUNT0 to COUNT3 at their reset
+       values. The next request (the reset values of CTRL and RST_HOLD) is taken in clk_core only after that
        command has finished. The reset values of CTRL and RST_HOLD are then carried to clk_core. Packet traffic and
        contexts are not affected.
 
