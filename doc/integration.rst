@@ -423,16 +423,21 @@ Resets
      - minimum length
      - effect of this reset alone
    * - rst_core_n
-     - clk_core, in two synchronizers (core, egress clamps)
+     - clk_core, in three synchronizers (core, ingress ready clamp, egress clamps)
      - 4 clk_core cycles, clk_core running
      - the top's clk_core logic and, through the sequencer, the partition. Packets in flight are lost and a packet
-       being sent is cut short without tlast. Contexts and APB registers are kept.
+       being sent is cut short without tlast. Contexts and APB registers, with their clk_core copies of CTRL and
+       RST_HOLD, are kept.
    * - presetn
-     - pclk
+     - pclk, and clk_core for the copies of CTRL and RST_HOLD
      - 4 pclk cycles, pclk running
      - the APB registers. Packet traffic and contexts are not affected.
 
-Both resets are asserted asynchronously, released through two-stage synchronizers and then applied synchronously.
+Both resets may be asserted at any time and are released through two-stage synchronizers. The clamps of
+s_axis_tready and the egress close as soon as rst_core_n is asserted. The top's registers take it two clk_core edges
+later, so that the context SRAMs see it only at a clk_core edge. At power-up presetn must be asserted with clk_core
+running before rst_core_n is released, so that the first start of the partition holds its reset for the reset value
+of RST_HOLD and not for whatever its clk_core copy powered up with.
 The interface specification (Resets) gives the full effect of each. While rst_core_n is asserted s_axis_tready is 0
 and every clamp is enabled, and while presetn is asserted apb_pready is 0.
 

@@ -467,23 +467,27 @@ Resets
      - effect
    * - rst_core_n
      - 4 clk_core cycles, with clk_core running
-     - resets all clk_core logic of the top: sequencer, context store control, counters and the clk_core side of the
-       APB crossing. The sequencer then enables the clamps, asserts the partition reset and stops the partition clock.
+     - resets the clk_core logic of the top: sequencer, context store control, counters and the clk_core side of the
+       APB crossing. The values of CTRL and RST_HOLD in force are kept. The sequencer then enables the clamps,
+       asserts the partition reset and stops the partition clock.
        If pm_sw_off_req is 1 after the reset, the partition stays off and pm_sw_off_ack is 1. Otherwise the partition
-       is started as in a power-up, and pm_sw_off_ack is 1 until the start is complete. Packets in flight are lost,
+       is started as in a power-up, with the partition reset held for RST_HOLD cycles, and pm_sw_off_ack is 1 until
+       the start is complete. Packets in flight are lost,
        and a packet being sent at the egress is cut short without tlast. Contexts are kept. A write-back that has not
        reached the context store is lost even if its packet's last word has left, so the context keeps its older
        largest number and phase, and the next packet of the new phase carries key_update again.
    * - presetn
      - 4 pclk cycles, with pclk running
-     - resets the APB registers and the pclk side of the crossing. A command in flight completes in clk_core but is
-       not reported. A READ or SNAPSHOT cut by presetn leaves STAGE0 to STAGE3 and COUNT0 to COUNT3 at their reset
-       values. The next request (the reset values of CTRL and RST_HOLD) is taken in clk_core only after that
-       command has finished. The reset values of CTRL and RST_HOLD are then carried to clk_core. Packet traffic and
-       contexts are not affected.
+     - resets the APB registers and the pclk side of the crossing, and, while clk_core runs, the values of CTRL and
+       RST_HOLD in force in clk_core. A command in flight completes in clk_core but is not reported. A READ or
+       SNAPSHOT cut by presetn leaves STAGE0 to STAGE3 and COUNT0 to COUNT3 at their reset values. The next request
+       (the reset values of CTRL and RST_HOLD) is taken in clk_core only after that command has finished. The reset
+       values of CTRL and RST_HOLD are then carried to clk_core. Packet traffic and contexts are not affected.
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer. While it is asserted no port
-accepts a transfer: s_axis_tready is 0 under rst_core_n and apb_pready is 0 under presetn. A command whose
+accepts a transfer: s_axis_tready is 0 under rst_core_n and apb_pready is 0 under presetn. At power-up presetn must
+be asserted with clk_core running before rst_core_n is released, so that the first start of the partition holds its
+reset for the reset value of RST_HOLD. A command whose
 request reaches clk_core while clk_core is in reset is carried out after the reset ends. A command taken before rst_core_n whose
 acknowledge had not reached pclk is carried out again. Every command leaves the same
 result when carried out twice.

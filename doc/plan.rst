@@ -33,8 +33,11 @@ Levels and supplies
 Both rails are 0.7 V at the typical corner, so no level shifters are needed, and VSS is shared. The UPF
 (upf/naiad_qpe.upf) describes the domains PD_AO and PD_SW and the clamps on every output of u_sw. The clamps are
 ordinary AND and OR cells in the top (qpe_iso_cell), enabled by (iso_en OR the core reset) AND NOT test_mode, where
-iso_en is a register of the sequencer. The egress clamps take the same enable from a second copy of that register in
-the east strip, which has the same next state and so always equals iso_en. test_mode overrides them because the
+iso_en is a register of the sequencer. The core reset in this enable comes from the plain synchronizer of Resets, so
+the clamps in front of the context store close at a clk_core edge. The ingress ready clamp and the egress clamps take
+the output of a reset synchronizer of their own instead, which falls as soon as rst_core_n is asserted, and the egress
+clamps take iso_en from a second copy of that register in the east strip, which has the same next state and so always
+equals iso_en. test_mode overrides them because the
 sequencer's registers shift with the rest in test mode, and the tester keeps VDD_SW on.
 
 Pipeline
@@ -231,8 +234,16 @@ Chains 0 to 11 lie in VDD_SW and 12 to 15 in VDD_AO, and no chain crosses a supp
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer (qpe_reset_sync), then applied
-synchronously. No flop other than the synchronizers has an asynchronous reset, because no ASAP7 scan flop has one.
+Each reset may be asserted at any time and is released through a two-stage synchronizer. No flop other than the
+reset synchronizers (qpe_reset_sync) has an asynchronous reset, because no ASAP7 scan flop has one. Those
+synchronizers fall as soon as their reset is asserted and feed only the pclk registers and the clamps of
+s_axis_tready and the egress, which must close at once. Every other register of the top takes rst_core_n through a
+plain two-stage synchronizer (u_core_reset_sync, qpe_sync), which asserts two clk_core edges after rst_core_n falls
+and releases two edges after it rises, like the reset synchronizers. The reset therefore reaches the context SRAMs'
+address, enables and data, and their clock-gate enables, only at a clk_core edge, so an SRAM never sees its inputs
+change at a time unrelated to its clock. The partition's reset comes from the sequencer's register. The clk_core
+copies of CTRL and RST_HOLD take presetn through a plain two-stage synchronizer of their own (u_preset_core_sync), and
+not rst_core_n.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +255,14 @@ synchronously. No flop other than the synchronizers has an asynchronous reset, b
      - 4 clk_core cycles, clk_core running
      - resets the sequencer, the context store control, the counters and the clk_core side of the APB crossing.
        The partition is reset through the sequencer, so packets in flight are lost and a packet being sent is cut
-       short without tlast. Contexts are kept. A command whose request is still raised is carried out again.
+       short without tlast. Contexts and the clk_core copies of CTRL and RST_HOLD are kept, so the start after the
+       reset holds the partition reset for RST_HOLD cycles and gating follows CTRL. A command whose request is
+       still raised is carried out again.
    * - presetn
      - 4 pclk cycles, pclk running
-     - resets the APB registers and the pclk side of the crossing. A command already taken completes in clk_core
-       but is not reported. Packet traffic and contexts are not affected.
+     - resets the APB registers, their clk_core copies of CTRL and RST_HOLD (with clk_core running) and the pclk
+       side of the crossing. A command already taken completes in clk_core but is not reported. Packet traffic and
+       contexts are not affected.
    * - sw_rst_n (partition)
      - RST_HOLD clk_core cycles, at least 8
      - asserted by the sequencer at power-down, power-up and after rst_core_n. The minimum covers the reset
@@ -798,7 +812,7 @@ store, and at the top most of them feed u_apb.
      -
      - 125
    * - reset synchronizers and the domain clock gate
-     - u_*_reset_sync, u_preset_sync, u_sw_clock_gate
+     - u_*_reset_sync, u_preset_sync, u_preset_core_sync, u_sw_clock_gate
      -
      - 10
    * - top, between the units
@@ -1011,12 +1025,19 @@ needs no slot, since Poly1305 keeps its own key buffer and takes the key from it
 since packet control takes it in the next cycle.
 
 Release 1.1 keeps two slots. The store takes a keystream block from its engine only when it is the next in issue
-order and a slot is free. The tag's 3-bit slot field carries the keystream sequence number. Only keystream jobs are
-numbered, since the Poly1305 key goes from its engine to Poly1305 and never enters a slot. Issue of keystream jobs
-stops at five blocks in flight (two slots and three engines), so that one engine always stays free for a mask or a
-Poly1305 key job, and no number is in use twice. Mask blocks are still taken from any engine at once. Each slot has
-its own clock gate, enabled by its load and forced on in reset. Under backpressure the slots stay full, finished
-blocks wait in their engines and keystream issue stops at five blocks, while mask jobs still run on the free engine.
+order and a slot is free. The tag's 3-bit slot field carries the keystream sequence number, 0 to 5, and a Poly1305
+key job takes 6 and 7 in turn, since the key goes from its engine to Poly1305 and never enters a slot. Issue of
+keystream jobs stops at five blocks in flight (two slots and three engines) and issue of key jobs at two keys not yet
+taken by Poly1305, so no number or key tag is in use twice and no two engines offer the block that the store takes
+next. Mask blocks are still taken from any engine at once. Each slot has its own clock gate, enabled by its load and
+forced on in reset.
+
+An engine takes its next job into its input register while its finished block waits for out_ready. Under
+backpressure the slots stay full and finished blocks wait in their engines, so every engine can be in OUTPUT at once
+(three keystream blocks and a key, for example), and a mask or the next job then waits in an input register until its
+engine's block is taken. Each waiting block waits only for work issued before it: the egress reading older blocks
+out of the slots, or Poly1305 finishing an older packet before it takes the next key. The wait therefore ends when
+the egress is ready again. The held-egress runs of the testbench hold all four engines in OUTPUT this way.
 Before a power-down the store's empty output is low while any block is in flight or a mask is being passed, as
 before, so the sequencer waits for a half-full store to drain. The budget is 2,400 cells and 1,100 flops.
 

@@ -128,15 +128,15 @@ reason = "In scan shift the tester holds every functional input, presetn and rst
 scheme = "reset"
 modes = ["func", "sw_off"]
 from = ["presetn"]
-to = ["u_preset_sync.stage1", "u_preset_sync.stage2"]
-reason = "presetn is asynchronous; it is asserted at once and released through its two-stage pclk reset synchronizer."
+to = ["u_preset_sync.stage1", "u_preset_sync.stage2", "u_preset_core_sync.stage1"]
+reason = "presetn is asynchronous. It is asserted at once and released through its two-stage pclk reset synchronizer, and reaches the clk_core copies of CTRL and RST_HOLD through a plain two-stage clk_core synchronizer that asserts and releases at clk_core edges."
 
 [[crossing]]
 scheme = "reset"
 modes = ["func", "sw_off"]
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_egress_reset_sync.stage1", "u_egress_reset_sync.stage2"]
-reason = "rst_core_n is asynchronous; it is asserted at once and released through two-stage clk_core reset synchronizers, one for the core and one for the egress clamps in the east strip."
+to = ["u_ingress_reset_sync.stage1", "u_ingress_reset_sync.stage2", "u_egress_reset_sync.stage1", "u_egress_reset_sync.stage2", "u_core_reset_sync.stage1"]
+reason = "rst_core_n is asynchronous. It is asserted at once and released through two-stage clk_core reset synchronizers at the ingress ready and egress clamps alone, so that those ports fall at once. Every other register of the top, and the partition through the sequencer, takes it through a plain two-stage clk_core synchronizer (u_core_reset_sync), so that it reaches the context SRAMs' inputs and clock-gate enables only at a clk_core edge."
 
 [[crossing]]
 scheme = "synchroniser"

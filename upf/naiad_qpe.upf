@@ -33,15 +33,17 @@ add_pst_state sw_off -pst naiad_pst -state {ON OFF GROUND}
 # isolation
 # The clamps are AND gates written in the top's RTL (qpe_iso_cell) and powered from VDD_AO. Every output of
 # u_sw, scan_out included, passes one and is held at 0 while its enable is high. clamp_enable is the
-# sequencer's iso_en with test_mode masking it, because iso_en shifts with the chains in test mode. The egress
-# clamps in the east strip take egress_clamp_enable, the same function of the sequencer's egress copy of
-# iso_en, which always holds the same value.
+# sequencer's iso_en OR the synchronized core reset, with test_mode masking both, because iso_en shifts with
+# the chains in test mode. The core reset here comes from a plain two-stage synchronizer, so this enable changes
+# only at a clk_core edge. The ingress ready clamp takes ingress_clamp_enable and the egress clamps in the east
+# strip take egress_clamp_enable. Both are the same function of iso_en (the egress clamps' of the sequencer's
+# egress copy, which always holds the same value) with the output of a reset synchronizer that falls as soon as
+# rst_core_n is asserted, so that s_axis_tready and m_axis_tvalid fall at once.
 set_isolation sw_outputs -domain PD_SW -applies_to outputs \
     -isolation_supply SS_AO -clamp_value 0 \
     -isolation_signal clamp_enable -isolation_sense high \
     -location parent \
     -instance {
-        {u_iso_s_axis_tready u_sw/s_axis_tready}
         {u_iso_lookup_valid u_sw/lookup_valid}
         {u_iso_lookup_index u_sw/lookup_index}
         {u_iso_writeback_valid u_sw/writeback_valid}
@@ -54,7 +56,17 @@ set_isolation sw_outputs -domain PD_SW -applies_to outputs \
         {u_iso_scan_out u_sw/scan_out}
     }
 
-# The egress strategy names its ports, so it takes precedence over the domain-wide one on them.
+# The ingress ready and egress strategies name their ports, so they take precedence over the domain-wide one on
+# them.
+set_isolation sw_ingress -domain PD_SW \
+    -elements {u_sw/s_axis_tready} \
+    -isolation_supply SS_AO -clamp_value 0 \
+    -isolation_signal ingress_clamp_enable -isolation_sense high \
+    -location parent \
+    -instance {
+        {u_iso_s_axis_tready u_sw/s_axis_tready}
+    }
+
 set_isolation sw_egress -domain PD_SW \
     -elements {u_sw/m_axis_tdata u_sw/m_axis_tkeep u_sw/m_axis_tlast u_sw/m_axis_tuser u_sw/m_axis_tvalid} \
     -isolation_supply SS_AO -clamp_value 0 \
