@@ -110,7 +110,7 @@ reason = "The scheduler hands out at most one job a cycle and every block takes 
 [[coverage.exclude]]
 module = "qpe_pwr_seq"
 text = ["hold_count <= (reset_hold < MIN_HOLD) ? MIN_HOLD : reset_hold;", "default: begin"]
-reason = "RST_HOLD resets to 16 on both sides of the crossing, and the APB register raises every written value below 8 to 8, so the sequencer never sees a hold below its minimum. The state register only ever takes the seven named codes."
+reason = "RST_HOLD resets to 16 on both sides of the crossing under presetn, and the APB register raises every written value below 8 to 8, so after presetn the sequencer never sees a hold below its minimum. Only a start that used the power-up value of the clk_core copy before presetn had reset it could, and the interface specification (Resets) asks for presetn with clk_core running before rst_core_n is released at power-up. The state register only ever takes the seven named codes."
 
 [[inserted]]
 hold = { scan_en = 0 }
