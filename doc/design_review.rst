@@ -587,3 +587,59 @@ faults are merged below, and the plan was fixed as the table gives before the la
      - low
      - The figure is corrected (Power grid and IR drop).
      - none; wording
+
+Reset and key-issue mends
+-------------------------
+
+Three defects were mended in the RTL: Poly1305 key issue is held while two keys are outstanding, rst_core_n reaches
+the top's registers and the context SRAMs through a plain two-stage synchronizer, and the clk_core copies of CTRL and
+RST_HOLD are reset by presetn and kept over rst_core_n. The changed parts of the plan (Keystream store, Resets and the
+clamp enables) and of the interface specification were reviewed after the RTL change and before the layout's
+sign-off, by a reader who had no part in them and had only the requirements and those two documents. The reader
+worked tag uniqueness and take order under held and toggling egress ready, engines finishing together, deadlock with
+every engine in OUTPUT, each reset alone and both together at their minimum lengths, the cycles around assertion and
+release, the crossing in flight and the power-up order, and found no fault in tag uniqueness, deadlock, the context
+SRAMs' inputs, the crossing or the stated acknowledge timing. The faults found, and what followed, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - rst_core_n asserted just before the edge at which the receiver takes the last word of a TAG_FAIL packet.
+       The egress clamps close at once, each bit with its own delay, so the receiver can take m_axis_tvalid and
+       m_axis_tlast still high with tuser[2:0] already clamped to 0, which reads as PASS.
+     - medium
+     - None in this change, which keeps the egress clamps on the reset synchronizer that falls at once. Clamping
+       only m_axis_tvalid at once and the data at a clk_core edge would close it. Listed as open in the README.
+     - none; no zero-delay simulation shows it
+   * - The power-up order "presetn before rst_core_n is released" leaves the first start with the copy's power-up
+       value of RST_HOLD when presetn leads by less than the synchronizers' depth, an unknown in a four-state
+       simulation.
+     - medium
+     - The interface specification and integration notes ask for presetn at least three clk_core cycles before
+       rst_core_n is released, and the plan states that the sequencer holds the partition reset at least 8
+       cycles whatever value it is given (the RTL holds that floor).
+     - own four-state reset check on both final netlists (both resets from the start); the resets run of the bench
+       from a random start
+   * - "25 Gb/s for payloads of 256 bytes and up" is measured only at 256 bytes, and 257 bytes with a one-byte
+       packet number is the tightest case.
+     - medium
+     - None in this change. The probe throughput_257_probe measured 24.965 Gb/s there on both the mended RTL and
+       the RTL before the mends (256 bytes: 26.171 Gb/s), a miss of the specification's rate that predates the
+       mends. Listed as open in the README.
+     - run throughput_257_probe (a workload at 257-byte payloads, not part of the bench)
+   * - The plan gave the engine no place for the tag of a block that waits in OUTPUT while the next job sits in the
+       input register, so a natural build would offer the block under the next job's tag.
+     - medium
+     - The plan states that the waiting block keeps its own tag, copied when the block starts, as the RTL does.
+     - the held-egress runs of the bench
+   * - pm_sw_off_ack can fall and rise again in the cycles between the assertion of rst_core_n and its arrival at
+       the sequencer.
+     - low
+     - The interface specification states that pm_sw_off_ack can change in the two or three cycles after
+       rst_core_n is asserted, while s_axis_tready and m_axis_tvalid fall at once.
+     - none; wording

@@ -435,9 +435,9 @@ Resets
 
 Both resets may be asserted at any time and are released through two-stage synchronizers. The clamps of
 s_axis_tready and the egress close as soon as rst_core_n is asserted. The top's registers take it two clk_core edges
-later, so that the context SRAMs see it only at a clk_core edge. At power-up presetn must be asserted with clk_core
-running before rst_core_n is released, so that the first start of the partition holds its reset for the reset value
-of RST_HOLD and not for whatever its clk_core copy powered up with.
+later, so that the context SRAMs see it only at a clk_core edge. At power-up presetn must be asserted at least three
+clk_core cycles before rst_core_n is released, with clk_core running, so that the first start of the partition holds
+its reset for the reset value of RST_HOLD and not for whatever its clk_core copy powered up with.
 The interface specification (Resets) gives the full effect of each. While rst_core_n is asserted s_axis_tready is 0
 and every clamp is enabled, and while presetn is asserted apb_pready is 0.
 

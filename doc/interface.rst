@@ -485,9 +485,12 @@ Resets
        values of CTRL and RST_HOLD are then carried to clk_core. Packet traffic and contexts are not affected.
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer. While it is asserted no port
-accepts a transfer: s_axis_tready is 0 under rst_core_n and apb_pready is 0 under presetn. At power-up presetn must
-be asserted with clk_core running before rst_core_n is released, so that the first start of the partition holds its
-reset for the reset value of RST_HOLD. A command whose
+accepts a transfer: s_axis_tready is 0 under rst_core_n and apb_pready is 0 under presetn. rst_core_n reaches the
+block's registers two or three clk_core edges after it is asserted, so pm_sw_off_ack can still change in those
+cycles, while s_axis_tready and m_axis_tvalid fall at once. At power-up presetn must be asserted at least three
+clk_core cycles before rst_core_n is released, with clk_core running, so that the first start of the partition holds
+its reset for the reset value of RST_HOLD. Otherwise the first start takes the value that the register's clk_core
+copy powered up with, and the partition reset is still held for at least 8 cycles. A command whose
 request reaches clk_core while clk_core is in reset is carried out after the reset ends. A command taken before rst_core_n whose
 acknowledge had not reached pclk is carried out again. Every command leaves the same
 result when carried out twice.

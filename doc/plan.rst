@@ -264,7 +264,7 @@ not rst_core_n.
        side of the crossing. A command already taken completes in clk_core but is not reported. Packet traffic and
        contexts are not affected.
    * - sw_rst_n (partition)
-     - RST_HOLD clk_core cycles, at least 8
+     - RST_HOLD clk_core cycles, at least 8 whatever value the sequencer is given
      - asserted by the sequencer at power-down, power-up and after rst_core_n. The minimum covers the reset
        register, the partition's reset pipeline and the clock-gate latch.
 
@@ -1032,7 +1032,9 @@ taken by Poly1305, so no number or key tag is in use twice and no two engines of
 next. Mask blocks are still taken from any engine at once. Each slot has its own clock gate, enabled by its load and
 forced on in reset.
 
-An engine takes its next job into its input register while its finished block waits for out_ready. Under
+An engine takes its next job into its input register while its finished block waits for out_ready. The waiting
+block keeps its own tag, which the engine copies from the input register when the block starts, so the job behind it
+never changes the tag under which the block is offered. Under
 backpressure the slots stay full and finished blocks wait in their engines, so every engine can be in OUTPUT at once
 (three keystream blocks and a key, for example), and a mask or the next job then waits in an input register until its
 engine's block is taken. Each waiting block waits only for work issued before it: the egress reading older blocks
