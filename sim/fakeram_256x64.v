@@ -18,4 +18,16 @@ module fakeram_256x64 (
     end
   end
 
+  // pin monitor, in the package of fakeram_256x128
+  string place;
+
+  initial place = $sformatf("%m");
+
+  always @(ce_in or we_in or addr_in or wd_in)
+    fakeram_monitor::pins_changed(place);
+
+  always @(posedge clk)
+    if (fakeram_monitor::counting)
+      fakeram_monitor::clock_edges++;
+
 endmodule
