@@ -67,7 +67,7 @@
       "+test=reinstall",
       "+test=keyupdate",
       "+test=misses",
-      "+test=backpressure",
+      "+test=backpressure,heldegress",
       "+test=apbtraffic",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=power",

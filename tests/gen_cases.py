@@ -978,8 +978,72 @@ def flags():
     return run
 
 
+def heldegress():
+    run = Run("heldegress", 13)
+
+    # egress held from before the first packet: one long packet, then three short ones
+    first = run.install(run.new_context(largest=0))
+    run.add(run.protect(first, 0, run.random_bytes(200), number_length=2))
+    for number in range(1, 4):
+        run.add(run.protect(first, number, run.random_bytes(10), number_length=2))
+    run.read(first.index, 8)
+    run.end_group()
+
+    # the same behind a malformed packet, with four short ones
+    second = run.install(run.new_context(largest=0))
+    run.add(bytes([0xC0]) + second.connection_id + run.random_bytes(55))
+    for number in range(1, 5):
+        run.add(run.protect(second, number, run.random_bytes(10), number_length=2))
+    run.read(second.index, 8)
+    run.end_group()
+
+    # egress ready one cycle in six or seven: a malformed packet, a long one and three short ones, four times
+    third = run.install(run.new_context(largest=0))
+    numbers = {third.index: 1}
+
+    def send(context, payload_length):
+        number = numbers[context.index]
+        numbers[context.index] += 1
+        run.add(run.protect(context, number, run.random_bytes(payload_length), number_length=2))
+
+    for _ in range(4):
+        run.add(bytes([0xC0]) + third.connection_id + run.random_bytes(55))
+        send(third, 200)
+        for _ in range(3):
+            send(third, 10)
+    run.read(third.index, 8)
+    run.end_group()
+
+    # random egress ready, small packets behind long malformed and long decrypted ones
+    fourth = run.install(run.new_context(largest=0))
+    numbers[fourth.index] = 1
+    for _ in range(6):
+        run.add(bytes([0xC0]) + fourth.connection_id + run.random_bytes(run.random.randrange(191, 391)))
+        send(fourth, run.random.randrange(200, 400))
+        for _ in range(run.random.randrange(3, 6)):
+            send(fourth, run.random.randrange(2, 16))
+    run.read(fourth.index, 8)
+    run.end_group()
+
+    # Egress held for 150 cycles over a long packet and two short ones, the first of them after an idle gap one
+    # cycle shorter in each burst. The held slots free every 16 cycles once the egress runs, so over 16 bursts
+    # one short packet's job goes to an idle engine in the cycle before a slot frees for an engine that has a job
+    # waiting behind its block, and the two engines finish in one cycle.
+    fifth = run.install(run.new_context(largest=0))
+    numbers[fifth.index] = 1
+    for burst in range(16):
+        send(fifth, 300)
+        number = numbers[fifth.index]
+        numbers[fifth.index] += 1
+        run.add(run.protect(fifth, number, run.random_bytes(10), number_length=2), idle=34 - burst)
+        send(fifth, 10)
+        run.end_group()
+    run.read(fifth.index, 8, group=run.group - 1)
+    return run
+
+
 RUNS = (workload, latency, alternate, rfc9001, reinstall, keyupdate, misses, backpressure, apbtraffic, resets, power,
-        flags)
+        flags, heldegress)
 
 
 def main():
