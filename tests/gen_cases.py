@@ -52,6 +52,10 @@ ACTION_POWER_BEFORE = 3
 # A burst that starts with a long packet has its later packets looked up well before the first writes back.
 LONG_PAYLOAD = 1024
 
+# resetedge: groups of a packet and a miss, and the miss's idle gap in the first group
+EDGE_STEPS = 24
+EDGE_FIRST_GAP = 116
+
 # RFC 9001, appendix A.5
 RFC9001_KEY = bytes.fromhex("c6d98ff3441c3fe1b2182094f69caa2ed4b716b65488960a7a984979fb23e1c8")
 RFC9001_IV = bytes.fromhex("e0459b3474bdd0e44a41c144")
@@ -1042,8 +1046,38 @@ def heldegress():
     return run
 
 
+def resetedge():
+    run = Run("resetedge", 14)
+    main = run.install(run.new_context(largest=10))
+    invalid = run.install(run.new_context(valid=False), set_valid=False)
+    number = 11
+
+    # A packet that decrypts, then a miss whose lookup comes one cycle later in each group, so that one lookup
+    # falls in the write step of the packet's write-back. Both are 8 words.
+    for step in range(EDGE_STEPS):
+        run.add(run.protect(main, number, run.random_bytes(2), number_length=2))
+        run.add(run.protect(invalid, 1, run.random_bytes(5), number_length=2), idle=EDGE_FIRST_GAP + step)
+        number += 1
+        run.end_group()
+
+    # misses whose lookups the bench places against context commands
+    for _ in range(EDGE_STEPS):
+        run.add(run.protect(invalid, 2, run.random_bytes(5), number_length=2))
+    run.end_group()
+
+    # after the resets
+    for payload in (2, 40, 300, 7):
+        run.add(run.protect(main, number, run.random_bytes(payload), number_length=2))
+        number += 1
+    run.read(main.index, 6)
+    run.read(main.index, 7)
+    run.read(main.index, 8, valid_only=True)
+    run.read(invalid.index, 8, valid_only=True)
+    return run
+
+
 RUNS = (workload, latency, alternate, rfc9001, reinstall, keyupdate, misses, backpressure, apbtraffic, resets, power,
-        flags, heldegress)
+        flags, heldegress, resetedge)
 
 
 def main():
