@@ -103,11 +103,6 @@ sources.VSS = [
 ]
 
 [[coverage.exclude]]
-module = "qpe_chacha"
-text = ["end else if (out_ready) begin"]
-reason = "The scheduler hands out at most one job a cycle and every block takes the same 44 cycles, so no two engines reach OUTPUT in the same cycle. The keystream store takes each block in its first OUTPUT cycle, so an engine never waits there for out_ready."
-
-[[coverage.exclude]]
 module = "qpe_pwr_seq"
 text = ["hold_count <= (reset_hold < MIN_HOLD) ? MIN_HOLD : reset_hold;", "default: begin"]
 reason = "RST_HOLD resets to 16 on both sides of the crossing under presetn, and the APB register raises every written value below 8 to 8, so after presetn the sequencer never sees a hold below its minimum. Only a start that used the power-up value of the clk_core copy before presetn had reset it could, and the interface specification (Resets) asks for presetn with clk_core running before rst_core_n is released at power-up. The state register only ever takes the seven named codes."

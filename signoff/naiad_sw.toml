@@ -252,11 +252,6 @@ sources.VSS = [
   ["M7", 19.280, 7.000], ["M7", 13.880, 7.000], ["M7", 8.480, 7.000], ["M7", 3.080, 7.000]
 ]
 
-[[coverage.exclude]]
-module = "qpe_chacha"
-text = ["end else if (out_ready) begin"]
-reason = "The scheduler hands out at most one job a cycle and every block takes the same 44 cycles, so no two engines reach OUTPUT in the same cycle. The keystream store takes each block in its first OUTPUT cycle, so an engine never waits there for out_ready."
-
 [[allow]]
 what = "unread_input"
 names = ["s_axis_tkeep[0]"]
