@@ -1352,7 +1352,11 @@ Verification
 The reference model (model/qpe_model.py) gives the packet transform bit for bit and is checked against the test
 vectors of RFC 8439 and RFC 9001 (Appendix A.5), typed in, and against the Python cryptography package. The
 self-checking top testbench (tb/naiad_qpe_tb.sv) is written from the interface specification, and each run is chosen
-with ``+test=NAME``.
+with ``+test=NAME``. ``+test=A,B`` runs several in one simulation, each from both resets, and sign-off runs heldegress
+after backpressure and resetedge after resets in this way. The models of the context SRAMs and of the clock gate
+cell (sim/) carry a monitor that the testbench arms in every run: it fails the run when a context SRAM's address,
+enables or data, or the enable of a context store clock gate, change in a time step in which clk_core has not risen.
+The simulation has no delays, so every legal change falls in the time step of an edge.
 
 .. list-table::
    :header-rows: 1
@@ -1378,15 +1382,27 @@ with ``+test=NAME``.
      - invalid context, other ID, short and long-header packets
    * - backpressure
      - long and random m_axis_tready low, mixed sizes
+   * - heldegress
+     - m_axis_tready held low behind a long packet or a MALFORMED one while short authentic packets follow, ready
+       one cycle in six or seven, random ready with short packets behind long ones, and bursts that line up two
+       engines finishing in one cycle. Every engine waits in OUTPUT with both keystream slots full and a Poly1305
+       key waiting. Every packet must leave in order with PASS, and a power-down after each phase must be
+       acknowledged
    * - apbtraffic
      - APB commands during traffic, the requests that meet, pslverr cases
    * - resets
      - each reset alone in mid-traffic at its minimum length, both together, and an access in the first cycle after
        each
+   * - resetedge
+     - rst_core_n asserted and released between clk_core edges, at 0.1 to 0.9 of the cycle, in lookup cycles,
+       among them cycles in which a write-back or a WRITE command waits behind the lookup. The contexts must read
+       back unchanged and later packets must pass
    * - power
      - the power handshake in traffic, a core reset while VDD_SW is off, ingress held at power-up, a power-down
        right after a packet that decrypts. pm_sw_off_ack must fall exactly two cycles (the reset synchronizer)
-       later after rst_core_n than after pm_sw_off_req, once RST_HOLD is taken off
+       later after rst_core_n than after pm_sw_off_req, once RST_HOLD is taken off. With RST_HOLD 200 the start
+       after rst_core_n and the next power-up hold it 200 cycles, with CTRL 0 the context SRAM clocks keep running
+       after rst_core_n, and presetn brings both back to their reset values
    * - idle
      - not a run of this testbench but of the reset check, on both final netlists, whose window from 50 ns after
        VDD_SW is up to the first APB access carries no packet and gives the idle activity. Its standard-cell power
