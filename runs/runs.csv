@@ -106,3 +106,7 @@ signoff_record_1_3,2026-12-27,8f43bfd,naiad_sw,sign-off,66.1,,11.3,,0,11889,7894
 signoff_record_1_3,2026-12-27,8f43bfd,naiad_qpe,sign-off,69.8,,19.5,,0,1541,12578,naiad_qpe: SIGNOFF PASS with 30 checks in 1809 s (--record); views rebuilt equal, LEF byte for byte release 1.2's; every own script passed (flat +46.2 / +11.3 ps, idle 5.9%, IR sum 2.024%); 32 spare groups
 release_1_3,2026-12-27,5ec3c0b,naiad_sw,release,66.1,,11.3,,0,11889,78949,make release in a clean checkout: naiad_sw SIGNOFF PASS with 29 checks in 5012 s with the release bars and the record compared (19 of 19); final DEF byte for byte that of spares_layout_1_3c
 release_1_3,2026-12-27,5ec3c0b,naiad_qpe,release,69.8,,19.5,,0,1541,12578,make release: naiad_qpe SIGNOFF PASS with 31 checks in 1888 s with the release bars (record 20 of 20); views rebuilt equal; every own script passed; whole target 7965 s
+mend_layout_1,2026-12-28,a815dfe,naiad_sw,final,18.7,0,10.3,,,11959,82559,make top-eco of the mended RTL from synthesis; flow report of the final database
+mend_layout_1,2026-12-28,a815dfe,naiad_qpe,final,89.0,0,9.9,,,1659,15159,make top-eco; the top's LEF byte for byte as committed and its SS and FF models written again
+signoff_record_mends,2026-12-28,165cbdb,naiad_sw,sign-off,29.9,,10.1,,0,11887,80092,naiad_sw: SIGNOFF PASS with 28 checks in 3651 s (--record) on the databases of mend_layout_1; coverage 100% / 99.61% without the engine exclusion; power 41.88 mW; 31 spare groups
+signoff_record_mends,2026-12-28,165cbdb,naiad_qpe,sign-off,108.7,,18.1,,0,1597,13029,naiad_qpe: SIGNOFF PASS with 30 checks in 1234 s (--record); views rebuilt equal; every own script passed (flat +29.8 / +10.1 ps, idle 5.6%, IR sum 2.095%); 32 spare groups
