@@ -8,7 +8,9 @@ switch after a request and acknowledge handshake. The rest of the block, with th
 the power sequencer and the clamps, is on VDD_AO. What is seen at the ports and registers is specified in the
 interface specification (doc/interface.rst), and the design is described in the plan (doc/plan.rst).
 
-The block is signed off. Release 1.3 is commit 5ec3c0b: one ``make release`` in a clean checkout of it (run
+The block is signed off. Main corrects three defects of release 1.3 and was signed off at both levels by
+``make signoff`` (run signoff_record_mends), but it is not a release. The next section says what the defects and the
+mends mean for the chip. Release 1.3 is commit 5ec3c0b: one ``make release`` in a clean checkout of it (run
 release_1_3) built both levels from synthesis to GDS with their spare cells and signed them off with sign-off's
 release bars, SIGNOFF PASS for the partition (29 checks) and the top (31 checks), the record among them; the hand-off
 views, their check and every own script passed (runs/release_1_3.rst). What release 1.3 changes for the chip is in the
@@ -23,6 +25,57 @@ hand-off views and their check (Views). Sign-off's release runs then passed at b
 (runs/release_1_1.rst). Release 1.0 is commit 43754e9, signed off by run signoff_release (a clean checkout of
 f36ad71, runs/signoff_release.rst) with release runs that passed (runs/release_1_0.rst). The estimates under
 Estimates and open items remain. Each figure below names the run that made it, as recorded in runs/.
+
+Changes for the chip after release 1.3
+--------------------------------------
+
+Main corrects three defects of release 1.3 in the RTL and was laid out again at both levels and signed off (runs
+mend_layout_1 and signoff_record_mends, runs/mends_after_1_3.rst). It has not been released. A chip that takes
+release 1.3 must know the defects, which the second column gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - main
+   * - m_axis_tready low for long, or ready one cycle in six or seven, with short packets behind long ones
+     - authentic packets can leave with TAG_FAIL, and the egress can stop for good, so that a power-down is never
+       acknowledged and only rst_core_n recovers
+     - every packet leaves in order with its correct status
+   * - rst_core_n asserted between clk_core edges
+     - the context SRAMs' address and enables can change mid-cycle, so a context word can be written at a wrong index
+       or in part
+     - the top's registers take the reset two or three clk_core edges later, at an edge, so the SRAMs see it only
+       at an edge. s_axis_tready and m_axis_tvalid still fall at once, and pm_sw_off_ack can change in those cycles
+   * - CTRL and RST_HOLD after rst_core_n
+     - clk_core uses their reset values (gating on, hold 16) until the next write or context command
+     - the values in force are kept, so the start after rst_core_n holds the partition reset for RST_HOLD cycles.
+       At power-up presetn must be asserted at least three clk_core cycles before rst_core_n is released (Resets)
+   * - outline, pins, pin order, LEF, bumps, supplies
+     - as released
+     - unchanged; the top's hand-off LEF is byte for byte release 1.3's
+   * - GDS, netlists, SPEF, timing models
+     - as released
+     - new: both levels placed and routed again, with 31 and 32 spare groups, and the models written again with the
+       same arcs and pins
+   * - throughput at 257-byte payloads with one-byte packet numbers
+     - 24.965 Gb/s, below the specification's 25 (run throughput_257_probe)
+     - the same; open
+   * - rst_core_n asserted just before an edge at which the receiver takes an egress word
+     - the egress clamps close at once, bit by bit, so the word taken at that edge can be partly clamped (a TAG_FAIL
+       status clamped to 0 reads as PASS). The receiver must discard a transfer taken at the edge at which the
+       block's rst_core_n is asserted
+     - the same; open
+   * - partition setup, hold; top setup, hold; flat setup, hold
+     - +66.1, +11.3 ps; +69.8, +19.5 ps; +46.2, +11.3 ps
+     - +29.9, +10.1 ps; +108.7, +18.1 ps; +29.8, +10.1 ps
+   * - partition clock against the top's mean at SS; clock slew of partition and top
+     - +41.5 ps; 27.3, 31.1 ps
+     - +14.2 ps; 31.9, 31.5 ps
+   * - power at the workload; idle standard-cell power; IR drop at 1.25 times (VSS)
+     - 45.53 mW; 2.035 mW, 5.9%; 2.024%
+     - 44.88 mW; 1.863 mW, 5.6%; 2.095%
 
 Changes for the chip in release 1.3
 -----------------------------------

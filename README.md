@@ -10,80 +10,109 @@ power sequencer and the isolation clamps. Both levels carry groups of spare cell
 
 ![routed top](doc/images/naiad_qpe_routed.png)
 
-*The routed top of release 1.3 (run spares_layout_1_3c, `make final-images`): the partition at the east with the
-north channel above it, the eight context SRAMs in one tier at the south-west with the state SRAM above them, the east
-strip of egress clamps at the right edge. The die is 316.44 x 158.22 um.*
+*The routed top of main (run mend_layout_1, `make final-images`): the partition at the east with the north channel
+above it, the eight context SRAMs in one tier at the south-west with the state SRAM above them, the east strip of
+egress clamps at the right edge. The die is 316.44 x 158.22 um.*
+
+## State of main
+
+Main corrects three defects of release 1.3 in its RTL, with a test for each in the top testbench:
+
+* With m_axis_tready held low, Poly1305 key jobs were issued without bound, so two outstanding keys could share
+  their tag. Authentic packets then left with TAG_FAIL, or a key was lost and the egress stopped for good. Key issue
+  now waits while two keys are outstanding (the plan, Keystream store). Test: the heldegress run.
+* rst_core_n reached the clamps in front of the context store and the store's SRAM clock-gate enables at once, so
+  the SRAMs' address and enables could change mid-cycle. The top's registers now take it through a plain two-stage
+  synchronizer, at a clk_core edge, and only the ingress ready and egress clamps close at once (the plan, Resets).
+  Test: the resetedge run, and a monitor in the SRAM and clock gate models that every run arms.
+* The clk_core copies of CTRL and RST_HOLD were reset by rst_core_n. They are now reset by presetn and kept over
+  rst_core_n, so the start after rst_core_n holds the partition reset for RST_HOLD cycles and gating follows CTRL.
+  Test: the power run.
+
+The coverage exclusion of the engine's wait in OUTPUT is removed at both levels, since held-egress traffic reaches
+it, and coverage and the mutant check meet their bars without it. The interface specification states ten more
+behaviours that it left to the reader. Both levels were laid out again from synthesis (run mend_layout_1), with the
+same outline, pins, LEF, bumps and supplies, and one `make signoff SIGNOFF_FLAGS=--record` at commit 165cbdb (run signoff_record_mends, 5,242 s) gave **SIGNOFF PASS at both levels**:
+naiad_sw with 28 checks and naiad_qpe with 30, and every own script passed (runs/mends_after_1_3.rst). The commits
+after 165cbdb change only documents, run records and the kept files of release 1.2's ECO.
+
+Main is not a release. **Release 1.3 (commit 5ec3c0b) remains the last signed-off release**, and it has the three
+defects; doc/integration.rst (Changes for the chip after release 1.3) says what they mean for a chip.
+Release 1.2's functional ECO is not needed by these layouts. Its patches, scripts and configurations are kept in
+releases/eco_1_2 outside the build and CI, and they run at release 1.2's commit 3251ed5.
+
+CI (.ci/run in a fresh clone with an empty HOME) passed at edd3edb: 11 passed, 0 failed, in about 14 minutes.
 
 ## Releases
 
 | release | commit | state | what changed |
 |---|---|---|---|
+| main | 165cbdb | signed off at both levels by make signoff (runs/mends_after_1_3.rst); not released | the three defects above corrected; both levels laid out again |
 | 1.3 | 5ec3c0b | signed off at both levels by make release (runs/release_1_3.rst) | a new base of all layers with release 1.2's function and 31 + 32 groups of spare cells; outline, pins, LEF, bumps and supplies of release 1.2 |
 | 1.2 | 3251ed5 | signed off at both levels by make release (runs/release_1_2.rst) | key_update and reserved_set in tuser bits 7:6, ID version 2, by a functional ECO on release 1.1's layout |
 | 1.1 | 68242da | signed off, release runs passed (runs/release_1_1.rst) | partition area and power recovered (63,951 cells at synthesis against 90,238), smaller die |
 | 1.0 | 43754e9 | signed off, release runs passed (runs/release_1_0.rst) | first release |
 
-**Release 1.3 is commit 5ec3c0b and is the signed-off release.** One `make release` in a clean checkout of 5ec3c0b
-with an empty build folder (run release_1_3, 7,965 s) built both levels from synthesis to GDS with their spare cells,
-ran sign-off with the release bars, wrote and checked the hand-off views and ran every own script. Sign-off gave
-**SIGNOFF PASS at both levels with the release bars**: naiad_sw with 29 checks and naiad_qpe with 31, nothing open,
-each comparing its figures with the record of run signoff_record_1_3 (runs/signoff.csv). Every own script passed, and
-the final DEFs are byte for byte those of the main checkout's run spares_layout_1_3c. Release 1.3 carries release
-1.2's function, which is now the RTL, model, testbench and cases themselves, on a new layout with spare cells (the
-plan, Spare cells; runs/spares_1_3.rst).
-
 Releases 1.1 and 1.2 are built from their release commits, each unpacked into build/releases/ and run with its own
-make targets (`make release-1.1-layout`, `make release-1.2-layout`, and `-signoff` for their sign-off). The run
-release_1_2_rebuild of `make release-1.2-layout` gave release 1.2's and release 1.1's final DEFs byte for byte as
-released (runs/spares_1_3.rst); release 1.1's target and the sign-off targets of both were not run at this commit.
-
-CI (.ci/run in a fresh clone with an empty HOME) passed at the release commit 5ec3c0b and again at 8716528, after the
-release records: 11 passed, 0 failed, in about 10 minutes each.
+make targets (`make release-1.1-layout`, `make release-1.2-layout`, and `-signoff` for their sign-off). Release 1.2's
+target gave the final DEFs of releases 1.1 and 1.2 byte for byte as released (run release_1_2_rebuild,
+runs/spares_1_3.rst); release 1.1's target and the sign-off targets of both were not run.
 
 ## Targets and results
 
-Figures of run release_1_3 (`make release` at 5ec3c0b), equal to those of the record run signoff_record_1_3
-(runs/runs.csv and their records). Figures that
-rest on the typical-only SRAM views or the fake SRAMs' Liberty power are estimates.
+Figures of run signoff_record_mends (`make signoff SIGNOFF_FLAGS=--record` at 165cbdb), with release 1.3's for comparison
+(runs/runs.csv and the run records). Figures that rest on the typical-only SRAM views or the fake SRAMs' Liberty
+power are estimates.
 
-| target (Naiad-QPE block implementation specification) | limit | measured | state |
-|---|---|---|---|
-| the twelve bench runs, all 16 tuser bits, on RTL and both final netlists | pass | pass | met |
-| throughput at 256-byte payloads | at least 25 Gb/s | 26.26 Gb/s | met |
-| latency, first header word to first plaintext word | at most 200 cycles | 71 cycles | met |
-| setup at SS, every mode, extracted, 5% OCV | at least 0 | partition +66.1 ps, top +69.8 ps, flat +46.2 ps | met |
-| hold at FF, every mode | at least 0 | partition +11.3 ps, top +19.5 ps, flat +11.3 ps | met |
-| port skew at port registers, clk_core | 57.1 ps | partition 16.0 ps, top 2.9 ps | met |
-| clock slew | 60 ps | partition 27.3 ps, top 31.1 ps | met |
-| slew, capacitance, fanout; DRC; LVS | none over, clean | clean at both levels | met |
-| equivalence with synthesis and RTL, spares in | proved | proved at both levels | met |
-| clock-domain crossings | each listed and of its scheme | pass at both levels | met |
-| static IR drop at 1.25 times the workload, both levels summed | under 3% | VSS 2.024%, VDD_SW 1.463%, VDD_AO 0.321% | met |
-| standard-cell power with VDD_SW on and no traffic | at most 15% of full load | 2.035 of 34.217 mW, 5.9% | met |
-| SLVT share | at most 35% | partition 14.1%, top 3.3% | met |
-| die band and aspect | 49,800 to 50,300 um2, 2:1 | 316.44 x 158.22 um = 50,067 um2, 2.00 | met |
-| outline, pins, LEF | release 1.2's | LEF byte for byte release 1.2's at both levels | met |
-| spare cells: reach over every standard cell | 25 um | partition 22.5 um, top 22.7 um at most | met |
-| spare cells: count and area share (the plan's bounds) | 26 to 36, 0.6 to 1.2%; 26 to 38, 3 to 5.5% | partition 31 groups, 0.83%; top 32, 4.30% | met |
-| scan shift through every chain, final netlists | 16 chains | pass; 94 spare flops off the chains | met |
-| four-state reset and two power cycles, final netlists | no unknown, contexts kept | pass | met |
-| coverage; mutants | 90%; the locked bars | lines 100% / 99.86%, branches 99.41%; 28 of 30 and 29 of 30 | met |
-| power at the workload, TT (release 1.2: 44.20 mW) | reported | 45.53 mW, partition 42.61 mW; SRAMs an estimate | reported |
-| cells | about 50,000, an estimate | 63,573 + 4,422 at synthesis | estimate not met |
+| target (Naiad-QPE block implementation specification) | limit | release 1.3 | main | state |
+|---|---|---|---|---|
+| the bench runs, all 16 tuser bits, on RTL and both final netlists | pass | pass (12 runs) | pass (12 runs, two of them joined runs with heldegress and resetedge) | met |
+| throughput at 256-byte payloads | at least 25 Gb/s | 26.26 Gb/s | 26.26 Gb/s | met |
+| throughput at 257-byte payloads, one-byte packet numbers | at least 25 Gb/s | 24.965 Gb/s (probe) | 24.965 Gb/s (probe) | **not met** |
+| latency, first header word to first plaintext word | at most 200 cycles | 71 cycles | 71 cycles | met |
+| setup at SS, every mode, extracted, 5% OCV | at least 0 | partition +66.1, top +69.8, flat +46.2 ps | partition +29.9, top +108.7, flat +29.8 ps | met |
+| hold at FF, every mode | at least 0 | partition +11.3, top +19.5, flat +11.3 ps | partition +10.1, top +18.1, flat +10.1 ps | met |
+| port skew at port registers, clk_core | 57.1 ps | partition 16.0, top 2.9 ps | partition 20.3, top 19.9 ps | met |
+| clock slew | 60 ps | partition 27.3, top 31.1 ps | partition 31.9, top 31.5 ps | met |
+| slew, capacitance, fanout; DRC; LVS | none over, clean | clean at both levels | clean at both levels | met |
+| equivalence with synthesis and RTL, spares in | proved | proved | proved | met |
+| clock-domain crossings | each listed and of its scheme | pass | pass, with the new reset synchronizers listed | met |
+| static IR drop at 1.25 times the workload, both levels summed | under 3% | VSS 2.024% | VSS 2.095%, VDD_SW 1.480%, VDD_AO 0.495% | met |
+| standard-cell power with VDD_SW on and no traffic | at most 15% of full load | 5.9% | 1.863 of 33.566 mW, 5.6% | met |
+| SLVT share | at most 35% | partition 14.1%, top 3.3% | partition 5.9%, top 3.2% | met |
+| die band and aspect | 49,800 to 50,300 um2, 2:1 | 50,067 um2, 2.00 | 316.44 x 158.22 um = 50,067 um2, 2.00 | met |
+| outline, pins, LEF | release 1.2's | byte for byte | byte for byte | met |
+| spare cells: reach over every standard cell | 25 um | 22.5, 22.7 um | partition 22.5, top 22.7 um | met |
+| spare cells: count and area share (the plan's bounds) | 26 to 36, 0.6 to 1.2%; 26 to 38, 3 to 5.5% | 31, 0.83%; 32, 4.30% | partition 31, 0.83%; top 32, 4.14% | met |
+| scan shift through every chain, final netlists | 16 chains | pass | pass | met |
+| four-state reset and two power cycles, final netlists | no unknown, contexts kept | pass | pass | met |
+| coverage; mutants | 90%; the locked bars | lines 100% / 99.86%, branches 99.41%, with one exclusion that rested on a false premise | lines 100% / 99.86%, branches 99.61% / 99.56%, without it; 28 of 30 and 29 of 30 | met |
+| power at the workload, TT | reported | 45.53 mW | 44.88 mW, partition 41.88 mW; SRAMs an estimate | reported |
+| cells | about 50,000, an estimate | 63,573 + 4,422 at synthesis | 63,370 + 4,486 at synthesis | estimate not met |
 
 ## Open items
 
+* Throughput at 257-byte payloads with one-byte packet numbers is 24.965 Gb/s, below the specification's 25 Gb/s for
+  payloads of 256 bytes and up, on main and on the RTL before the mends (run throughput_257_probe). The bench
+  measures only 256 bytes, and lengths between 258 and 299 bytes were not probed.
+* rst_core_n asserted just before an egress transfer can close the egress clamps bit by bit, so the receiver may take
+  a word whose tuser is already partly clamped, a TAG_FAIL read as PASS among the cases (doc/design_review.rst, Reset
+  and key-issue mends). No zero-delay simulation shows it.
+* At power-up presetn must lead the release of rst_core_n by three clk_core cycles, or the first start takes the
+  power-up value of RST_HOLD's clk_core copy (at least 8 cycles).
 * A fix that needs a new signal across the partition's boundary cannot be made in metal alone: the partition keeps
   release 1.2's pins and LEF and has no spare ports (doc/design_review.rst, Release 1.3 spare cells).
-* The partition's spares are 0.83% of its cell area, below the usual 1% to 3%, and the top's 4.30%, above it; the
+* The partition's spares are 0.83% of its cell area, below the usual 1% to 3%, and the top's 4.14%, above it; the
   reach rule sets both counts (the plan, Count and area).
 * The specification's estimate of about 50,000 cells is not met; four engines are the fewest that hold 25 Gb/s at
   256-byte payloads (runs/num_engines.rst). The locked cell limits are met.
 * The SRAM timing views are typical only, so the SRAM paths, the power and the drop are estimates.
-* Sign-off's mutant figures count the survivors 1, 14 and 101 (partition) and 13 and 91 (top), which own tests catch
-  on RTL (runs/mutant_survivors.rst).
+* Sign-off's mutant check leaves the survivors 1, 14 and 101 (partition) and 13 and 91 (top), the same mutants as
+  before, which own tests catch on RTL (runs/mutant_survivors.rst); those catches were not run again at this commit.
+* The clock gate monitor has no gate to watch in the netlist runs, where the clock gates are inline logic; the SRAM
+  pin monitor runs there.
 * The hand-off models cannot hold the resets' bound, which ignores clock latency (runs/handoff_views.rst).
-* `make release-1.1-layout` and the sign-off targets of releases 1.1 and 1.2 were not run at this commit.
+* `make release-1.1-layout` and the sign-off targets of releases 1.1 and 1.2 were not run.
 
 ## Building and testing
 
