@@ -742,7 +742,9 @@ SPEF and timing models. It cannot add a port or a signal across the partition's 
 Estimates and open items
 ------------------------
 
-signoff/pending is empty. The items that were open after run signoff_second_pass passed in run signoff_release:
+signoff/pending holds one row of the project's own, the throughput at 257-byte payloads with one-byte packet numbers
+(24.965 Gb/s against 25, run throughput_257_probe), which no sign-off check measures. The items that were open after
+run signoff_second_pass passed in run signoff_release:
 
 .. list-table::
    :header-rows: 1

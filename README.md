@@ -93,8 +93,9 @@ power are estimates.
 ## Open items
 
 * Throughput at 257-byte payloads with one-byte packet numbers is 24.965 Gb/s, below the specification's 25 Gb/s for
-  payloads of 256 bytes and up, on main and on the RTL before the mends (run throughput_257_probe). The bench
-  measures only 256 bytes, and lengths between 258 and 299 bytes were not probed.
+  payloads of 256 bytes and up, on main and on the RTL before the mends (run throughput_257_probe). It is a miss of
+  the specification, listed in signoff/pending; no sign-off check measures it, so it does not show in the verdicts.
+  The bench measures only 256 bytes, and lengths between 258 and 299 bytes were not probed.
 * rst_core_n asserted just before an egress transfer can close the egress clamps bit by bit, so the receiver may take
   a word whose tuser is already partly clamped, a TAG_FAIL read as PASS among the cases (doc/design_review.rst, Reset
   and key-issue mends). No zero-delay simulation shows it.
