@@ -491,8 +491,9 @@ s_axis_tready and the egress close as soon as rst_core_n is asserted. The top's 
 later, so that the context SRAMs see it only at a clk_core edge. At power-up presetn must be asserted at least three
 clk_core cycles before rst_core_n is released, with clk_core running, so that the first start of the partition holds
 its reset for the reset value of RST_HOLD and not for whatever its clk_core copy powered up with.
-The interface specification (Resets) gives the full effect of each. While rst_core_n is asserted s_axis_tready is 0
-and every clamp is enabled, and while presetn is asserted apb_pready is 0.
+The interface specification (Resets) gives the full effect of each. While rst_core_n is asserted s_axis_tready and
+m_axis_tvalid are 0, every other clamp is enabled from the edge at which the top's registers take the reset, and
+while presetn is asserted apb_pready is 0.
 
 After rst_core_n the sequencer starts with the partition off. If pm_sw_off_req is 1 it stays off with pm_sw_off_ack
 at 1. If pm_sw_off_req is 0 the partition is started as in a power-up, so VDD_SW must be on by the time rst_core_n
