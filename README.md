@@ -41,7 +41,8 @@ defects; doc/integration.rst (Changes for the chip after release 1.3) says what 
 Release 1.2's functional ECO is not needed by these layouts. Its patches, scripts and configurations are kept in
 releases/eco_1_2 outside the build and CI, and they run at release 1.2's commit 3251ed5.
 
-CI (.ci/run in a fresh clone with an empty HOME) passed at edd3edb: 11 passed, 0 failed, in about 14 minutes.
+CI (.ci/run in a fresh clone with an empty HOME) passed at edd3edb and at cfed6d4, after the sign-off records: 11 passed,
+0 failed, in about 14 minutes each.
 
 ## Releases
 
