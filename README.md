@@ -61,19 +61,19 @@ runs/spares_1_3.rst); release 1.1's target and the sign-off targets of both were
 
 ## Targets and results
 
-Figures of run signoff_record_mends (`make signoff SIGNOFF_FLAGS=--record` at 165cbdb), with release 1.3's for comparison
-(runs/runs.csv and the run records). Figures that rest on the typical-only SRAM views or the fake SRAMs' Liberty
+Figures of run signoff_record_mends (`make signoff SIGNOFF_FLAGS=--record` at 165cbdb), with release 1.3's for
+comparison (runs/runs.csv and the run records). Figures that rest on the typical-only SRAM views or the fake SRAMs' Liberty
 power are estimates.
 
 | target (Naiad-QPE block implementation specification) | limit | release 1.3 | main | state |
 |---|---|---|---|---|
 | the bench runs, all 16 tuser bits, on RTL and both final netlists | pass | pass (12 runs) | pass (12 runs, two of them joined runs with heldegress and resetedge) | met |
 | throughput at 256-byte payloads | at least 25 Gb/s | 26.26 Gb/s | 26.26 Gb/s | met |
-| throughput at 257-byte payloads, one-byte packet numbers | at least 25 Gb/s | 24.965 Gb/s (probe) | 24.965 Gb/s (probe) | **not met** |
+| throughput at 257-byte payloads, one-byte packet numbers | at least 25 Gb/s | 24.965 Gb/s (probe on its RTL, 50cd01b) | 24.965 Gb/s (probe) | **not met** |
 | latency, first header word to first plaintext word | at most 200 cycles | 71 cycles | 71 cycles | met |
 | setup at SS, every mode, extracted, 5% OCV | at least 0 | partition +66.1, top +69.8, flat +46.2 ps | partition +29.9, top +108.7, flat +29.8 ps | met |
 | hold at FF, every mode | at least 0 | partition +11.3, top +19.5, flat +11.3 ps | partition +10.1, top +18.1, flat +10.1 ps | met |
-| port skew at port registers, clk_core | 57.1 ps | partition 16.0, top 2.9 ps | partition 20.3, top 19.9 ps | met |
+| port skew at port registers, clk_core | 57.1 ps | partition 16.0, top 2.9 ps | partition 20.3, top 19.9 ps (func, SS, the largest at each level) | met |
 | clock slew | 60 ps | partition 27.3, top 31.1 ps | partition 31.9, top 31.5 ps | met |
 | slew, capacitance, fanout; DRC; LVS | none over, clean | clean at both levels | clean at both levels | met |
 | equivalence with synthesis and RTL, spares in | proved | proved | proved | met |
