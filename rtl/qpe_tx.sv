@@ -232,6 +232,8 @@ module qpe_tx (
   logic [2:0]   gen_last_bytes;
   logic [1:0]   gen_limb_phase;
   logic         gen_emit;
+  logic         gen_text_end;
+  logic         gen_next;
   logic [31:0]  gen_limb;
   logic         gen_limb_last;
   logic [1:0]   gen_shift;
@@ -907,6 +909,11 @@ module qpe_tx (
 
   assign gen_shift = gen_code + 2'd2;
 
+  // The limb that leaves four or fewer bytes is the last of the text, and a packet whose last word has
+  // been taken can hand over to the next one with its last length limb, so Poly1305 gets a limb every cycle.
+  assign gen_text_end = gen_valid_sum <= 6'd4;
+  assign gen_next = gen_state == GEN_LENGTH && gen_step == 2'd3 && gen_emit && gen_end && word_count != 4'd0;
+
   // ciphertext length: whole limbs and the bytes of the last one
   always_comb begin
     if (gen_text_words == 14'd0) begin
@@ -964,6 +971,7 @@ module qpe_tx (
         gen_limb = aad_limb;
         if (gen_step == 2'd3) begin
           gen_emit = limb_space;
+          word_pop = gen_emit && gen_code == 2'd3 && word_count != 4'd0;
         end else begin
           gen_emit = limb_space && word_count != 4'd0;
           word_pop = gen_emit;
@@ -990,7 +998,7 @@ module qpe_tx (
           default: gen_limb = '0;
         endcase
         gen_limb_last = gen_step == 2'd3;
-        word_pop = !gen_end && word_count != 4'd0;
+        word_pop = (!gen_end || gen_next) && word_count != 4'd0;
       end
       default: begin
         word_pop = !gen_end && word_count != 4'd0;
@@ -1005,7 +1013,7 @@ module qpe_tx (
       gen_remaining <= word_fifo_remaining[word_read];
       gen_end <= word_fifo_last[word_read];
     end
-    if (word_pop && gen_state == GEN_START) begin
+    if (word_pop && (gen_state == GEN_START || gen_next)) begin
       gen_code <= word_fifo_code[word_read];
     end
   end
@@ -1043,7 +1051,7 @@ module qpe_tx (
             gen_step <= gen_step + 2'd1;
             if (gen_step == 2'd3) begin
               gen_state <= GEN_TEXT;
-              gen_ready <= gen_code != 2'd3;
+              gen_ready <= gen_code != 2'd3 || word_pop;
             end
           end
         end
@@ -1057,6 +1065,10 @@ module qpe_tx (
             gen_text_words <= gen_text_words + 14'd1;
             gen_last_bytes <= gen_valid_bytes;
             gen_limb_phase <= gen_limb_phase + 2'd1;
+            if (gen_text_end) begin
+              gen_state <= gen_limb_phase == 2'd3 ? GEN_LENGTH : GEN_PAD;
+              gen_step <= 2'd0;
+            end
           end
         end
         GEN_PAD: begin
@@ -1065,10 +1077,19 @@ module qpe_tx (
             gen_step <= 2'd0;
           end else if (gen_emit) begin
             gen_limb_phase <= gen_limb_phase + 2'd1;
+            if (gen_limb_phase == 2'd3) begin
+              gen_state <= GEN_LENGTH;
+              gen_step <= 2'd0;
+            end
           end
         end
         GEN_LENGTH: begin
-          if (gen_emit) begin
+          if (gen_next) begin
+            gen_state <= GEN_AAD;
+            gen_step <= 2'd0;
+            gen_text_words <= '0;
+            gen_limb_phase <= '0;
+          end else if (gen_emit) begin
             gen_step <= gen_step + 2'd1;
             if (gen_step == 2'd3) begin
               gen_state <= GEN_DRAIN;
