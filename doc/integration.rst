@@ -46,8 +46,9 @@ release 1.3 must know the defects, which the second column gives.
    * - rst_core_n asserted between clk_core edges
      - the context SRAMs' address and enables can change mid-cycle, so a context word can be written at a wrong index
        or in part
-     - the top's registers take the reset two or three clk_core edges later, at an edge, so the SRAMs see it only
-       at an edge. s_axis_tready and m_axis_tvalid still fall at once, and pm_sw_off_ack can change in those cycles
+     - the top's registers take the reset at the third rising edge of clk_core after it is asserted (the fourth if
+       it falls in the setup or hold window of the first), so the SRAMs see it only at an edge. s_axis_tready and
+       m_axis_tvalid still fall at once, and pm_sw_off_ack can change until that edge
    * - CTRL and RST_HOLD after rst_core_n
      - clk_core uses their reset values (gating on, hold 16) until the next write or context command
      - the values in force are kept, so the start after rst_core_n holds the partition reset for RST_HOLD cycles.
@@ -487,13 +488,14 @@ Resets
      - the APB registers. Packet traffic and contexts are not affected.
 
 Both resets may be asserted at any time and are released through two-stage synchronizers. The clamps of
-s_axis_tready and the egress close as soon as rst_core_n is asserted. The top's registers take it two clk_core edges
-later, so that the context SRAMs see it only at a clk_core edge. At power-up presetn must be asserted at least three
+s_axis_tready and the egress close as soon as rst_core_n is asserted. The top's registers, pm_sw_off_ack among them,
+take it at the third rising edge of clk_core after it is asserted (the fourth if it falls in the setup or hold
+window of the first), so that the context SRAMs see it only at a clk_core edge. At power-up presetn must be asserted at least three
 clk_core cycles before rst_core_n is released, with clk_core running, so that the first start of the partition holds
 its reset for the reset value of RST_HOLD and not for whatever its clk_core copy powered up with.
 The interface specification (Resets) gives the full effect of each. While rst_core_n is asserted s_axis_tready and
-m_axis_tvalid are 0, every other clamp is enabled from the edge at which the top's registers take the reset, and
-while presetn is asserted apb_pready is 0.
+m_axis_tvalid are 0, every other clamp is enabled from the second of those edges, one edge before the top's
+registers take the reset, and while presetn is asserted apb_pready is 0.
 
 After rst_core_n the sequencer starts with the partition off. If pm_sw_off_req is 1 it stays off with pm_sw_off_ack
 at 1. If pm_sw_off_req is 0 the partition is started as in a power-up, so VDD_SW must be on by the time rst_core_n

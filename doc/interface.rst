@@ -485,9 +485,12 @@ Resets
        values of CTRL and RST_HOLD are then carried to clk_core. Packet traffic and contexts are not affected.
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer. While it is asserted no port
-accepts a transfer: s_axis_tready is 0 under rst_core_n and apb_pready is 0 under presetn. rst_core_n reaches the
-block's registers two or three clk_core edges after it is asserted, so pm_sw_off_ack can still change in those
-cycles, while s_axis_tready and m_axis_tvalid fall at once. At power-up presetn must be asserted at least three
+accepts a transfer: s_axis_tready is 0 under rst_core_n and apb_pready is 0 under presetn. s_axis_tready and the
+egress ports are 0 as soon as rst_core_n is asserted. The registers of the always-on top, pm_sw_off_ack among them,
+take rst_core_n at the third rising edge of clk_core after it is asserted (the fourth if it falls in the setup or
+hold window of the first) and work normally until then, so pm_sw_off_ack can still change before that edge and is 1
+from it. The partition is reset from that edge by the power sequencer. scan_out is clamped to 0 outside test mode
+from the second of those edges. At power-up presetn must be asserted at least three
 clk_core cycles before rst_core_n is released, with clk_core running, so that the first start of the partition holds
 its reset for the reset value of RST_HOLD. Otherwise the first start takes the value that the register's clk_core
 copy powered up with, and the partition reset is still held for at least 8 cycles. A command whose
