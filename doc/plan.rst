@@ -112,29 +112,34 @@ Throughput and latency
 ----------------------
 
 At the smallest payload that must run at line rate (256 bytes), a packet is 283 bytes or 71 words. At 25 Gb/s a
-packet arrives every 2,264 bits / 25 Gb/s = 90.6 ns, which is 79 cycles at 875 MHz.
+packet arrives every 2,264 bits / 25 Gb/s = 90.6 ns, which is 79.2 cycles at 875 MHz. A 257-byte payload with a
+one-byte packet number is also 283 bytes, but needs a fifth keystream block and a seventeenth ciphertext block, so it
+is the tightest case.
 
 .. list-table::
    :header-rows: 1
 
    * - resource
      - work for one packet
-     - cycles
-     - bound
+     - cycles at 256 bytes
+     - cycles at 257 bytes
    * - engines (4)
-     - 6 blocks (mask, Poly1305 key, 4 keystream) of 44 cycles
+     - 6 or 7 blocks (mask, Poly1305 key, 4 or 5 keystream) of 44 cycles
      - 264 / 4 = 66
-     - 29.9 Gb/s
+     - 308 / 4 = 77
    * - Poly1305
-     - 18 blocks (header, 16 of ciphertext, lengths) of 4 cycles
+     - 18 or 19 blocks (header, 16 or 17 of ciphertext, lengths) of 4 cycles
      - 72
-     - 27.5 Gb/s
+     - 76
    * - ingress
      - 71 words
      - 71
-     - 27.8 Gb/s
+     - 71
 
-Poly1305's tag step must overlap the next packet's first block to keep 72 cycles. With three engines the engines
+Poly1305's tag step must overlap the next packet's first block to keep 4 cycles a block. Poly1305 takes one 32-bit
+limb a cycle, so the egress's message generator must hand it a limb in every cycle, from the header block through
+the padding and the length block and on into the next packet's header block. One idle cycle at each of those four
+changes would make 80 cycles a packet at 257 bytes, under 25 Gb/s. With three engines the engines
 need 88 cycles, enough only from 512-byte payloads, and with five they need 53, enough from 128 bytes. A context
 queue of one entry would hold each lookup until the previous packet's last job, about 95 cycles a packet or
 20.9 Gb/s.
