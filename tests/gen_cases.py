@@ -30,6 +30,7 @@ import copy
 import os
 import random
 import sys
+import textwrap
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -51,6 +52,12 @@ ACTION_POWER_BEFORE = 3
 
 # A burst that starts with a long packet has its later packets looked up well before the first writes back.
 LONG_PAYLOAD = 1024
+
+# sustained: payload lengths just above the 256 bytes of the workload, and packets in each sequence. The
+# packet buffer and the queues take up a shortfall of a few cycles a packet for tens of packets, so a sequence
+# of ten still reads above 25 Gb/s at 257 bytes where one of 150 does not.
+SUSTAINED_PAYLOADS = (257, 258)
+SUSTAINED_PACKETS = 150
 
 # resetedge: groups of a packet and a miss, and the miss's idle gap in the first group
 EDGE_STEPS = 24
@@ -1076,16 +1083,44 @@ def resetedge():
     return run
 
 
+def sustained():
+    run = Run("sustained", 15)
+    contexts = [run.install(run.new_context(largest=0)) for _ in range(2)]
+    numbers = [1, 1]
+
+    # One group a sequence, back to back on two contexts in turn. The first packet of each waits until the one
+    # before has written back, so that one-byte packet numbers decode from the stored largest number.
+    for payload_length in SUSTAINED_PAYLOADS:
+        for number_length in range(1, 5):
+            for count in range(SUSTAINED_PACKETS):
+                which = count % 2
+                packet = run.protect(contexts[which], numbers[which], run.random_bytes(payload_length),
+                                     number_length=number_length)
+                run.add(packet, settle=count == 0)
+                numbers[which] += 1
+            run.end_group()
+    for context in contexts:
+        run.read(context.index, 8, group=run.group - 1)
+    return run
+
+
 RUNS = (workload, latency, alternate, rfc9001, reinstall, keyupdate, misses, backpressure, apbtraffic, resets, power,
-        flags, heldegress, resetedge)
+        flags, heldegress, resetedge, sustained)
 
 
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else OUTPUT
     for make in RUNS:
         make().write(folder)
+    sustained_text = (f"The sustained folder holds {4 * len(SUSTAINED_PAYLOADS)} sequences of {SUSTAINED_PACKETS} "
+                      f"packets, one for each payload of {' and '.join(map(str, SUSTAINED_PAYLOADS))} bytes with "
+                      "packet numbers of 1 to 4 bytes. The packets of a sequence alternate between two contexts with "
+                      "rising packet numbers and are sent back to back. The first packet of each sequence waits until "
+                      "the sequence before it has drained.")
     with open(os.path.join(folder, "README"), "w") as out:
         out.write(HEADER[3:])
+        out.write("\nEach folder holds the vectors of the testbench run of its name (+test=NAME).\n\n")
+        out.write(textwrap.fill(sustained_text, 110) + "\n")
 
 
 if __name__ == "__main__":
