@@ -76,7 +76,7 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload,sustained",
       "+test=latency",
       "+test=alternate",
       "+test=rfc9001",
