@@ -1357,11 +1357,13 @@ Verification
 The reference model (model/qpe_model.py) gives the packet transform bit for bit and is checked against the test
 vectors of RFC 8439 and RFC 9001 (Appendix A.5), typed in, and against the Python cryptography package. The
 self-checking top testbench (tb/naiad_qpe_tb.sv) is written from the interface specification, and each run is chosen
-with ``+test=NAME``. ``+test=A,B`` runs several in one simulation, each from both resets, and sign-off runs heldegress
-after backpressure and resetedge after resets in this way. The models of the context SRAMs and of the clock gate
-cell (sim/) carry a monitor that the testbench arms in every run: it fails the run when a context SRAM's address,
-enables or data, or the enable of a context store clock gate, change in a time step in which clk_core has not risen.
-The simulation has no delays, so every legal change falls in the time step of an edge.
+with ``+test=NAME``. ``+test=A,B`` runs several in one simulation, each from both resets, and sign-off runs sustained
+after workload, heldegress after backpressure and resetedge after resets in this way. A simulation that measures
+rates prints one FIGURE gbps at its end, the lowest rate of all its sequences, and sign-off takes the figure from
+the joined workload run. The models of the context SRAMs and of the clock gate cell (sim/) carry a monitor that the
+testbench arms in every run: it fails the run when a context SRAM's address, enables or data, or the enable of a
+context store clock gate, change in a time step in which clk_core has not risen. The simulation has no delays, so
+every legal change falls in the time step of an edge.
 
 .. list-table::
    :header-rows: 1
@@ -1370,7 +1372,13 @@ The simulation has no delays, so every legal change falls in the time step of an
      - checks
    * - workload
      - back-to-back 256-byte payloads with s_axis_tvalid held high, every packet against the model, prints
-       FIGURE gbps and gives the activity for power
+       FIGURE workload_gbps from packet 1 on and gives the activity for power between FIGURE workload_start_ns and
+       workload_end_ns
+   * - sustained
+     - eight sequences of 150 back-to-back packets with payloads of 257 and 258 bytes and packet numbers of 1 to 4
+       bytes, alternating between two contexts, drained between sequences. Each sequence's rate is measured from
+       packet 4 on, because the packet buffer and the queues hide a shortfall over the first tens of packets, and
+       must be 25 Gb/s or more with four engines. Every packet must leave in order with PASS
    * - latency
      - lone packets, prints FIGURE latency_cycles against 200. The last one has a header-protection key chosen so
        that its mask block, which a lone packet sends to engine 0, carries out of bits 0 to 8 and through bits 9 to
