@@ -205,16 +205,23 @@ top-final: top-route
 	$(call stage,naiad_qpe,final,$(call stamp,naiad_qpe,route) $(call scripts,report_final.tcl layer_rc.tcl), \
 		$(call orfs,naiad_qpe) do-finish,$(call results,naiad_qpe)/6_final.def)
 
-# the same timing ECO as the partition's, on the routed top
+# the same timing ECO as the partition's, on the routed top, then the slew
+# repair at the partition's outputs on the extracted result
 top_eco_results = $(BUILD)/naiad_qpe/results/asap7/naiad_qpe/eco
+# The limit is the max_transition of the kit's cells and of the partition's
+# views (ps). Outputs within the margin of it get the smallest buffer.
+BOUNDARY_SLEW = BOUNDARY_SLEW_LIMIT=320 BOUNDARY_SLEW_MARGIN=40 BOUNDARY_SLEW_BUFFER=BUFx2_ASAP7_75t_R
 top-eco: top-final
 	$(call stage,naiad_qpe,eco,$(call stamp,naiad_qpe,final) $(sort $(wildcard $(dir $(NAIAD_QPE_SDC))naiad_qpe.*.sdc)) \
-		$(call scripts,eco.tcl cell_padding.tcl report_stage.tcl report_final.tcl), \
+		$(call scripts,eco.tcl boundary_slew.tcl cell_padding.tcl report_stage.tcl report_final.tcl), \
 		mkdir -p $(top_eco_results) && \
 		cp $(call results,naiad_qpe)/6_final.odb $(top_eco_results)/5_eco.odb && \
 		cp $(call results,naiad_qpe)/6_final.spef $(top_eco_results)/5_eco.spef && \
 		echo "source $(NAIAD_QPE_SDC)" > $(top_eco_results)/5_eco.sdc && \
 		$(call orfs,naiad_qpe) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+		$(call orfs,naiad_qpe) FLOW_VARIANT=eco do-6_report && \
+		$(call orfs,naiad_qpe) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/boundary_slew.tcl \
+			RUN_LOG_NAME_STEM=6_eco_slew $(BOUNDARY_SLEW) && \
 		$(call orfs,naiad_qpe) FLOW_VARIANT=eco do-6_report && \
 		$(call orfs,naiad_qpe) FLOW_VARIANT=eco do-gds && \
 		mkdir -p $(BUILD)/naiad_qpe/final && \
