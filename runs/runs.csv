@@ -110,3 +110,8 @@ mend_layout_1,2026-12-28,a815dfe,naiad_sw,final,18.7,0,10.3,,,11959,82559,make t
 mend_layout_1,2026-12-28,a815dfe,naiad_qpe,final,89.0,0,9.9,,,1659,15159,make top-eco; the top's LEF byte for byte as committed and its SS and FF models written again
 signoff_record_mends,2026-12-28,165cbdb,naiad_sw,sign-off,29.9,,10.1,,0,11887,80092,naiad_sw: SIGNOFF PASS with 28 checks in 3651 s (--record) on the databases of mend_layout_1; coverage 100% / 99.61% without the engine exclusion; power 41.88 mW; 31 spare groups
 signoff_record_mends,2026-12-28,165cbdb,naiad_qpe,sign-off,108.7,,18.1,,0,1597,13029,naiad_qpe: SIGNOFF PASS with 30 checks in 1234 s (--record); views rebuilt equal; every own script passed (flat +29.8 / +10.1 ps, idle 5.6%, IR sum 2.095%); 32 spare groups
+tput_layout_1,2026-12-28,30faa0a,naiad_sw,final,25.8,0,10.2,,,11986,81858,make top-eco of the message generator mend from synthesis; flow report of the final database
+tput_layout_1,2026-12-28,30faa0a,naiad_qpe,final,64.0,0,10.0,,,,15004,make top-eco; the top's LEF byte for byte as committed and its SS and FF models written again; sign-off then failed one partition output's slew (321.3 ps against 320)
+tput_layout_1b,2026-12-28,83b3eff,naiad_qpe,final,64.0,0,10.0,,,1628,15006,the top from its ECO stage with the new boundary slew repair: writeback_number[25] and [9] buffered
+signoff_record_tput,2026-12-28,981e56f,naiad_sw,sign-off,35.3,,10.0,,0,11914,79391,naiad_sw: SIGNOFF PASS with 28 checks in 2992 s (--record) on the databases of tput_layout_1; bench_gbps 25.535 (sustained run) and workload 27.137; power 43.63 mW; 30 spare groups
+signoff_record_tput,2026-12-28,981e56f,naiad_qpe,sign-off,69.1,,19.8,,0,1566,12876,naiad_qpe: SIGNOFF PASS with 30 checks in 1292 s (--record) on tput_layout_1b; views rebuilt equal; every own script passed (flat +35.3 / +10.0 ps, idle 5.7%, IR sum 2.164%); worst slew 301.0 ps; 32 spare groups

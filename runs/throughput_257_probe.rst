@@ -44,5 +44,7 @@ copy was not committed. The same probe at 257 bytes with one-byte numbers ran on
 
 The miss predates the mends, which leave the figure unchanged. At 257 bytes the engines are about 97% busy, and a
 block that waits in OUTPUT for a slot stalls its engine's next job. No fix was made, since the change at hand was
-limited to the three defects. The case stays open in the README, and the bench still measures only 256 bytes. Other
-lengths between 257 and 299 bytes were not probed.
+limited to the three defects. Other lengths between 257 and 299 bytes were not probed.
+
+The waits in OUTPUT turned out to be a consequence. The cause was the Poly1305 message generator, which lost four
+cycles a packet, and its mend, test and sign-off are in runs/throughput_257_mend.rst.
