@@ -628,10 +628,10 @@ SRAMs' inputs, the crossing or the stated acknowledge timing. The faults found, 
    * - "25 Gb/s for payloads of 256 bytes and up" is measured only at 256 bytes, and 257 bytes with a one-byte
        packet number is the tightest case.
      - medium
-     - None in this change. The probe throughput_257_probe measured 24.965 Gb/s there on both the mended RTL and
+     - None in that change. The probe throughput_257_probe measured 24.965 Gb/s there on both the mended RTL and
        the RTL before the mends (256 bytes: 26.171 Gb/s), a miss of the specification's rate that predates the
-       mends. Listed as open in the README.
-     - run throughput_257_probe (a workload at 257-byte payloads, not part of the bench)
+       mends. It was mended afterwards in the Poly1305 message generator (Message generator mend, below).
+     - run throughput_257_probe; the sustained run of the bench
    * - The plan gave the engine no place for the tag of a block that waits in OUTPUT while the next job sits in the
        input register, so a natural build would offer the block under the next job's tag.
      - medium
@@ -640,6 +640,84 @@ SRAMs' inputs, the crossing or the stated acknowledge timing. The faults found, 
    * - pm_sw_off_ack can fall and rise again in the cycles between the assertion of rst_core_n and its arrival at
        the sequencer.
      - low
-     - The interface specification states that pm_sw_off_ack can change in the two or three cycles after
-       rst_core_n is asserted, while s_axis_tready and m_axis_tvalid fall at once.
+     - The interface specification states the clk_core edge at which the top's registers, pm_sw_off_ack among
+       them, take rst_core_n, and that s_axis_tready and m_axis_tvalid fall at once (Resets).
      - none; wording
+
+Message generator mend
+----------------------
+
+The Poly1305 message generator now hands Poly1305 a limb in every cycle across packets, which brings back-to-back
+packets with 257 and 258-byte payloads to 25 Gb/s. The plan's Throughput and latency section, which states the rule,
+and the Resets paragraphs of the interface specification and the integration notes, which were reworded in the same
+period, were reviewed after the layout and before the documents were brought up to date, by a reader who had no part
+in them and had only the requirements and those documents. The reader did not read the RTL, the testbench or the run
+records. The reader recomputed the cycles a packet that the engines, Poly1305, the ingress and the egress need for
+every payload from 256 to 20,000 bytes with packet numbers of one to four bytes, and found none under 25 Gb/s with
+four engines. The tightest is 257 bytes with a one-byte packet number: 77 engine cycles and 76 Poly1305 cycles
+against 79.24. The faults found, and what followed, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - The integration notes still gave main as 24.965 Gb/s at 257 bytes, open, and a row of signoff/pending that
+       had been removed, and listed three changes after release 1.3 where there are four.
+     - medium
+     - The changes table gives main's figures of run signoff_record_tput and the mend, and the pending sentence is
+       gone.
+     - the sustained run of the bench
+   * - The plan did not say in which cycle the next packet's mask request reaches the scheduler against the first
+       job of the packet ahead. Read as one cycle after that job, the mask waits a whole block every packet and a
+       cycle model locks at 92 cycles a packet, 21.5 Gb/s.
+     - medium
+     - The plan states that the request is raised in the cycle after the nonce, the cycle in which the back stage
+       first requests a job, and wins it (Timeline at line rate), as the RTL does.
+     - the sustained and workload runs of the bench; no check of the mask's wait alone
+   * - The plan's thresholds for three and five engines ("from 512-byte payloads", "from 128 bytes") are wrong.
+       Three engines fail at lengths up to 707 bytes (513 bytes: 161.3 cycles against 150.9), and at five engines
+       Poly1305 fails at 145 bytes with a one-byte number (48 cycles against 47.9).
+     - low
+     - The plan gives 708 and 146 bytes. Four engines are built.
+     - none; arithmetic
+   * - The engines' 44 cycles a block leave out a finished block's wait for a keystream slot, which the Keystream
+       store section describes. At 257 bytes the engines have 9 engine cycles a packet to spare.
+     - low
+     - The plan states the wait and the measured long-run figure, 78.0 cycles a packet, which leaves 1.2 cycles.
+     - probe in runs/throughput_257_mend.rst; the README lists the long-run margin as open
+   * - "A packet is 283 bytes" at 256 bytes holds only for two-byte packet numbers. "At most 31 cycles" for the
+       mask's wait is an average.
+     - low
+     - The plan gives 282 to 285 bytes and 79.0 to 79.8 cycles, and calls the 31 cycles an average. The Context
+       queue section's 72 cycles a packet is left as it stands, since its entry count does not change at 79.
+     - none; wording
+   * - "The partition is reset from that edge by the power sequencer." At that edge the sequencer asserts the
+       partition reset and stops the partition clock, and the partition's registers have synchronous resets, so
+       they take the reset only in HOLD after rst_core_n is released, and never while pm_sw_off_req stays 1.
+     - medium
+     - The interface specification and integration notes say so, and the interface's Power handshake states that
+       the block starts as after a power-down.
+     - none; wording, and the RTL works so
+   * - "The fourth if it falls in the setup or hold window of the first": a fall inside the hold window of the
+       edge before can bring the reset one edge earlier, and one in the first edge's setup window may or may not
+       delay it.
+     - low
+     - The documents say one edge earlier or later if rst_core_n falls inside an edge's setup or hold window.
+     - none; wording
+   * - "scan_out is clamped" covers only scan_out[11:0], from the partition; scan_out[15:12] come from the top's
+       chains. "The egress ports" and "m_axis_tvalid" were used for the same clamps. "The registers of the
+       always-on top" took in the APB registers and the clk_core copies of CTRL and RST_HOLD, which do not take
+       rst_core_n.
+     - low
+     - The interface specification names scan_out[11:0], lists the egress outputs and names the top's clk_core
+       registers and the exception.
+     - none; wording
+   * - The release of rst_core_n is not given edge by edge: when s_axis_tready rises and pm_sw_off_ack falls.
+     - low
+     - None. The order is given (Power handshake, and the plan's Power sequence), and the count depends on
+       RST_HOLD, which software sets.
+     - the resets and power runs of the bench

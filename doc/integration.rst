@@ -8,8 +8,8 @@ switch after a request and acknowledge handshake. The rest of the block, with th
 the power sequencer and the clamps, is on VDD_AO. What is seen at the ports and registers is specified in the
 interface specification (doc/interface.rst), and the design is described in the plan (doc/plan.rst).
 
-The block is signed off. Main corrects three defects of release 1.3 and was signed off at both levels by
-``make signoff`` (run signoff_record_mends), but it is not a release. The next section says what the defects and the
+The block is signed off. Main corrects three defects of release 1.3 and a throughput miss at 257 and 258-byte
+payloads, and was signed off at both levels by ``make signoff`` (run signoff_record_tput), but it is not a release. The next section says what the defects and the
 mends mean for the chip. Release 1.3 is commit 5ec3c0b: one ``make release`` in a clean checkout of it (run
 release_1_3) built both levels from synthesis to GDS with their spare cells and signed them off with sign-off's
 release bars, SIGNOFF PASS for the partition (29 checks) and the top (31 checks), the record among them; the hand-off
@@ -29,9 +29,10 @@ Estimates and open items remain. Each figure below names the run that made it, a
 Changes for the chip after release 1.3
 --------------------------------------
 
-Main corrects three defects of release 1.3 in the RTL and was laid out again at both levels and signed off (runs
-mend_layout_1 and signoff_record_mends, runs/mends_after_1_3.rst). It has not been released. A chip that takes
-release 1.3 must know the defects, which the second column gives.
+Main corrects three defects of release 1.3 and a throughput miss in the RTL, and was laid out again at both levels
+and signed off (runs mend_layout_1 and signoff_record_mends, runs/mends_after_1_3.rst, then tput_layout_1 and
+signoff_record_tput, runs/throughput_257_mend.rst). It has not been released. A chip that takes release 1.3 must know
+the defects, which the second column gives. The figures of main are those of run signoff_record_tput.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +47,9 @@ release 1.3 must know the defects, which the second column gives.
    * - rst_core_n asserted between clk_core edges
      - the context SRAMs' address and enables can change mid-cycle, so a context word can be written at a wrong index
        or in part
-     - the top's registers take the reset at the third rising edge of clk_core after it is asserted (the fourth if
-       it falls in the setup or hold window of the first), so the SRAMs see it only at an edge. s_axis_tready and
-       m_axis_tvalid still fall at once, and pm_sw_off_ack can change until that edge
+     - the top's clk_core registers take the reset at the third rising edge of clk_core after it is asserted (one
+       edge earlier or later if it falls inside an edge's setup or hold window), so the SRAMs see it only at an
+       edge. s_axis_tready and the egress outputs still fall at once, and pm_sw_off_ack can change until that edge
    * - CTRL and RST_HOLD after rst_core_n
      - clk_core uses their reset values (gating on, hold 16) until the next write or context command
      - the values in force are kept, so the start after rst_core_n holds the partition reset for RST_HOLD cycles.
@@ -58,11 +59,13 @@ release 1.3 must know the defects, which the second column gives.
      - unchanged; the top's hand-off LEF is byte for byte release 1.3's
    * - GDS, netlists, SPEF, timing models
      - as released
-     - new: both levels placed and routed again, with 31 and 32 spare groups, and the models written again with the
+     - new: both levels placed and routed again, with 30 and 32 spare groups, and the models written again with the
        same arcs and pins
-   * - throughput at 257-byte payloads with one-byte packet numbers
-     - 24.965 Gb/s, below the specification's 25 (run throughput_257_probe)
-     - the same; open
+   * - throughput of back-to-back packets with 257 and 258-byte payloads
+     - 24.88 to 25.18 Gb/s, below the specification's 25 at 257 bytes with one, two or four-byte packet numbers and
+       at 258 bytes with one or four (the sustained run on the RTL before the mend, whose message generator is
+       release 1.3's)
+     - 25.535 Gb/s or more (the testbench's sustained run); 27.137 Gb/s at 256 bytes
    * - rst_core_n asserted just before an edge at which the receiver takes an egress word
      - the egress clamps close at once, bit by bit, so the word taken at that edge can be partly clamped (a TAG_FAIL
        status clamped to 0 reads as PASS). The receiver must discard a transfer taken at the edge at which the
@@ -70,13 +73,13 @@ release 1.3 must know the defects, which the second column gives.
      - the same; open
    * - partition setup, hold; top setup, hold; flat setup, hold
      - +66.1, +11.3 ps; +69.8, +19.5 ps; +46.2, +11.3 ps
-     - +29.9, +10.1 ps; +108.7, +18.1 ps; +29.8, +10.1 ps
+     - +35.3, +10.0 ps; +69.1, +19.8 ps; +35.3, +10.0 ps
    * - partition clock against the top's mean at SS; clock slew of partition and top
      - +41.5 ps; 27.3, 31.1 ps
-     - +14.2 ps; 31.9, 31.5 ps
+     - +53.9 ps; 27.7, 31.2 ps
    * - power at the workload; idle standard-cell power; IR drop at 1.25 times (VSS)
      - 45.53 mW; 2.035 mW, 5.9%; 2.024%
-     - 44.88 mW; 1.863 mW, 5.6%; 2.095%
+     - 46.58 mW; 2.002 mW, 5.7%; 2.164%
 
 Changes for the chip in release 1.3
 -----------------------------------
@@ -488,19 +491,21 @@ Resets
      - the APB registers. Packet traffic and contexts are not affected.
 
 Both resets may be asserted at any time and are released through two-stage synchronizers. The clamps of
-s_axis_tready and the egress close as soon as rst_core_n is asserted. The top's registers, pm_sw_off_ack among them,
-take it at the third rising edge of clk_core after it is asserted (the fourth if it falls in the setup or hold
-window of the first), so that the context SRAMs see it only at a clk_core edge. At power-up presetn must be asserted at least three
-clk_core cycles before rst_core_n is released, with clk_core running, so that the first start of the partition holds
-its reset for the reset value of RST_HOLD and not for whatever its clk_core copy powered up with.
-The interface specification (Resets) gives the full effect of each. While rst_core_n is asserted s_axis_tready and
-m_axis_tvalid are 0, every other clamp is enabled from the second of those edges, one edge before the top's
-registers take the reset, and while presetn is asserted apb_pready is 0.
+s_axis_tready and the egress outputs close as soon as rst_core_n is asserted, and while presetn is asserted
+apb_pready is 0. The top's clk_core registers, pm_sw_off_ack among them, take rst_core_n at the third rising edge of
+clk_core after it is asserted, or one edge earlier or later if it falls inside an edge's setup or hold window, so
+that the context SRAMs see it only at a clk_core edge. The other clamps, scan_out[11:0] among them, close just after
+the edge before. The clk_core copies of CTRL and RST_HOLD keep their values. At power-up presetn must be asserted at
+least three clk_core cycles before rst_core_n is released, with clk_core running, so that the first start of the
+partition holds its reset for the reset value of RST_HOLD and not for whatever its clk_core copy powered up with. The
+interface specification (Resets) gives the full effect of each.
 
 After rst_core_n the sequencer starts with the partition off. If pm_sw_off_req is 1 it stays off with pm_sw_off_ack
 at 1. If pm_sw_off_req is 0 the partition is started as in a power-up, so VDD_SW must be on by the time rst_core_n
 is released with pm_sw_off_req low. The partition's own reset, sw_rst_n, comes from the sequencer and is held for
-RST_HOLD clk_core cycles (at least 8) with the partition clock running.
+RST_HOLD clk_core cycles (at least 8) with the partition clock running. From the third clk_core edge after rst_core_n is
+asserted until that start the partition's clock is stopped, so its registers take the reset in that start and not
+before.
 
 Port timing
 -----------
@@ -745,9 +750,8 @@ SPEF and timing models. It cannot add a port or a signal across the partition's 
 Estimates and open items
 ------------------------
 
-signoff/pending holds one row of the project's own, the throughput at 257-byte payloads with one-byte packet numbers
-(24.965 Gb/s against 25, run throughput_257_probe), which no sign-off check measures. The items that were open after
-run signoff_second_pass passed in run signoff_release:
+signoff/pending holds no row. The items that were open after run signoff_second_pass passed in run
+signoff_release:
 
 .. list-table::
    :header-rows: 1
@@ -781,9 +785,9 @@ These figures are estimates:
 * The resets are not judged by the views check. A model holds the clock tree delay inside its recovery arcs, so its
   reset slack is larger than the flat one by up to 550.3 ps (Views), and the resets must be timed on the netlists.
 
-The design is larger than the specification's estimate of about 50,000 cells. Synthesis gives 90,238 cells in the
-partition and 4,458 at the top (94,696 together) with four ChaCha20 engines, the fewest that hold 25 Gb/s at
-256-byte payloads (runs/num_engines.rst, doc/plan.rst, Budgets and timing). The locked cell limits of both levels
+The design is larger than the specification's estimate of about 50,000 cells. Synthesis of main gives 63,706 cells in
+the partition and 4,486 at the top (68,192 together, run signoff_record_tput) with four ChaCha20 engines, the fewest
+that hold 25 Gb/s at 256-byte payloads (runs/num_engines.rst, doc/plan.rst, Budgets and timing). The locked cell limits of both levels
 are met.
 
 Sign-off passed these checks with the limits that its notes state:

@@ -454,7 +454,9 @@ pm_sw_off_req. The block starts the partition clock with the partition reset ass
 clamps while the reset is still asserted, releases the reset and lowers pm_sw_off_ack. The manager must hold
 pm_sw_off_req high until pm_sw_off_ack has risen, and low until it has fallen.
 
-While VDD_SW is off, s_axis_tready and m_axis_tvalid are 0, APB is fully usable, and the contexts are kept.
+While VDD_SW is off, s_axis_tready and m_axis_tvalid are 0, APB is fully usable, and the contexts are kept. After
+rst_core_n the block starts as after a power-down, with pm_sw_off_ack 1. If pm_sw_off_req is 0 it then switches the
+partition on as above, without waiting for a change of pm_sw_off_req.
 
 Resets
 ------
@@ -486,11 +488,16 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer. While it is asserted no port
 accepts a transfer: s_axis_tready is 0 under rst_core_n and apb_pready is 0 under presetn. s_axis_tready and the
-egress ports are 0 as soon as rst_core_n is asserted. The registers of the always-on top, pm_sw_off_ack among them,
-take rst_core_n at the third rising edge of clk_core after it is asserted (the fourth if it falls in the setup or
-hold window of the first) and work normally until then, so pm_sw_off_ack can still change before that edge and is 1
-from it. The partition is reset from that edge by the power sequencer. scan_out is clamped to 0 outside test mode
-from the second of those edges. At power-up presetn must be asserted at least three
+egress outputs (m_axis_tvalid, m_axis_tdata, m_axis_tkeep, m_axis_tlast and m_axis_tuser) are 0 as soon as rst_core_n
+is asserted. The clk_core registers of the always-on top, pm_sw_off_ack among them, take rst_core_n at the third
+rising edge of clk_core after it is asserted and work normally until then, so pm_sw_off_ack can still change before
+that edge and is 1 from it. If rst_core_n falls inside the setup or hold window of an edge, the reset can arrive one
+edge earlier or later. The clk_core copies of CTRL and RST_HOLD do not take rst_core_n. Outside test mode
+scan_out[11:0], which come from the partition, are clamped to 0 from just after the second of those edges, one edge
+before the top's registers take the reset, while scan_out[15:12] follow the top's own chains. From the third edge the
+sequencer holds the partition's reset asserted and its clock stopped, so the partition's registers take the reset
+only after rst_core_n is released, in the power-up sequence that follows (Power handshake), and not at all while
+pm_sw_off_req stays 1. At power-up presetn must be asserted at least three
 clk_core cycles before rst_core_n is released, with clk_core running, so that the first start of the partition holds
 its reset for the reset value of RST_HOLD. Otherwise the first start takes the value that the register's clk_core
 copy powered up with, and the partition reset is still held for at least 8 cycles. A command whose

@@ -111,8 +111,9 @@ because the key buffer frees only when the check before it is done.
 Throughput and latency
 ----------------------
 
-At the smallest payload that must run at line rate (256 bytes), a packet is 283 bytes or 71 words. At 25 Gb/s a
-packet arrives every 2,264 bits / 25 Gb/s = 90.6 ns, which is 79.2 cycles at 875 MHz. A 257-byte payload with a
+At the smallest payload that must run at line rate (256 bytes) with a two-byte packet number, a packet is 283 bytes
+or 71 words. At 25 Gb/s a packet arrives every 2,264 bits / 25 Gb/s = 90.6 ns, which is 79.2 cycles at 875 MHz. With
+packet numbers of one to four bytes it is 282 to 285 bytes, and 79.0 to 79.8 cycles. A 257-byte payload with a
 one-byte packet number is also 283 bytes, but needs a fifth keystream block and a seventeenth ciphertext block, so it
 is the tightest case.
 
@@ -139,10 +140,15 @@ is the tightest case.
 Poly1305's tag step must overlap the next packet's first block to keep 4 cycles a block. Poly1305 takes one 32-bit
 limb a cycle, so the egress's message generator must hand it a limb in every cycle, from the header block through
 the padding and the length block and on into the next packet's header block. One idle cycle at each of those four
-changes would make 80 cycles a packet at 257 bytes, under 25 Gb/s. With three engines the engines
-need 88 cycles, enough only from 512-byte payloads, and with five they need 53, enough from 128 bytes. A context
-queue of one entry would hold each lookup until the previous packet's last job, about 95 cycles a packet or
-20.9 Gb/s.
+changes would make 80 cycles a packet at 257 bytes, under 25 Gb/s.
+
+The engines' 44 cycles a block leave out the cycles in which a finished keystream block waits in its engine for a
+slot (Keystream store). At 257 bytes with one-byte packet numbers the engines have 4 x 79.2 - 308 = 9 engine cycles
+a packet to spare, and a long run there measured 78.0 cycles a packet (probe in runs/throughput_257_mend.rst), so
+the waits take about one of the 2.2 cycles of margin. With three engines the engines need 88 cycles at 256 bytes
+and hold 25 Gb/s at every length only from 708-byte payloads. With five they need 53, and Poly1305 then sets the
+limit, which holds from 146 bytes. A context queue of one entry would hold each lookup until the previous packet's
+last job, about 95 cycles a packet or 20.9 Gb/s.
 
 The uncontended latency from the first header word to the first plaintext word is about 110 cycles against the limit
 of 200: the sample is complete at cycle 8, the context at 10, the mask at about 54, the packet number and nonce by 58,
@@ -942,20 +948,22 @@ change move by up to about 800 cells between runs, because synthesis moves logic
 Timeline at line rate
 ~~~~~~~~~~~~~~~~~~~~~
 
-At 256-byte payloads a packet of 71 words arrives every 79 cycles. Counted from its first header word, the lookup
-is issued at cycle 8, the context is registered at 10 and the mask job is requested at 11. The mask job waits for a
-free engine, up to one whole block of 44 cycles when the previous packet's Poly1305 key and keystream jobs hold all
-four engines, so the mask returns between cycles 54 and 98 and the nonce and key phase are known between 58 and 104.
-The Poly1305 key job and four keystream jobs follow the nonce on four engines, so the last keystream job is issued
-one block after the first, between cycles 102 and about 150. The Poly1305 message runs from about cycle 114 to 186,
-and the next packet's Poly1305 key is ready at about 79 + 102 = 181. The engines are busy 264 of every 316 engine
-cycles.
+At 256-byte payloads with two-byte packet numbers a packet of 71 words arrives every 79 cycles. Counted from its first
+header word, the lookup is issued at cycle 8, the context is registered at 10 and the mask job is requested at 11. The
+mask job waits for a free engine, up to one whole block of 44 cycles when earlier packets' Poly1305 key and keystream
+jobs hold all four engines, so the mask returns between cycles 54 and 98 and the nonce and key phase are known between
+58 and 104. The Poly1305 key job and four keystream jobs follow the nonce on four engines, so the last keystream job
+is issued one block after the first, between cycles 102 and about 150. The Poly1305 message runs from about cycle 114
+to 186, and the next packet's Poly1305 key is ready at about 79 + 102 = 181. The engines are busy 264 of every 316
+engine cycles.
 
 In release 1.1 packet control keeps one nonce and the queue one packet a stage, so the next packet's mask job can
 be issued only after this packet's nonce, and the next nonce only after this packet's last job. The mask job of
 packet n + 1 and the nonce of packet n + 1 then follow at least 48 cycles after the nonce of packet n plus the mask's
-wait for an engine, so at 79 cycles a packet the mask may wait at most 31 cycles. The mask job therefore has
-priority over the back stage's jobs (Packet control and scheduler).
+wait for an engine, so at 79 cycles a packet the mask may wait 31 cycles on average. The mask job therefore has
+priority over the back stage's jobs (Packet control and scheduler). The next packet's mask request is raised in the
+cycle after this packet's nonce, the cycle in which the back stage first requests a job, so the mask takes the first
+free engine ahead of this packet's Poly1305 key and keystream jobs.
 
 Context queue
 ~~~~~~~~~~~~~
