@@ -212,4 +212,5 @@ Not run and not covered
 ``make release`` was not run, so main is not a release. The own catches of the mutant survivors, which are the same
 five as before, were not run again. Sign-off's coverage leaves two branches of the generator unreached,
 rtl/qpe_tx.sv lines 1063 and 1078: TEXT and PAD waiting for room in the four-limb FIFO in front of Poly1305. No bench
-run fills that FIFO in those states, and whether any input can was not worked out.
+run fills that FIFO in those states, and whether any input can was not worked out. A coverage run on the RTL before
+the mend left the same two branches unreached (then lines 1055 and 1066).
