@@ -85,7 +85,7 @@
       "+test=misses",
       "+test=backpressure,heldegress",
       "+test=apbtraffic",
-      "+test=resets,resetedge +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets,resetedge,midreset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=power",
       "+test=flags"
     ]

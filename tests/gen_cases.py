@@ -63,6 +63,13 @@ SUSTAINED_PACKETS = 150
 EDGE_STEPS = 24
 EDGE_FIRST_GAP = 116
 
+# midreset: groups of a packet that rst_core_n meets, one cycle later in each group, and packets sent after the
+# restart, one for each of the four packet slots of the egress. 112 steps reach from before the first packet's
+# header is removed until after its write-back.
+MIDRESET_STEPS = 112
+MIDRESET_PAYLOAD = 40
+MIDRESET_AFTER = 4
+
 # RFC 9001, appendix A.5
 RFC9001_KEY = bytes.fromhex("c6d98ff3441c3fe1b2182094f69caa2ed4b716b65488960a7a984979fb23e1c8")
 RFC9001_IV = bytes.fromhex("e0459b3474bdd0e44a41c144")
@@ -1083,6 +1090,30 @@ def resetedge():
     return run
 
 
+def midreset():
+    run = Run("midreset", 16)
+    main = run.install(run.new_context(largest=10))
+    number = 11
+
+    # The first packet of a group meets rst_core_n and the others are sent after the restart. The first waits
+    # until the group before it has written back. Packet numbers of 1 to 4 bytes rise by one, so each decodes
+    # alike whether or not the write-back of the packet before it landed.
+    for step in range(MIDRESET_STEPS):
+        number_length = 1 + step % 4
+        run.add(run.protect(main, number, run.random_bytes(MIDRESET_PAYLOAD), number_length=number_length),
+                settle=True)
+        number += 1
+        for after in range(MIDRESET_AFTER):
+            payload = run.random_bytes(4 + (step + 17 * after) % 64)
+            run.add(run.protect(main, number, payload, number_length=number_length))
+            number += 1
+        run.end_group()
+    run.read(main.index, 6, group=run.group - 1)
+    run.read(main.index, 7, group=run.group - 1)
+    run.read(main.index, 8, group=run.group - 1)
+    return run
+
+
 def sustained():
     run = Run("sustained", 15)
     contexts = [run.install(run.new_context(largest=0)) for _ in range(2)]
@@ -1105,7 +1136,7 @@ def sustained():
 
 
 RUNS = (workload, latency, alternate, rfc9001, reinstall, keyupdate, misses, backpressure, apbtraffic, resets, power,
-        flags, heldegress, resetedge, sustained)
+        flags, heldegress, resetedge, sustained, midreset)
 
 
 def main():
