@@ -1366,10 +1366,10 @@ The reference model (model/qpe_model.py) gives the packet transform bit for bit 
 vectors of RFC 8439 and RFC 9001 (Appendix A.5), typed in, and against the Python cryptography package. The
 self-checking top testbench (tb/naiad_qpe_tb.sv) is written from the interface specification, and each run is chosen
 with ``+test=NAME``. ``+test=A,B`` runs several in one simulation, each from both resets, and sign-off runs sustained
-after workload, heldegress after backpressure and resetedge after resets in this way. A simulation that measures
-rates prints one FIGURE gbps at its end, the lowest rate of all its sequences, and sign-off takes the figure from
-the joined workload run. The models of the context SRAMs and of the clock gate cell (sim/) carry a monitor that the
-testbench arms in every run: it fails the run when a context SRAM's address, enables or data, or the enable of a
+after workload, heldegress after backpressure, and resetedge and midreset after resets in this way. A simulation that
+measures rates prints one FIGURE gbps at its end, the lowest rate of all its sequences, and sign-off takes the figure
+from the joined workload run. The models of the context SRAMs and of the clock gate cell (sim/) carry a monitor that
+the testbench arms in every run: it fails the run when a context SRAM's address, enables or data, or the enable of a
 context store clock gate, change in a time step in which clk_core has not risen. The simulation has no delays, so
 every legal change falls in the time step of an edge.
 
@@ -1418,6 +1418,14 @@ every legal change falls in the time step of an edge.
      - rst_core_n asserted and released between clk_core edges, at 0.1 to 0.9 of the cycle, in lookup cycles,
        among them cycles in which a write-back or a WRITE command waits behind the lookup. The contexts must read
        back unchanged and later packets must pass
+   * - midreset
+     - rst_core_n, 2 to 4 cycles long, at each of 112 cycles of a packet's passage, one cycle later in each step,
+       counted from the edge that takes its word 7: through the lookup, header removal, packet-number recovery,
+       the keystream jobs, the egress and the write-back. After each restart four packets, one for each packet
+       slot of the egress, are sent back to back and must leave whole, in order and with PASS, and nothing else
+       may leave; the context's keys and state must read back as the model holds them. A stage-valid bit of the
+       header pipeline that kept its state over the partition's reset shows here as wrong plaintext and TAG_FAIL
+       after one of the restarts (runs/midreset.rst)
    * - power
      - the power handshake in traffic, a core reset while VDD_SW is off, ingress held at power-up, a power-down
        right after a packet that decrypts. pm_sw_off_ack must fall exactly two cycles (the reset synchronizer)

@@ -115,3 +115,5 @@ tput_layout_1,2026-12-28,30faa0a,naiad_qpe,final,64.0,0,10.0,,,,15004,make top-e
 tput_layout_1b,2026-12-28,83b3eff,naiad_qpe,final,64.0,0,10.0,,,1628,15006,the top from its ECO stage with the new boundary slew repair: writeback_number[25] and [9] buffered
 signoff_record_tput,2026-12-28,981e56f,naiad_sw,sign-off,35.3,,10.0,,0,11914,79391,naiad_sw: SIGNOFF PASS with 28 checks in 2992 s (--record) on the databases of tput_layout_1; bench_gbps 25.535 (sustained run) and workload 27.137; power 43.63 mW; 30 spare groups
 signoff_record_tput,2026-12-28,981e56f,naiad_qpe,sign-off,69.1,,19.8,,0,1566,12876,naiad_qpe: SIGNOFF PASS with 30 checks in 1292 s (--record) on tput_layout_1b; views rebuilt equal; every own script passed (flat +35.3 / +10.0 ps, idle 5.7%, IR sum 2.164%); worst slew 301.0 ps; 32 spare groups
+signoff_record_midreset,2026-12-28,a8d7abd,naiad_sw,sign-off,35.3,,10.0,,0,11914,79391,naiad_sw: SIGNOFF PASS with 28 checks in 2919 s (--record) with the midreset run joined to resets and resetedge; layouts rebuilt by make top-eco on an empty build folder equal to tput_layout_1; runs/signoff.csv unchanged
+signoff_record_midreset,2026-12-28,a8d7abd,naiad_qpe,sign-off,69.1,,19.8,,0,1566,12876,naiad_qpe: SIGNOFF PASS with 30 checks in 1079 s (--record) on the layout of tput_layout_1b rebuilt; views rebuilt equal; every own script passed (flat +35.3 / +10.0 ps, idle 5.7%, IR sum 2.164%); midreset passes on both final netlists

@@ -36,15 +36,23 @@ testbench:
   packet numbers, which sign-off runs joined to the workload run, so that its throughput figure is the lowest of
   them.
 
-The coverage exclusion of the engine's wait in OUTPUT is removed at both levels, since held-egress traffic reaches
-it. Both levels were laid out again from synthesis (run tput_layout_1), with the same outline, pins, LEF, bumps and
+The top testbench also has a midreset run, which asserts rst_core_n at each of 112 cycles of a packet's passage,
+from its lookup until after its write-back, and requires the four packets sent after each restart to leave whole
+and with PASS. It is the test for a stage-valid register of the header pipeline that would keep its state over the
+partition's reset: a copy of the RTL without the reset of qpe_pkt_ctrl's stage_valid fails it and passes every
+other run (runs/midreset.rst). Sign-off runs it joined to resets and resetedge.
+
+The coverage exclusion of the engine's wait in OUTPUT is removed at both levels, since held-egress traffic reaches it.
+Both levels were laid out again from synthesis (run tput_layout_1), with the same outline, pins, LEF, bumps and
 supplies. The top's ECO stage now ends with a slew repair at the partition's outputs (flow/scripts/boundary_slew.tcl,
-run tput_layout_1b), since the first sign-off found one partition output 1.3 ps over the slew limit. One
-`make signoff SIGNOFF_FLAGS=--record` at commit 981e56f (run signoff_record_tput, about 76 minutes) gave **SIGNOFF
-PASS at both levels**: naiad_sw with 28 checks and naiad_qpe with 30, and every own script passed
-(runs/throughput_257_mend.rst). A review of the changed documents found nine faults of wording and arithmetic,
-mended in the documents (doc/design_review.rst, Message generator mend). The commits after 981e56f change only
-documents and run records.
+run tput_layout_1b), since the first sign-off found one partition output 1.3 ps over the slew limit. One `make signoff
+SIGNOFF_FLAGS=--record` at commit 981e56f (run signoff_record_tput, about 76 minutes) gave **SIGNOFF PASS at both
+levels**: naiad_sw with 28 checks and naiad_qpe with 30, and every own script passed (runs/throughput_257_mend.rst).
+With the midreset run added, the layouts were rebuilt from synthesis on an empty build folder, equal to those, and one
+`make signoff SIGNOFF_FLAGS=--record` at commit a8d7abd (run signoff_record_midreset) gave SIGNOFF PASS at both levels
+again, every own script passing and every recorded figure unchanged (runs/midreset.rst). A review of the changed
+documents found nine faults of wording and arithmetic, mended in the documents (doc/design_review.rst, Message
+generator mend). The commits after a8d7abd change only documents and run records.
 
 Main is not a release. **Release 1.3 (commit 5ec3c0b) remains the last signed-off release**, and it has the three
 defects and the throughput miss; doc/integration.rst (Changes for the chip after release 1.3) says what they mean
@@ -58,7 +66,7 @@ passed, 0 failed, in about 12 minutes. The commit after it changes only this REA
 
 | release | commit | state | what changed |
 |---|---|---|---|
-| main | 981e56f | signed off at both levels by make signoff (runs/throughput_257_mend.rst); not released | the three defects and the throughput miss above corrected; both levels laid out again |
+| main | a8d7abd | signed off at both levels by make signoff (runs/midreset.rst); not released | the three defects and the throughput miss above corrected; both levels laid out again |
 | 1.3 | 5ec3c0b | signed off at both levels by make release (runs/release_1_3.rst) | a new base of all layers with release 1.2's function and 31 + 32 groups of spare cells; outline, pins, LEF, bumps and supplies of release 1.2 |
 | 1.2 | 3251ed5 | signed off at both levels by make release (runs/release_1_2.rst) | key_update and reserved_set in tuser bits 7:6, ID version 2, by a functional ECO on release 1.1's layout |
 | 1.1 | 68242da | signed off, release runs passed (runs/release_1_1.rst) | partition area and power recovered (63,951 cells at synthesis against 90,238), smaller die |
@@ -71,13 +79,14 @@ runs/spares_1_3.rst); release 1.1's target and the sign-off targets of both were
 
 ## Targets and results
 
-Figures of run signoff_record_tput (`make signoff SIGNOFF_FLAGS=--record` at 981e56f), with release 1.3's for
+Figures of run signoff_record_midreset (`make signoff SIGNOFF_FLAGS=--record` at a8d7abd, the same as those of
+signoff_record_tput at 981e56f), with release 1.3's for
 comparison (runs/runs.csv and the run records). Figures that rest on the typical-only SRAM views or the fake SRAMs'
 Liberty power are estimates.
 
 | target (Naiad-QPE block implementation specification) | limit | release 1.3 | main | state |
 |---|---|---|---|---|
-| the bench runs, all 16 tuser bits, on RTL and both final netlists | pass | pass (12 runs) | pass (12 runs, three of them joined runs: workload with sustained, heldegress, resetedge) | met |
+| the bench runs, all 16 tuser bits, on RTL and both final netlists | pass | pass (12 runs) | pass (12 runs, three of them joined runs: workload with sustained, backpressure with heldegress, resets with resetedge and midreset) | met |
 | throughput of back-to-back packets, payloads of 256 bytes and up | at least 25 Gb/s | 26.26 Gb/s at 256 bytes; 24.88 to 25.18 Gb/s at 257 and 258 bytes (sustained run on the generator before the mend) | 27.137 Gb/s at 256 bytes; 25.535 Gb/s at 257 bytes with one-byte numbers, the lowest of the sustained run | met |
 | latency, first header word to first plaintext word | at most 200 cycles | 71 cycles | 71 cycles | met |
 | setup at SS, every mode, extracted, 5% OCV | at least 0 | partition +66.1, top +69.8, flat +46.2 ps | partition +35.3, top +69.1, flat +35.3 ps | met |
@@ -124,6 +133,10 @@ Liberty power are estimates.
 * The SRAM timing views are typical only, so the SRAM paths, the power and the drop are estimates.
 * Sign-off's mutant check leaves the survivors 1, 14 and 101 (partition) and 13 and 91 (top), the same mutants as
   before, which own tests catch on RTL (runs/mutant_survivors.rst); those catches were not run again at this commit.
+* The midreset run shows a kept stage-valid bit at the ports at one of its 112 steps, the one in which the bit
+  leaves in the first cycle after the partition's reset is released. At the four other steps that keep a bit,
+  nothing reaches the ports, by the RTL's reading because the context queue's clock gate has closed by then. Runs
+  with CTRL clock gating off and at other packet lengths were not made (runs/midreset.rst).
 * The clock gate monitor has no gate to watch in the netlist runs, where the clock gates are inline logic; the SRAM
   pin monitor runs there.
 * The hand-off models cannot hold the resets' bound, which ignores clock latency (runs/handoff_views.rst).
