@@ -59,8 +59,8 @@ defects and the throughput miss; doc/integration.rst (Changes for the chip after
 for a chip. Release 1.2's functional ECO is not needed by these layouts. Its patches, scripts and configurations are
 kept in releases/eco_1_2 outside the build and CI, and they run at release 1.2's commit 3251ed5.
 
-CI (.ci/run in a fresh clone with an empty HOME) passed at 73f254f, after the sign-off record and the documents: 11
-passed, 0 failed, in about 12 minutes. The commit after it changes only this README.
+CI (.ci/run in a fresh clone with an empty HOME) passed at a589049, after the midreset run, its sign-off record and
+the documents: 11 passed, 0 failed, in about 10 minutes. The commit after it changes only this README.
 
 ## Releases
 
